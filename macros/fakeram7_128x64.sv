@@ -1,0 +1,26 @@
+// -----------------------------------------------------------------------------
+// fakeram7_128x64.sv : behavioural model, plain overwrite
+// -----------------------------------------------------------------------------
+
+module fakeram7_128x64 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [6:0]   addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [127:0];
+
+  // read returns the old word on a write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
