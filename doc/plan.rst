@@ -1,0 +1,286 @@
+==========================================
+Sweetgale-FAC Force-Accumulation Cache Plan
+==========================================
+
+1. Design
+=========
+
+Sweetgale-FAC is the force-accumulation cache of one LPDDR5X x16 channel of
+the molecular-dynamics accelerator. It takes accumulate flits from the on-chip
+ring, adds their lanes into a 32 KiB write-back cache and keeps the cache
+backed by its channel through its own DRAM controller and a hard PHY. The chip
+carries eight copies, one per channel. The block is built hierarchically in
+ASAP7 at 1,066.7 MHz (0.9375 ns) at SS, 0.63 V and 100 C.
+
+A flit carries a 19-bit line address, an 8-bit lane mask and eight 32-bit
+two's-complement addends. The ring stop hashes the line address to one of four
+bank partitions, each a two-way cache of 256 lines of 256 bits. A miss evicts
+a dirty victim, stores its addends at once and requests a fill, which is added
+in when it returns. The DRAM partition orders evictions and fills so that no
+fill is read before the eviction of the same line has reached the PHY.
+Read-and-clear requests return a line on the ring and leave it at zero. The
+ports, formats and registers are specified in the Sweetgale-FAC Interface
+Specification.
+
+The block accepts one accumulate per cycle at the ring port with lines
+resident, and one per two cycles at each bank.
+
+2. Levels
+=========
+
+The design has three levels. Level names are module names and the names of
+the sign-off configurations.
+
+========= ============ =========================== ========== =====================================
+Level     Module       Instances                   Cells      SRAMs per copy
+========= ============ =========================== ========== =====================================
+Top       ``fac_top``  1                           13,000     none (holds the PHY)
+Bank      ``fac_bank`` 4 (``u_bank0``..``u_bank3``) 22,000    2 x ``fakeram_256x128``, 1 x ``fakeram7_128x64``
+DRAM      ``fac_dram`` 1 (``u_dram``)               19,000    2 x ``fakeram7_64x256``
+========= ============ =========================== ========== =====================================
+
+The cell column gives the planned sizes. The counts measured at the first
+synthesis are recorded in the run table.
+
+The bank ingress queue depth ``INGRESS_DEPTH`` is the sizing parameter. It is
+set in ``fac_pkg`` because hardened blocks take no parameter override, and it
+must be at least 3 (section 6.1).
+
+3. Clocks, resets and modes
+===========================
+
+The main clock is one eighth of the 8,533 MT/s DRAM data rate and is also the
+PHY's DFI clock. The configuration ring runs on its own clock, asynchronous to
+the main clock. The clocks are listed below.
+
+=========== ================ =============== ================================
+Clock       Period (func)    Period (shift)  Domain
+=========== ================ =============== ================================
+``clk``     0.9375 ns        10 ns           all logic but the configuration
+                                             node, and the PHY's clock pin
+``cfg_clk`` 5.0 ns           10 ns           configuration node in the top
+=========== ================ =============== ================================
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. The modes
+are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (both high).
+
+Each level synchronises its own resets. A reset is asserted asynchronously in a
+two-stage synchroniser and reaches the logic through two further flip-flops
+without asynchronous clear, so every synchronous reset input sees it only on a
+clock edge. ``rst_n`` is shared with the neighbouring ring stops. The
+behaviour of each reset alone is given in the interface specification,
+section 8.
+
+4. Floorplan
+============
+
+4.1 Outline
+-----------
+
+The outline is a rectangle about twice as wide as tall. Ring flits enter on
+the west edge and leave on the east, the configuration ring enters and leaves
+on the north edge and the PHY abuts the south edge at its centre. The
+placement of the partitions follows the data flow: the four banks stand in the
+corners, mirrored so that every bank's ring port faces the spine between the
+north and south rows, and the DRAM partition stands in the middle of the north
+row above the ring stop and the PHY.
+
+The first estimate of the outline is 404 x 208 um, with the origin at the
+south-west corner. The table below gives the regions.
+
+========================== ============ ============ ==========================
+Object                     x (um)       y (um)       Orientation
+========================== ============ ============ ==========================
+west edge channel          0 to 6       0 to 208
+``u_bank2`` (south-west)   6 to 130     0 to 98      MX
+spine channel              0 to 404     98 to 110
+``u_bank0`` (north-west)   6 to 130     110 to 208   R0
+west channel               130 to 142   0 to 208
+``u_phy``                  152 to 252   0 to 40      R0, halo 10 um
+ring-stop region           142 to 262   50 to 98
+``u_dram``                 142 to 262   110 to 201   R0
+north strip                142 to 262   201 to 208
+east channel               262 to 274   0 to 208
+``u_bank1`` (north-east)   274 to 398   110 to 208   MY
+``u_bank3`` (south-east)   274 to 398   0 to 98      R180
+east edge channel          398 to 404   0 to 208
+========================== ============ ============ ==========================
+
+Every top channel is at most 12 um wide.
+
+4.2 Partition outlines
+----------------------
+
+Utilisation is the area of cells and macros over the core area, as placed
+after repair. The targets are 53% for a bank and 54% for the DRAM partition.
+A bank's macros take 2 x 16.72 x 84.0 + 16.72 x 21.6 = 3,170 um2, so a
+124 x 98 um bank (12,152 um2) at 53% leaves 3,270 um2 for standard cells. The
+DRAM partition's two 33.25 x 46.8 um SRAMs take 3,112 um2, so a 120 x 91 um
+outline (10,920 um2) at 54% leaves 2,785 um2 for standard cells. The outlines
+are set from the cell area measured after placement and repair, and are
+recorded with the run that measured them.
+
+4.3 Bank
+--------
+
+The bank's data SRAMs stand flush with its north edge along its west side,
+with their pins facing east, which leaves rows below them for tap cells. All
+bank pins are on M4 on the east edge: the ring-side port (``eject_``,
+``resp_``) in the lowest 32 um, next to the spine, and the DRAM-side port
+(``miss_``, ``fill_``) from 34 to 66 um. The ring-side port has 292 pins. At two
+M4 tracks (96 nm) a pin, 32 um holds 333 pins. The bank height is a multiple
+of the M4 pitch (48 nm) and of the row height, so the pins of the mirrored
+copies stay on the top's M4 tracks.
+
+4.4 DRAM partition
+------------------
+
+The DRAM partition carries bank 0's port on its west edge and bank 1's on its
+east edge. Its south edge carries bank 2's port, the DFI pins and bank 3's
+port, from west to east, with the DFI pins within the span of the PHY's DFI
+pins.
+
+4.5 Routing layers
+------------------
+
+Partitions route on M1 to M6 and the top on M7, so top signals cross a
+partition only north to south on M7. East-west top wiring uses the spine, the
+ring-stop region and the channels. The 288-bit ring runs along the spine, and
+M8 and M9 carry power.
+
+5. Timing budgets
+=================
+
+5.1 Partition ports
+-------------------
+
+Every partition port except the clock, resets, scan and static configuration
+is registered inside the partition. A partition keeps 200 ps from its clock
+pin to an output pin and 200 ps from an input pin to its first register, so
+its input and output delays are 937.5 - 200 = 737.5 ps. Between two
+partitions, or between a partition and the ring stop, 937.5 - 2 x 200 - 28 =
+509.5 ps remain for the top wire and its repeaters, enough for about 200 um.
+
+5.2 Ring ports
+--------------
+
+The ring ports carry 420 ps of input and output delay, so 937.5 - 420 - 28 =
+489.5 ps remain between a pin and its register. The ring registers stand
+beside their pins and use about 100 ps of it, so a neighbouring stop built the
+same way closes with the wire between the two. Pass-through takes three
+cycles: the west register, the ring-stop register and the east register.
+
+5.3 DFI
+-------
+
+The PHY's data sheet references its DFI figures to its clock pin: inputs need
+150 ps of setup and 40 ps of hold, and outputs are valid 300 ps after the pin.
+The pin has 110 ps of internal clock latency. The top's clock tree reaches the
+PHY's pin 110 ps ahead of the DRAM partition's registers, so the PHY's
+internal clock is balanced with them.
+
+DFI outputs then have 937.5 - 110 - 150 - 28 = 649.5 ps from the partition's
+register to the PHY's pin. DFI inputs change 300 - 110 = 190 ps after the
+registers' clock and have 937.5 - 190 - 28 = 719.5 ps to reach their register.
+Hold at FF is met in both directions without delay cells, because the PHY's
+outputs change 190 ps after the capturing edge and its 40 ps input hold falls
+110 ps before the launching edge.
+
+5.4 SRAM clock advance
+----------------------
+
+The bank's read path runs from the SRAM clock through its 218 ps clock to
+output (240 ps with the 10% derate of a typical-only view), the forwarding
+mux and a 32-bit adder into the sum register. The SRAM clock pins are reached
+about 100 ps before the bank's registers at SS, which gives that path
+937.5 + 100 - 28 = 1,009.5 ps. The advance shrinks to about 45 ps at FF, where
+it covers most of the SRAM's 50 ps input hold. The paths into the SRAMs keep
+937.5 - 100 - 28 = 809.5 ps less the SRAM's setup.
+
+5.5 Crossings and resets
+------------------------
+
+Crossings between ``cfg_clk`` and ``clk`` are bounded by ``set_max_delay
+-ignore_clock_latency`` of at most 0.9375 ns with ``set_false_path -hold``,
+each with its reason. The asynchronous reset inputs are bounded the same way.
+No multicycle path is used.
+
+6. Credit loops and buffer depths
+=================================
+
+6.1 Bank link
+-------------
+
+An eject buffer sends a flit to its bank as two beats. The loop from a beat
+leaving the eject register to the returned credit reaching the eject buffer's
+counter takes at least six cycles. At one flit per two cycles a bank therefore
+needs three credits, and ``INGRESS_DEPTH`` = 4 leaves one entry for a replayed
+operation at the queue head.
+
+6.2 Ring link
+-------------
+
+A flit leaves the sender's east register in cycle 0, is registered at the
+receiver's west edge at the end of cycle 0, leaves the class buffer in cycle
+1, and its credit is registered out in cycle 2, taken in by the sender in
+cycle 3 and counted in cycle 4. The loop is five cycles, so a class buffer of
+``RING_FIFO_DEPTH`` = 6 sustains one flit per cycle with one entry to spare.
+
+6.3 Eject buffers
+-----------------
+
+With random line addresses each bank receives a flit in a quarter of the
+cycles and drains one per two cycles. With two-flit eject buffers the local
+buffer stalls in about 1.9% of cycles, and every further flit of depth cuts the
+stall rate about ninefold. ``EJECT_DEPTH`` = 8 gives a stall rate below 1e-7,
+so the port accepts one accumulate per cycle.
+
+6.4 Responses and misses
+------------------------
+
+Each bank holds one reserved response entry (``RESP_CREDITS``), so a
+read-and-clear never waits for ring space after it has issued. Each bank holds
+``MISS_CREDITS`` = 2 record slots in the DRAM partition. The DRAM partition
+accepts one record per two cycles from each bank.
+
+7. Power grid and IR
+====================
+
+M8 and M9 carry the top grid over the whole die, fed from flip-chip bumps.
+``VDD`` and ``VSS`` each have their own 50 um bump grid, offset by half a pitch
+in both directions, so the nearest bumps of the two rails are 35 um apart.
+Bumps of both rails stand over the PHY's core part, which draws 45 mW in
+75 x 40 um (64 mA at 0.7 V). Partitions carry M1 and M2 rails and M5 and M6
+straps, with block pins on M6, and the SRAMs' M4 supply pins are crossed by
+M5 straps.
+
+``VDDDLL`` comes from two dedicated bumps over the PHY's DLL quarter, 20 um
+apart and off the regular pattern, straight down to the PHY's ``VDDDLL`` pins
+on M8. The ``VDD`` and ``VSS`` grid is cut out on M8 and M9 over the quarter
+and around those bumps, and ``VDDDLL`` connects to nothing else.
+
+The static drop limit of 3% per rail, flat, is shared as 2.4% at the top
+(15.1 mV at 0.63 V) and 0.6% in each partition (3.8 mV), because the drops of
+the levels add. The SRAM powers for IR analysis are estimates: 4 mW for each
+``fakeram_256x128``, 1.5 mW for each ``fakeram7_128x64`` and 3 mW for each
+``fakeram7_64x256``.
+
+8. Test
+=======
+
+Full scan uses the ASAP7 scan flip-flops, swapped in by a database script
+after synthesis and stitched by location. Each bank and the DRAM partition
+have four chains. The top has three on ``clk`` and one on ``cfg_clk``, so it
+has 24 scan inputs and outputs. Chains never mix clocks and never end on a
+synchroniser's first stage, and the reset synchroniser flip-flops are left out
+of the chains. Clock gates are ``ICGx1`` cells behind a wrapper, with the test
+enable tied to ``scan_en``.
+
+9. Verification
+===============
+
+The interface specification and the reference model of the testbench came
+before the RTL. The ring-stop, bank and DRAM ordering of tokens, fills and
+evictions is model-checked in Murphi (``make model``). The self-checking
+top-level testbench tests every level where it stands, and its workload run
+prints the throughput and pass-through figures that the locked limits hold.
