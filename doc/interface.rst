@@ -224,7 +224,10 @@ After its reset and its tag sweep of 128 cycles, the bank returns
 ``INGRESS_DEPTH`` eject credits, one a cycle. ``fac_top`` returns one response
 credit to each bank after reset, and ``fac_dram`` returns ``MISS_CREDITS``
 miss credits to each bank. A fill has no credit: the bank accepts a fill in
-any cycle.
+any cycle, and it holds two fills while they wait for their slots. A credit
+pulse that arrives while the receiver is still in reset is lost, so every
+sender of credits returns its first credits only after the receiver's reset
+has ended (both sides share ``rst_n``).
 
 5.4 Operation
 -------------
@@ -241,7 +244,7 @@ least recently used way. It takes a free token, writes the new tag with dirty
 and fill-pending set, stores its addends as the line's value, and sends one
 miss record. An accumulate to a line that is fill-pending adds into it like a
 hit. A fill adds the returned line into the pending line, clears fill-pending
-and frees its token.
+and frees its token. A fill does not change the LRU state.
 
 A read-and-clear that hits returns the line's value in a response, and the
 line becomes zero and stays dirty. A read-and-clear that misses is handled as
@@ -309,8 +312,9 @@ tag          [20:11]  tag of the miss line
 victim tag   [10:1]   tag of the victim
 ============ ======== ================================================
 
-The bank of a record is the port at which it arrives. A fill carries its token
-in header bits [2:0] and the line read from DRAM in its lanes.
+Header bit 0 is zero. The bank of a record is the port at which it arrives.
+A fill carries its token in header bits [2:0] and the line read from DRAM in
+its lanes. The other fill header bits are zero and are ignored.
 
 6.3 DRAM mapping and commands
 -----------------------------
@@ -325,8 +329,9 @@ Write data is sent on ``dfi_wrdata`` with ``dfi_wrdata_en`` as two beats,
 ``DFI_WRDATA_LAG`` (2) and 3 cycles after the write command, lanes 0 to 3
 first. ``dfi_rddata_en`` is high ``DFI_RDDATA_LAG`` (2) and 3 cycles after a
 read command. The PHY returns the two beats of each read in order with
-``dfi_rddata_valid``, lanes 0 to 3 first, and the partition takes them in any
-cycle.
+``dfi_rddata_valid``, lanes 0 to 3 first, 8 and 9 cycles after the read
+command. The partition takes them in any cycle, so it does not rely on that
+latency. ``dfi_address[9]`` is zero on an activate, since rows are 9 bits.
 
 The read for token ``t`` of a bank is not issued until that record's write
 command and both of its data beats have been sent, or, for a clean victim,
@@ -355,13 +360,17 @@ Register        Interval
 
 Reads and writes are at least two cycles apart. An all-bank refresh is issued
 every ``T_REFI`` cycles while refresh is enabled, once every DRAM bank is
-closed, and commands wait behind it.
+closed, meaning ``T_RC`` after its last activate and ``T_RDA_ACT`` or
+``T_WRA_ACT`` after its last read or write. Commands wait behind it. The PHY
+requires a refresh at least every nine refresh intervals, which allows eight
+postponed refreshes.
 
 6.5 Initialisation
 ------------------
 
 After ``rst_n`` the partition waits for ``cfg_ready``, raises
-``dfi_init_start`` until ``dfi_init_complete`` is seen, waits ``T_RFC``,
+``dfi_init_start`` until ``dfi_init_complete`` is seen (the PHY raises it 16
+cycles after the request and holds it), waits ``T_RFC``,
 issues a precharge-all, waits ``T_RP``, issues an all-bank refresh, waits
 ``T_RFC`` and raises ``dram_ready``. Fills and miss credits start only then.
 
