@@ -85,7 +85,8 @@ carries type 2, the requester as destination, mask ``8'hff``, the line address
 of the request and the line's value before it was cleared. Type 3 is reserved.
 A flit of type 3 addressed to this node is dropped and counted in
 ``DROP_COUNT``, and so is a response addressed to this node, because a cache
-never consumes responses.
+never consumes responses. A flit of type 3 addressed to another node is
+forwarded as a transit request.
 
 3.1 Bank selection
 ------------------
@@ -155,8 +156,8 @@ cycle.
 Each bank holds ``RESP_CREDITS`` (1) response credit, which reserves an entry
 of the ring stop's response buffer. A bank issues a read-and-clear only while
 it holds that credit. The bank's response enters the response buffer, and the
-entry is returned to the bank once the response has left through the east
-register.
+entry is returned to the bank one cycle after the east merge has granted the
+response, because nothing after the grant can stall.
 
 4.3 East merge
 --------------
@@ -475,7 +476,10 @@ wrong in DRAM.
 
 ``cfg_rst_n`` returns the configuration node to its reset values, with
 ``cfg_out_valid`` low while it is asserted. The ``clk`` side keeps its copies,
-and ring traffic goes on.
+and ring traffic goes on. Because a transfer carries the whole register set,
+the first write after ``cfg_rst_n`` also carries the reset values of every
+other register (``NODE_ID`` = 0, for example). Software must therefore
+rewrite every register after a configuration reset.
 
 9. Where requests meet
 ======================

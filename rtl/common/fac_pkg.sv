@@ -8,7 +8,7 @@ package fac_pkg;
   // Sizing
   // ---------------------------------------------------------------------------
 
-  localparam int INGRESS_DEPTH   = 4;
+  localparam int INGRESS_DEPTH   = 6;
   localparam int EJECT_DEPTH     = 8;
   localparam int RING_FIFO_DEPTH = 6;
   localparam int MISS_CREDITS    = 2;

@@ -1,0 +1,382 @@
+// -----------------------------------------------------------------------------
+// fac_ring_stop.sv : class buffers, bank ejection and east merge
+// -----------------------------------------------------------------------------
+
+module fac_ring_stop
+  import fac_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+
+  // applied configuration
+  input  logic [NODE_W-1:0]             node_id,
+  input  logic [NODE_W-1:0]             next_node_id,
+  input  logic                          cfg_ready,
+
+  // west edge
+  input  logic                          west_valid,
+  input  logic [FLIT_W-1:0]             west_flit,
+  output logic [CLASSES-1:0]            credit_return,
+
+  // east edge
+  output logic                          stop_valid,
+  output logic [FLIT_W-1:0]             stop_flit,
+  input  logic [CLASSES-1:0]            downstream_credit,
+
+  // bank links
+  output logic [BANKS-1:0]              eject_valid,
+  output logic [BANKS-1:0][BEAT_W-1:0]  eject_data,
+  input  logic [BANKS-1:0]              eject_credit,
+  input  logic [BANKS-1:0]              resp_valid,
+  input  logic [BANKS-1:0][BEAT_W-1:0]  resp_data,
+  output logic [BANKS-1:0]              resp_credit,
+
+  // status events
+  output logic                          accumulate_event,
+  output logic                          read_clear_event,
+  output logic                          drop_event
+);
+
+  localparam int SOURCE_TRANSIT  = 0;
+  localparam int SOURCE_FORWARD  = 1;
+  localparam int SOURCE_RESPONSE = 2;
+  localparam int SOURCES         = 3;
+
+  // ---------------------------------------------------------------------------
+  // Inbound class
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]         west_type;
+  logic [NODE_W-1:0]  west_dest;
+  logic               west_for_node;
+  logic               west_is_response;
+  logic               west_is_reserved;
+  logic               west_local;
+  logic               west_transit;
+  logic               west_forward;
+  logic               west_drop_local;
+  logic               west_drop_response;
+  logic [1:0]         west_bank;
+  logic               west_next_local;
+
+  assign west_type          = west_flit[TYPE_HI:TYPE_LO];
+  assign west_dest          = west_flit[DEST_HI:DEST_LO];
+  assign west_for_node      = west_dest == node_id;
+  assign west_is_response   = west_type == FLIT_RESPONSE;
+  assign west_is_reserved   = west_type == FLIT_RESERVED;
+  assign west_local         = west_valid && west_for_node && !west_is_response && !west_is_reserved;
+  assign west_transit       = west_valid && !west_for_node && !west_is_response;
+  assign west_forward       = west_valid && !west_for_node && west_is_response;
+  assign west_drop_local    = west_valid && west_for_node && west_is_reserved;
+  assign west_drop_response = west_valid && west_for_node && west_is_response;
+  assign west_bank          = bank_of(west_flit[ADDR_HI:ADDR_LO]);
+  assign west_next_local    = west_dest == next_node_id;
+
+  // ---------------------------------------------------------------------------
+  // Local buffer and bank ejection
+  // ---------------------------------------------------------------------------
+
+  logic               local_nonempty;
+  logic [2:0]         local_head_side;
+  logic               local_head_valid;
+  logic [1:0]         local_head_bank;
+  logic               local_head_read_clear;
+  logic               local_take;
+  logic               local_pop;
+  logic               local_through;
+  logic               local_push;
+  logic [FLIT_W-1:0]  local_head_data;
+  logic [FLIT_W-1:0]  eject_bus;
+  logic [BANKS-1:0]   eject_push;
+  logic [BANKS-1:0]   eject_not_full;
+
+  fac_ring_fifo #(
+    .DEPTH  (RING_FIFO_DEPTH),
+    .WIDTH  (FLIT_W),
+    .SIDE_W (3)
+  ) u_local_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (local_push),
+    .push_data   (west_flit),
+    .push_side   ({west_type == FLIT_READ_CLEAR, west_bank}),
+    .pop         (local_pop),
+    .nonempty    (local_nonempty),
+    .head_side   (local_head_side),
+    .head_select (local_pop),
+    .head_data   (local_head_data)
+  );
+
+  assign local_head_valid      = local_nonempty || west_local;
+  assign local_head_bank       = local_nonempty ? local_head_side[1:0] : west_bank;
+  assign local_head_read_clear = local_nonempty ? local_head_side[2] : (west_type == FLIT_READ_CLEAR);
+  assign local_take            = local_head_valid && eject_not_full[local_head_bank];
+  assign local_pop             = local_take && local_nonempty;
+  assign local_through         = local_take && !local_nonempty;
+  assign local_push            = west_local && !local_through;
+  assign eject_bus             = local_head_data | (west_flit & {FLIT_W{local_through}});
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_eject
+    assign eject_push[bank] = local_take && (local_head_bank == 2'(bank));
+
+    fac_ring_eject u_eject (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .push         (eject_push[bank]),
+      .push_data    (eject_bus),
+      .not_full     (eject_not_full[bank]),
+      .eject_valid  (eject_valid[bank]),
+      .eject_data   (eject_data[bank]),
+      .eject_credit (eject_credit[bank])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transit and forwarded response buffers
+  // ---------------------------------------------------------------------------
+
+  logic               transit_nonempty;
+  logic               transit_head_next_local;
+  logic               transit_valid;
+  logic               transit_next_local;
+  logic               transit_pop;
+  logic               transit_through;
+  logic               transit_push;
+  logic [FLIT_W-1:0]  transit_head_data;
+  logic               forward_nonempty;
+  logic               forward_side_unused;
+  logic               forward_valid;
+  logic               forward_pop;
+  logic               forward_through;
+  logic               forward_push;
+  logic [FLIT_W-1:0]  forward_head_data;
+  logic [SOURCES-1:0] grant;
+
+  fac_ring_fifo #(
+    .DEPTH  (RING_FIFO_DEPTH),
+    .WIDTH  (FLIT_W),
+    .SIDE_W (1)
+  ) u_transit_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (transit_push),
+    .push_data   (west_flit),
+    .push_side   (west_next_local),
+    .pop         (transit_pop),
+    .nonempty    (transit_nonempty),
+    .head_side   (transit_head_next_local),
+    .head_select (transit_pop),
+    .head_data   (transit_head_data)
+  );
+
+  assign transit_valid      = transit_nonempty || west_transit;
+  assign transit_next_local = transit_nonempty ? transit_head_next_local : west_next_local;
+  assign transit_pop        = grant[SOURCE_TRANSIT] && transit_nonempty;
+  assign transit_through    = grant[SOURCE_TRANSIT] && !transit_nonempty;
+  assign transit_push       = west_transit && !transit_through;
+
+  fac_ring_fifo #(
+    .DEPTH  (RING_FIFO_DEPTH),
+    .WIDTH  (FLIT_W),
+    .SIDE_W (1)
+  ) u_forward_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (forward_push),
+    .push_data   (west_flit),
+    .push_side   (1'b0),
+    .pop         (forward_pop),
+    .nonempty    (forward_nonempty),
+    .head_side   (forward_side_unused),
+    .head_select (forward_pop),
+    .head_data   (forward_head_data)
+  );
+
+  assign forward_valid   = forward_nonempty || west_forward;
+  assign forward_pop     = grant[SOURCE_FORWARD] && forward_nonempty;
+  assign forward_through = grant[SOURCE_FORWARD] && !forward_nonempty;
+  assign forward_push    = west_forward && !forward_through;
+
+  // ---------------------------------------------------------------------------
+  // Local response buffer
+  // ---------------------------------------------------------------------------
+
+  logic [BANKS-1:0]              response_full;
+  logic [BANKS-1:0]              response_pick;
+  logic [BANKS-1:0]              response_select;
+  logic [BANKS-1:0][FLIT_W-1:0]  response_flit;
+  logic [1:0]                    response_pointer_q;
+  logic [1:0]                    response_index;
+  logic                          response_found;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_response
+    assign response_select[bank] = grant[SOURCE_RESPONSE] && response_pick[bank];
+
+    fac_ring_response u_response (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .cfg_ready   (cfg_ready),
+      .resp_valid  (resp_valid[bank]),
+      .resp_data   (resp_data[bank]),
+      .resp_credit (resp_credit[bank]),
+      .full        (response_full[bank]),
+      .select      (response_select[bank]),
+      .flit        (response_flit[bank])
+    );
+  end
+
+  // round-robin among banks from the pointer
+  always_comb begin
+    response_pick  = '0;
+    response_found = 1'b0;
+    response_index = '0;
+    for (int offset = 0; offset < BANKS; offset++) begin
+      response_index = response_pointer_q + 2'(offset);
+      if (!response_found && response_full[response_index]) begin
+        response_pick[response_index] = 1'b1;
+        response_found                = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_pointer_q <= '0;
+    end else if (grant[SOURCE_RESPONSE]) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (response_pick[bank]) begin
+          response_pointer_q <= 2'(bank + 1);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Downstream credits
+  // ---------------------------------------------------------------------------
+
+  logic [CLASSES-1:0] can_send_one;
+  logic [CLASSES-1:0] can_send_two;
+  logic [CLASSES-1:0] credit_take;
+
+  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_credit
+    fac_ring_credit u_credit (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .credit_in    (downstream_credit[class_index]),
+      .take         (credit_take[class_index]),
+      .can_send_one (can_send_one[class_index]),
+      .can_send_two (can_send_two[class_index])
+    );
+  end
+
+  assign credit_take[CLASS_LOCAL]    = grant[SOURCE_TRANSIT] && transit_next_local;
+  assign credit_take[CLASS_TRANSIT]  = grant[SOURCE_TRANSIT] && !transit_next_local;
+  assign credit_take[CLASS_RESPONSE] = grant[SOURCE_FORWARD] || grant[SOURCE_RESPONSE];
+
+  // ---------------------------------------------------------------------------
+  // East merge
+  // ---------------------------------------------------------------------------
+
+  logic [SOURCES-1:0]  request;
+  logic [1:0]          merge_pointer_q;
+  logic [1:0]          merge_index;
+  logic                merge_found;
+  logic                stop_valid_q;
+  logic [FLIT_W-1:0]   stop_flit_q;
+  logic [FLIT_W-1:0]   stop_flit_next;
+
+  // A forwarded flit needs one credit of its class, a local response two.
+  assign request[SOURCE_TRANSIT]  = transit_valid
+                                    && (transit_next_local ? can_send_one[CLASS_LOCAL]
+                                                           : can_send_one[CLASS_TRANSIT]);
+  assign request[SOURCE_FORWARD]  = forward_valid && can_send_one[CLASS_RESPONSE];
+  assign request[SOURCE_RESPONSE] = (response_full != '0) && can_send_two[CLASS_RESPONSE];
+
+  always_comb begin
+    grant       = '0;
+    merge_found = 1'b0;
+    merge_index = '0;
+    for (int offset = 0; offset < SOURCES; offset++) begin
+      merge_index = 2'((int'(merge_pointer_q) + offset) % SOURCES);
+      if (!merge_found && request[merge_index]) begin
+        grant[merge_index] = 1'b1;
+        merge_found        = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_pointer_q <= '0;
+    end else begin
+      if (grant[SOURCE_TRANSIT]) begin
+        merge_pointer_q <= 2'(SOURCE_FORWARD);
+      end
+      if (grant[SOURCE_FORWARD]) begin
+        merge_pointer_q <= 2'(SOURCE_RESPONSE);
+      end
+      if (grant[SOURCE_RESPONSE]) begin
+        merge_pointer_q <= 2'(SOURCE_TRANSIT);
+      end
+    end
+  end
+
+  // single AND-OR level over every source of the ring-stop register
+  always_comb begin
+    stop_flit_next = (west_flit & {FLIT_W{transit_through || forward_through}})
+                   | transit_head_data
+                   | forward_head_data;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      stop_flit_next = stop_flit_next | response_flit[bank];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_valid_q <= 1'b0;
+      stop_flit_q  <= '0;
+    end else begin
+      stop_valid_q <= grant != '0;
+      stop_flit_q  <= stop_flit_next;
+    end
+  end
+
+  assign stop_valid = stop_valid_q;
+  assign stop_flit  = stop_flit_q;
+
+  // ---------------------------------------------------------------------------
+  // Upstream credit return
+  // ---------------------------------------------------------------------------
+
+  logic [CLASSES-1:0][1:0] freed;
+
+  assign freed[CLASS_LOCAL]    = 2'(local_take) + 2'(west_drop_local);
+  assign freed[CLASS_TRANSIT]  = 2'(grant[SOURCE_TRANSIT]);
+  assign freed[CLASS_RESPONSE] = 2'(grant[SOURCE_FORWARD]) + 2'(west_drop_response);
+
+  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_return
+    fac_ring_credit_return u_return (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .cfg_ready    (cfg_ready),
+      .freed        (freed[class_index]),
+      .credit_pulse (credit_return[class_index])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
+  // Status events
+  // ---------------------------------------------------------------------------
+
+  assign accumulate_event = local_take && !local_head_read_clear;
+  assign read_clear_event = local_take && local_head_read_clear;
+  assign drop_event       = west_drop_local || west_drop_response;
+
+endmodule
