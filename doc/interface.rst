@@ -278,7 +278,7 @@ Port                    Dir   Width   Function
 ``dram_cfg``            in    91      DRAM timing, ``fac_pkg::dram_cfg_t``, static
 ``cfg_ready``           in    1       the configuration copy is complete, static
 ``dram_ready``          out   1       DRAM initialisation is complete
-``miss_event``          out   1       one miss record accepted
+``miss_event``          out   1       one miss record left its staging entry
 ``bankN_miss_valid``    in    1       beat of a miss record from bank N
 ``bankN_miss_data``     in    144     beat data
 ``bankN_miss_credit``   out   1       one record slot freed for bank N
@@ -336,7 +336,10 @@ latency. ``dfi_address[9]`` is zero on an activate, since rows are 9 bits.
 
 The read for token ``t`` of a bank is not issued until that record's write
 command and both of its data beats have been sent, or, for a clean victim,
-until every earlier record from that bank has reached that point.
+until every earlier record from that bank has reached that point. A write has
+been sent in the cycle after its second data beat. Because the stream is in
+order, the partition meets the rule by holding every read while a write data
+beat is still pending.
 
 6.4 Timing
 ----------
@@ -362,7 +365,8 @@ Register        Interval
 Reads and writes are at least two cycles apart. An all-bank refresh is issued
 every ``T_REFI`` cycles while refresh is enabled, once every DRAM bank is
 closed, meaning ``T_RC`` after its last activate and ``T_RDA_ACT`` or
-``T_WRA_ACT`` after its last read or write. Commands wait behind it. The PHY
+``T_WRA_ACT`` after its last read or write. Commands wait behind it. At most
+one refresh is owed at a time, which holds at every legal setting. The PHY
 requires a refresh at least every nine refresh intervals, which allows eight
 postponed refreshes.
 
@@ -371,7 +375,9 @@ postponed refreshes.
 
 After ``rst_n`` the partition waits for ``cfg_ready``, raises
 ``dfi_init_start`` until ``dfi_init_complete`` is seen (the PHY raises it 16
-cycles after the request and holds it), waits ``T_RFC``,
+cycles after the request and holds it, so after a reset of the partition alone
+it can still be high; the partition takes it only from the fourth cycle of its
+request, one round trip through the PHY and both port registers), waits ``T_RFC``,
 issues a precharge-all, waits ``T_RP``, issues an all-bank refresh, waits
 ``T_RFC`` and raises ``dram_ready``. Fills and miss credits start only then.
 
