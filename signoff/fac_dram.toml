@@ -1,6 +1,19 @@
 include = "signoff/fac_dram.limits.toml"
 design  = "designs/fac_dram.json"
 
+[vars]
+results = "build/flow/fac_dram/results/asap7/fac_dram/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+
+# The bench runs the whole design, so every macro of the top needs its model.
 [[macro]]
 name  = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
@@ -19,6 +32,10 @@ lef   = "macros/dram_phy/dram_phy.lef"
 lib   = { slow = "macros/dram_phy/dram_phy_ss.lib", typical = "macros/dram_phy/dram_phy_tt.lib", fast = "macros/dram_phy/dram_phy_ff.lib" }
 model = ["macros/dram_phy/dram_phy_model.sv"]
 
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/fac_dram.func.sdc"]
@@ -26,3 +43,103 @@ sdc  = ["constraints/fac_dram.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/fac_dram.shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budget
+# -----------------------------------------------------------------------------
+
+# 200 ps of the 937.5 ps period inside the partition, uncertainty included
+[[timing.port]]
+name      = "bank*"
+modes     = ["func"]
+input_ns  = [0.0, 0.7375]
+output_ns = [0.0, 0.7375]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "dram_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.7375]
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "miss_event"
+modes     = ["func"]
+output_ns = [0.0, 0.7375]
+load_ff   = 4.0
+
+# DFI: 649.5 ps from a register's clock to the PHY pin, 200 ps of it here
+[[timing.port]]
+name      = "dfi_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.7375]
+output_ns = [0.0, 0.7375]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# Every other port, which is a scan port in functional mode, gets half the
+# period in both modes.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.46875]
+output_ns = [0.0, 0.46875]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds the synchronised reset inactive in shift"
+
+[[crossing]]
+scheme = "static"
+from   = ["dram_cfg", "cfg_ready"]
+reason = "static configuration from the top's applied copy, which changes only when a copy is applied; bounded to one period in the SDC"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_address[9]"]
+reason = "rows take nine of the ten DFI address bits, so the top bit is tied low"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the four chains are stitched after global placement; the RTL ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# estimate for IR from the specification
+[power]
+macro_mw.fakeram7_64x256 = 3.0

@@ -1,0 +1,128 @@
+# -----------------------------------------------------------------------------
+# fac_top.shift.sdc : top level, scan shift mode
+# -----------------------------------------------------------------------------
+
+# Times in ps, capacitance in fF.
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk     -period 10000 [get_ports clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The PHY's three views carry the same data-sheet figures, so it counts as
+# typical only and takes a 10% derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */dram_phy]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */dram_phy]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Test mode on: the synchronised resets are held inactive.
+set_case_analysis 1 [get_ports test_mode]
+
+# Shift on: every scan register loads from its chain.
+set_case_analysis 1 [get_ports scan_en]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Clock arrival
+# -----------------------------------------------------------------------------
+
+# Port delays count from the ideal clocks until the flow sets
+# clock_tree_built and sources this file again after the tree. From then on,
+# and in sign-off, they count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside     [at_mean_arrival clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# -----------------------------------------------------------------------------
+# Ports
+# -----------------------------------------------------------------------------
+
+# The tester takes 40% of the 10 ns shift period on each side of a scan pin,
+# the share of the configuration ring. The partitions take 5000 ps at their
+# own scan pins, which leaves 1000 ps for the top wire between the two.
+# Functional ports get the same figure, since they carry no data in shift.
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+set clk_inputs  [concat [get_ports {ring_in_valid ring_in_flit ring_out_credit}] $clk_scan_in]
+set clk_outputs [concat [get_ports {ring_in_credit ring_out_valid ring_out_flit}] $clk_scan_out]
+set cfg_inputs  [get_ports {cfg_in_* scan_in[23]}]
+set cfg_outputs [get_ports {cfg_out_* scan_out[23]}]
+
+set_input_delay  {*}$outside     -max 4000 $clk_inputs
+set_input_delay  {*}$outside     -min 0    $clk_inputs
+set_output_delay {*}$outside     -max 4000 $clk_outputs
+set_output_delay {*}$outside     -min 0    $clk_outputs
+set_input_delay  {*}$cfg_outside -max 4000 $cfg_inputs
+set_input_delay  {*}$cfg_outside -min 0    $cfg_inputs
+set_output_delay {*}$cfg_outside -max 4000 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
+
+# -----------------------------------------------------------------------------
+# Resets
+# -----------------------------------------------------------------------------
+
+# rst_n and cfg_rst_n are asynchronous and reach only reset synchronisers,
+# the top's own and the partitions', so each is bounded to one functional
+# clk period from pin to register or partition pin.
+set_max_delay 937.5 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+
+# The partitions' rst_n pins are asynchronous inputs of hardened blocks, so
+# the top wire to them gets the same bound of its own.
+set_max_delay 937.5 -ignore_clock_latency -to [get_pins {u_bank*/rst_n u_dram/rst_n}]
+
+# No removal check on either reset, because each synchroniser retimes the
+# release.
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
+
+# -----------------------------------------------------------------------------
+# Configuration crossing, clk and cfg_clk
+# -----------------------------------------------------------------------------
+
+# The synchronisers are not in the chains, so their first stages still take
+# data across the clocks in shift. The tester drives both clocks from their
+# own pins with no phase kept, so these paths keep the functional bound of
+# one clk period.
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# The same bound in the other direction.
+set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# No hold check from cfg_clk to clk, since the clocks keep no phase.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# No hold check from clk to cfg_clk, since the clocks keep no phase.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+
+# -----------------------------------------------------------------------------
+# Static configuration to the DRAM partition
+# -----------------------------------------------------------------------------
+
+# dram_cfg and cfg_ready keep the functional bound of one clk period on the
+# top wire to the DRAM partition's pins.
+set_max_delay 937.5 -ignore_clock_latency -to [get_pins {u_dram/dram_cfg* u_dram/cfg_ready}]
