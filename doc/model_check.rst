@@ -1,0 +1,274 @@
+=====================================
+Sweetgale-FAC Protocol Model Check
+=====================================
+
+1. Models
+=========
+
+The miss, eviction, fill and token protocol and the ring credit classes are
+checked in two Murphi models with rumur before the bank and DRAM RTL is
+written. Both models use the rules of the Sweetgale-FAC Interface
+Specification (sections 3.2, 4, 5.4, 6.3 and 9) and the bank slot schedule of
+the Sweetgale-FAC Implementation Plan (section 5.2). Line values are
+abstract. Every accumulate adds one, modulo ``VALUES``, and a ghost total per
+line counts the accumulates that the bank has applied in arrival order, less
+those returned by read-and-clears.
+
+The contents of the two models are listed below.
+
+=============== ==============================================================
+Model           Contents
+=============== ==============================================================
+``message.m``   ring stops with local, transit and response buffers, one
+                requester per stop, bank operations as atomic steps, token
+                table, miss records, DRAM record slots, an in-order command
+                stream whose write data lags its command, and the fill buffer
+``pipeline.m``  one bank cycle by cycle with the tag and state of two ways,
+                the data array, token table, ingress head with replay, sum
+                register, forwarding to the next slot's read and victim read,
+                and the fill port
+=============== ==============================================================
+
+The properties are checked as follows. A message or credit that the receiving
+state does not expect stops the message model with an error.
+
+=============== =========== ===================================================
+Property        Model       Check
+=============== =========== ===================================================
+ownership       message     A line's value has at most one owner, which is a
+                            resident line that is not fill-pending, an
+                            eviction whose data is not yet sent, or a fill not
+                            yet added. With none of them, DRAM holds it.
+data            message     The resident value plus the owner's value equals
+                            the ghost total of every line in every state.
+data            pipeline    A victim's data and a response equal the ghost
+                            total, also when the previous slot wrote that set
+                            and way.
+read-and-clear  both        A response holds exactly the accumulates ahead of
+                            it in arrival order.
+order           message     No line is read from DRAM while write data of its
+                            eviction is still queued.
+deadlock        message     Every reachable state has a transition that
+                            changes it.
+=============== =========== ===================================================
+
+In ``pipeline.m`` an operation issued at edge e is decided at e+1 (tag
+compare, tag write, data read), loads the sum register at e+2 and writes the
+data SRAM at e+4. The next slot's read at e+3 takes the sum register when it
+addresses the same set and way. The data property is checked where a value
+leaves the bank (a response or a victim), because a wrong value in the array
+always reaches one of them on some later path.
+
+2. Sizes and results
+====================
+
+Each model runs at the smallest size at which requests collide. The message
+model runs in two sizes, one for the DRAM ordering and one for the ring.
+
+========================= ============== ============== ==============
+Constant                  message memory message ring   pipeline
+========================= ============== ============== ==============
+ring stops                1              2              none
+banks per stop            1              1              1
+sets                      1              1              1
+lines per set             3              1              3
+tokens                    2              1              2
+ring buffer per class     2              2              none
+ingress queue             1              1              head only
+miss record slots         1              1              1
+write data queue          1              1              none
+values per line           2              1 (no data)    2
+accumulates injected      yes            no             yes
+========================= ============== ============== ==============
+
+The results of ``make -C model`` are given below. Times are for the checker
+alone, with one thread. Compiling the generated C of the message model takes
+about three minutes per run and that of the pipeline model about twenty
+seconds.
+
+========================= ============ ============ ========= ============================
+Run                       Variant      States       Time (s)  Result
+========================= ============ ============ ========= ============================
+``message_memory``        as specified 578,237      39        no error
+``message_ring``          as specified 78,336       4         no error
+``pipeline``              as specified 251,280      4         no error
+``fill_before_eviction``  1            8,887        0         order assertion, section 5.1
+``token_reuse``           2            445          0         unexpected fill, section 5.2
+``response_one_credit``   3            147,318      7         deadlock, section 5.3
+``clear_forwards_value``  1            6,684        0         victim data, section 5.4
+``victim_not_forwarded``  2            6,518        0         victim data, section 5.5
+========================= ============ ============ ========= ============================
+
+Larger sizes were tried and cut. Two banks at one stop with two lines did not
+finish in 300 s (3,580,000 states seen), and neither did the ring size with
+two lines per bank (3,570,000 states) or the pipeline with two sets
+(17,930,000 states). The ring size with accumulates finished with 2,861,649
+states in 149 s but made its counterexample run take 262 s, so accumulates
+were left out of it.
+
+3. What the models leave out
+============================
+
+The message model leaves out the following:
+
+- arbitration between banks, because each stop has one bank,
+- the eject buffer, which is folded into the ingress queue,
+- beats, DRAM timing, refresh and initialisation (a record, a write and a
+  fill are each one message),
+- credit return latency (a freed entry is a credit at once),
+- resets,
+- data in the ring size, and requests that a requester sends to the other
+  stop (each requester addresses its own stop, the longest path on a ring of
+  two).
+
+The pipeline model leaves out the following:
+
+- a second set, so the set compare of the forwarding mux is not exercised,
+- the DRAM, which is atomic (a miss writes its victim and reads its line at
+  e+2, and the fill returns in any later cycle),
+- the ingress queue behind its head and the ring,
+- lane masks (one lane, addend one),
+- resets and the tag sweep.
+
+Both models let a miss take any free token and any way that is not
+fill-pending, so their results hold for LRU and for any other choice.
+
+4. Findings and decisions
+=========================
+
+No counterexample was found on the protocol as specified at the sizes of
+section 2. Each broken rule of section 5 gives one. The points below were
+found or decided while writing the models, and the specification should
+state them.
+
+============================ ==================================================
+Point                        Decision or finding
+============================ ==================================================
+victim with one way invalid  The specification does not say. The models take
+                             either way that is not fill-pending, and the
+                             directed tests force the choice with a
+                             fill-pending way. An invalid way should be taken
+                             first.
+dirty bit                    Every valid line is dirty, because a miss
+                             allocates dirty and a read-and-clear leaves the
+                             line dirty. A clean victim is therefore always an
+                             invalid way.
+reached the PHY              This means that both write data beats have been
+                             sent, not only the write command. A read that
+                             passes queued write data gives the counterexample
+                             of section 5.1.
+token release                The token is freed when the fill loads the sum
+                             register (e+2). The fill reads the token table and
+                             clears fill-pending at e+1.
+token allocation             A miss takes only a token that is not outstanding.
+                             A wrapping counter without that check gives the
+                             race of section 5.2.
+stalled operation            It is decided at e+1, writes neither tag nor data,
+                             and is issued again in the next slot ahead of
+                             later requests.
+read-and-clear miss          It allocates with an empty mask, stays at the
+                             head, and hits once its fill has been added.
+response buffer              A requester consumes only the head of its stop's
+                             response buffer, in order. With that, responses
+                             need the two-credit injection rule (section 5.3).
+fill after an accumulate     The fill takes the accumulate's sum by forwarding,
+to a fill-pending line       and either order gives the same total.
+============================ ==================================================
+
+5. Counterexamples as directed tests
+====================================
+
+Each counterexample below is written as a test at the ``fac_top`` ports.
+Lines A (``19'h00a00``), B (``19'h01400``), C (``19'h01e00``) and X
+(``19'h02200``) all map to bank 0, set 0. Accumulates use mask ``8'h01`` and
+the lane 0 value given, and "wait" means until every miss has been filled
+(300 cycles are enough with the reset timing registers). Every test ends by
+reading and clearing each line it used and comparing the responses with the
+values given, and the PHY model checks that every read returns the last data
+written.
+
+5.1 Fill before eviction
+------------------------
+
+The model's trace issues the read of a line while the write data of its
+eviction is still queued. At the ports:
+
+1. Accumulate A (1) and B (1), then wait.
+2. Send accumulate C (1) and accumulate A (1) on consecutive cycles. C misses
+   and evicts A. A misses and evicts B, because C is fill-pending.
+3. On DFI, the read of A must follow both ``dfi_wrdata_en`` beats of the
+   write of A.
+4. Wait, then read and clear A, B and C. Expected: A 2, B 1, C 1.
+
+5.2 Token reuse
+---------------
+
+The model's trace gives a second miss the token of an outstanding one, and the
+first fill is then added into the second miss's line. At the ports:
+
+1. Send twelve accumulates on consecutive cycles to twelve uncached lines of
+   bank 0 with twelve different set indices, with lane 0 values 1 to 12.
+2. Wait, then read and clear the twelve lines. Expected: each response holds
+   its own line's value and no other.
+
+5.3 Response with one credit
+----------------------------
+
+On a ring of two stops, each stop filled the other's response buffer with its
+own responses using the last credit, and neither could forward. At the ports,
+with the testbench as the downstream stop:
+
+1. After reset, return one response credit on ``ring_out_credit[2]`` and hold
+   the rest.
+2. Accumulate A (1) and B (1) and wait. Then send read-and-clear requests for
+   A and B to this node, and one response (type 2) for another node, on
+   ``ring_in``.
+3. Expected: the forwarded response leaves on ``ring_out`` with the single
+   credit, and no response made by this node leaves while it holds fewer than
+   two response credits.
+4. Return three more credits. Expected: both responses leave, each holding 1.
+
+5.4 Read-and-clear forwarding its value
+---------------------------------------
+
+The model's trace forwards the value that a read-and-clear returned, and a
+miss in the next slot evicts the line with that value, so the value is counted
+twice. At the ports:
+
+1. Accumulate A (5) and X (1), wait, then accumulate A (0) so that X is the
+   least recently used way.
+2. Accumulate B (1). B misses and evicts X.
+3. While B is fill-pending, send on consecutive cycles a read-and-clear of
+   A, accumulate A (3) and accumulate C (1). C's only victim is A.
+4. Expected: the response holds 5, and the write of A on DFI carries 3 in
+   lane 0.
+5. Wait, then read and clear A, B, C and X. Expected: A 3, B 1, C 1, X 1.
+
+5.5 Victim written in the previous slot
+---------------------------------------
+
+The model's trace evicts a line whose new value was still in the sum register.
+At the ports:
+
+1. Accumulate A (5) and X (1), wait, then accumulate A (0).
+2. Accumulate B (1). B misses and evicts X.
+3. While B is fill-pending, send accumulate A (3) and accumulate C (1) on
+   consecutive cycles. C evicts A in the slot after A was written.
+4. Expected: the write of A on DFI carries 8 in lane 0.
+5. Wait, then read and clear A, B, C and X. Expected: A 8, B 1, C 1, X 1.
+
+6. Running
+==========
+
+``make model`` (or ``make -C model``) builds every run under
+``build/model/`` and fails when rumur is missing, when a check finds an error,
+when a run does not finish in 300 s, or when a broken variant gives no
+counterexample. ``make -C model check`` runs the three checks alone, and
+``make -C model counterexamples`` the five variants. Each run prints its state
+count and time. The runs are outside CI, and two of them can run side by side
+with ``-j2``.
+
+A variant is selected by the ``VARIANT`` constant of each model, and a size by
+its other constants. The makefile copies the model to ``build/model/`` and
+sets those constants there, so the checked-in models always hold the
+specified protocol at the memory size.
