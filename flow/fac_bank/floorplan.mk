@@ -1,0 +1,33 @@
+# ------------------------------------------------------------------------------
+# floorplan.mk : fac_bank outline and floorplan targets
+# ------------------------------------------------------------------------------
+
+# Height is 0.024 um above a multiple of the 0.048 um M4 pitch, so east-edge
+# pins stay on the top's M4 tracks in the R0, MX, MY and R180 copies.
+export DIE_AREA  = 0 0 124.000 97.992
+
+# Rows start one row above the die edge, so the bottom rail keeps its vias.
+export CORE_AREA = 0 0.270 124.000 97.740
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# The ring-side port sits next to the spine and the DRAM-side port above it.
+export PIN_PLAN = {eject_valid eject_data* eject_credit resp_valid resp_data* resp_credit} east  0 32 \
+                  {miss_valid miss_data* miss_credit fill_valid fill_data*}                 east 34 66 \
+                  {clk rst_n test_mode scan_en scan_in* scan_out*}                          east 70 82
+
+# ------------------------------------------------------------------------------
+# Targets held by scripts/check_floorplan.tcl
+# ------------------------------------------------------------------------------
+
+export CHECK_UTILIZATION       = 53
+export CHECK_UTILIZATION_SLACK = 12
+export CHECK_MACRO_ORIENT      = fakeram_256x128 MY fakeram7_128x64 MY
+export CHECK_TOP_LAYER         = M6
+export CHECK_CHAINS            = 4
+
+
+# Bank copies at the top: orientation and y origin in um (NW, NE, SW, SE)
+export CHECK_TOP_COPIES = R0 109.968 MY 109.968 MX 0 R180 0

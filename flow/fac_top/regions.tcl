@@ -1,0 +1,56 @@
+# ------------------------------------------------------------------------------
+# regions.tcl : ring edge registers fenced beside their pins
+# ------------------------------------------------------------------------------
+
+# The west and east ring registers are fenced into the edge channels next to
+# the ring pins, so each 420 ps port budget is spent on the neighbour's wire.
+# The fence is only as tall as 40% utilisation needs, and leaves the spine
+# free for the port buffers. End caps, taps and flops upsized by repair take
+# the rest, and at 55% the legaliser left 23 flops outside.
+
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+
+proc fence_registers { side prefix channel_low_x channel_high_x } {
+  set block [ord::get_db_block]
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [string match $prefix [$inst getName]] && [$master isSequential] } {
+      lappend members $inst
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+    }
+  }
+  if { [llength $members] == 0 } {
+    utl::error FLW 970 "no registers match $prefix"
+  }
+
+  set width  [expr {($channel_high_x - $channel_low_x) / double($::dbu)}]
+  set height [expr {max(36.0, $area / (0.40 * $width))}]
+  set center [expr {[[$block getDieArea] yMax] / 2}]
+  set low_y  [expr {round($center - $height * $::dbu / 2)}]
+  set high_y [expr {round($center + $height * $::dbu / 2)}]
+
+  set region [odb::dbRegion_create $block ${side}_ring]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $channel_low_x $low_y $channel_high_x $high_y
+  set group [odb::dbGroup_create $region ${side}_ring]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 971 "$side ring fence: [llength $members] registers, [format %.0f $area] um2 in [format %.1f $width] x [format %.1f $height] um"
+}
+
+# ------------------------------------------------------------------------------
+# Edge channels, between the die edge and the row halo of the banks
+# ------------------------------------------------------------------------------
+
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $::dbu)}]
+set die  [$block getDieArea]
+
+set west_bank [[$block findInst u_bank0] getBBox]
+fence_registers west {u_ring_west.*} [$die xMin] [expr {[$west_bank xMin] - $halo}]
+
+set east_bank [[$block findInst u_bank1] getBBox]
+fence_registers east {u_ring_east.*} [expr {[$east_bank xMax] + $halo}] [$die xMax]

@@ -1,0 +1,130 @@
+# ------------------------------------------------------------------------------
+# flow.mk : partition flow targets with content stamps
+# ------------------------------------------------------------------------------
+
+# Each stage keeps the sha256 of its inputs (files, the previous stage's stamp
+# and its own ORFS command line) in build/flow/<level>/stamps. A stage whose
+# stamp matches is skipped, whatever the file dates say.
+#
+# Pin placement keeps the floorplan's pins only while FOOTPRINT_TCL is set,
+# and the place stage erases floorplan variables, so KEEP_VARS=1 is given to
+# that one step.
+#
+# Set GATE_BREAK=sdc, unconstrained, macro or supply to show the matching gate
+# failing, and CHECK_BREAK=1 to show scripts/check_floorplan.tcl failing.
+
+FLOW_HOME   ?= /opt/orfs/flow
+FLOW_CORES  ?= 4
+FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+GATE_BREAK  ?=
+CHECK_BREAK ?=
+PYTHON_EXE  ?= python3
+
+# The platform overwrites DONT_USE_CELLS from a design config, so the list
+# is given on the command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+COMMON_RTL = $(FLOW_ROOT)/rtl/common/fac_pkg.sv \
+             $(filter-out %/fac_pkg.sv,$(wildcard $(FLOW_ROOT)/rtl/common/fac_*.sv))
+
+BANK_RTL ?= $(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/bank/*.sv)
+BANK_SDC ?= $(FLOW_ROOT)/constraints/fac_bank.func.sdc
+DRAM_RTL ?= $(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/dram/*.sv)
+DRAM_SDC ?= $(FLOW_ROOT)/constraints/fac_dram.func.sdc
+
+FLOORPLAN_HOOKS = pins.tcl scan_swap.tcl macro_keepout.tcl pdn.tcl tapcell.tcl
+GPL_HOOKS       = post_global_place.tcl scan_stitch.tcl
+PLACE_HOOKS     = place_report.tcl
+
+# ------------------------------------------------------------------------------
+# Stage runner
+# ------------------------------------------------------------------------------
+
+# $(1) work folder, $(2) stage, $(3) previous stage, $(4) input files,
+# $(5) command
+define run_stage
+	@mkdir -p $(1)/stamps
+	@hash=$$( (cat $(4) $(1)/stamps/$(3).sha 2>/dev/null; echo '$(5)') | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(1)/stamps/$(2).sha 2>/dev/null)" ]; then \
+	  echo "$(2): inputs unchanged, skipped"; \
+	else \
+	  rm -f $(1)/stamps/$(2).sha; \
+	  echo "$(2): running"; \
+	  start=$$(date +%s); \
+	  ( $(5) ) > $(1)/$(2).log 2>&1 || { tail -40 $(1)/$(2).log; echo "$(2): FAILED, see $(1)/$(2).log"; exit 1; }; \
+	  echo "$(2): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(1)/stamps/$(2).sha; \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Partition rules
+# ------------------------------------------------------------------------------
+
+# $(1) target prefix, $(2) level, $(3) RTL variable, $(4) SDC variable,
+# $(5) macro LEFs
+define partition_rules
+
+$(1)_WORK    = $(FLOW_ROOT)/build/flow/$(2)
+$(1)_RESULTS = $$($(1)_WORK)/results/asap7/$(2)/base
+$(1)_SYNTH_INPUTS     = $(FLOW_ROOT)/flow/synth.mk $(FLOW_ROOT)/flow/$(2)/config.mk
+$(1)_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.mk $(FLOW_ROOT)/flow/$(2)/floorplan.mk \
+                        $$(addprefix $(FLOW_ROOT)/flow/scripts/,$(2)_macros.tcl $(FLOORPLAN_HOOKS))
+$(1)_GPL_INPUTS       = $(FLOW_ROOT)/flow/place.mk $$(addprefix $(FLOW_ROOT)/flow/scripts/,$(GPL_HOOKS))
+$(1)_PLACE_INPUTS     = $$(addprefix $(FLOW_ROOT)/flow/scripts/,$(PLACE_HOOKS))
+$(1)_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(2)/config.mk \
+               WORK_HOME=$$($(1)_WORK) NUM_CORES=$(FLOW_CORES) \
+               "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
+               "VERILOG_FILES=$$(abspath $$($(3)))" SDC_FILE=$$(abspath $$($(4)))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-gate $(1)-place $(1)-check $(1)-image $(1)-clean
+
+$(1)-synth:
+	@test -n "$$(filter %/$(2).sv,$$($(3)))" || { echo "$(2): no RTL for $(2)"; exit 1; }
+	@test -f $$($(4)) || { echo "$(2): no SDC at $$($(4))"; exit 1; }
+	$$(call run_stage,$$($(1)_WORK),1_synth,,$$($(3)) $$($(4)) $$($(1)_SYNTH_INPUTS),$$($(1)_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ cells$$$$" $$($(1)_WORK)/reports/asap7/$(2)/base/synth_stat.txt | \
+	  awk '{print "$(2): " $$$$1 " cells, " $$$$2 " um2 after synthesis"}'
+
+$(1)-floorplan: $(1)-synth
+	$$(call run_stage,$$($(1)_WORK),2_floorplan,1_synth,$$($(1)_FLOORPLAN_INPUTS),$$($(1)_ORFS) do-floorplan)
+
+$(1)-gpl: $(1)-floorplan
+	$$(call run_stage,$$($(1)_WORK),3_gpl,2_floorplan,$$($(1)_GPL_INPUTS),$$($(1)_ORFS) do-3_1_place_gp_skip_io && $$($(1)_ORFS) KEEP_VARS=1 do-3_2_place_iop && $$($(1)_ORFS) do-3_3_place_gp)
+	$$(MAKE) --no-print-directory $(1)-gate
+
+# Runs every time: it reads the committed SDC and is quick.
+$(1)-gate:
+	@$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/gate_checks.tcl \
+	  RUN_LOG_NAME_STEM=3_gate GATE_ODB=3_3_place_gp.odb GATE_SDC=$$($(4)) \
+	  GATE_BREAK=$(GATE_BREAK) > $$($(1)_WORK)/3_gate.log 2>&1; status=$$$$?; \
+	  grep -E "GATE|not found|open supply|Error" $$($(1)_WORK)/3_gate.log; exit $$$$status
+
+$(1)-place: $(1)-gpl
+	$$(call run_stage,$$($(1)_WORK),3_place,3_gpl,$$($(1)_PLACE_INPUTS),$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	@grep -E "^(wns|tns|worst path|  (startpoint|endpoint))" $$($(1)_WORK)/reports/asap7/$(2)/base/3_place_timing.rpt || true
+
+$(1)-check:
+	@$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=3_check CHECK_ODB=$$(or $$(CHECK_ODB),3_3_place_gp.odb) \
+	  CHECK_BREAK=$(CHECK_BREAK) > $$($(1)_WORK)/3_check.log 2>&1; status=$$$$?; \
+	  grep -E "^(CHECK|FLOORPLAN)|Error" $$($(1)_WORK)/3_check.log; exit $$$$status
+
+$(1)-image:
+	@ODB_FILE=$$($(1)_RESULTS)/3_place.odb DEF_FILE=$$($(1)_WORK)/3_place.def \
+	  openroad -no_init -no_splash -exit $(FLOW_HOME)/scripts/write_def.tcl > $$($(1)_WORK)/image.log 2>&1
+	@LAYOUT_DEF=$$($(1)_WORK)/3_place.def LAYOUT_PNG=$$($(1)_WORK)/$(2)_placed.png \
+	  LAYOUT_LEFS="$(LAYOUT_LEFS) $(5)" $(PYTHON_EXE) $(FLOW_ROOT)/flow/scripts/save_layout.py
+
+$(1)-clean:
+	rm -rf $$($(1)_WORK)/stamps
+
+endef
+
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS  = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(eval $(call partition_rules,bank,fac_bank,BANK_RTL,BANK_SDC,$(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram7_128x64.lef))
+$(eval $(call partition_rules,dram,fac_dram,DRAM_RTL,DRAM_SDC,$(PLATFORM_LEF)/fakeram7_64x256.lef))

@@ -1,0 +1,143 @@
+# ------------------------------------------------------------------------------
+# scan_stitch.tcl : four scan chains ordered by placed location
+# ------------------------------------------------------------------------------
+
+# Runs after global placement, when the scan flops have locations. Flops are
+# split into four bands of equal count from south to north, and each band is
+# walked in strips that alternate direction. scan_out is tied low in the RTL,
+# so its tie cell is removed and the port (or the port buffer) is moved onto
+# the last flop of its chain.
+
+set block        [ord::get_db_block]
+set dbu          [$block getDbUnitsPerMicron]
+set chain_count  4
+set strip_height [expr {5.4 * $dbu}]
+
+# A chain must not end on the first stage of a synchroniser, whose output can
+# be metastable in capture.
+set ::sync_first_patterns {*.stage_first* *.sync_first*}
+
+proc inst_center { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_sync_first { inst } {
+  foreach pattern $::sync_first_patterns {
+    if { [string match $pattern [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc driver_of { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer { inst } {
+  return [string match BUFx* [[$inst getMaster] getName]]
+}
+
+# ------------------------------------------------------------------------------
+# Scan flops by band
+# ------------------------------------------------------------------------------
+
+set flops {}
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    lappend flops [list $inst {*}[inst_center $inst]]
+  }
+}
+if { [llength $flops] < $chain_count } {
+  utl::error FLW 930 "only [llength $flops] scan flops found"
+}
+
+set flops     [lsort -integer -index 2 $flops]
+set band_size [expr {int(ceil([llength $flops] / double($chain_count)))}]
+
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set band [lrange $flops [expr {$chain * $band_size}] [expr {($chain + 1) * $band_size - 1}]]
+  set strips [dict create]
+  foreach entry $band {
+    dict lappend strips [expr {int([lindex $entry 2] / $strip_height)}] $entry
+  }
+  set order {}
+  set eastward 1
+  foreach strip [lsort -integer [dict keys $strips]] {
+    set members [lsort -integer -index 1 [dict get $strips $strip]]
+    if { !$eastward } {
+      set members [lreverse $members]
+    }
+    foreach entry $members {
+      lappend order [lindex $entry 0]
+    }
+    set eastward [expr {!$eastward}]
+  }
+
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index > 0 && [is_sync_first [lindex $order $index]]} {incr index -1} {}
+  if { $index != $last } {
+    set tail [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $tail
+  }
+  lappend chains $order
+}
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+
+set chain 0
+foreach order $chains {
+  # scan input, past any port buffer
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set loads [$net getITerms]
+  if { [llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]] } {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  [[lindex $order 0] findITerm SI] connect $net
+
+  # flop to flop
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set previous [[lindex $order [expr {$index - 1}]] findITerm QN]
+    [[lindex $order $index] findITerm SI] connect [$previous getNet]
+  }
+
+  # scan output, back through any port buffer to the tie cell
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set net   [$bterm getNet]
+  set load  $bterm
+  set driver [driver_of $net]
+  while { $driver != "NULL" && [is_buffer [$driver getInst]] } {
+    set load [[$driver getInst] findITerm A]
+    set net  [$load getNet]
+    set driver [driver_of $net]
+  }
+  if { $driver == "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]] } {
+    utl::error FLW 931 "scan_out\[$chain\] is not tied low in the netlist"
+  }
+
+  set tail_net [[[lindex $order end] findITerm QN] getNet]
+  if { $load == $bterm } {
+    $bterm disconnect
+    $bterm connect $tail_net
+  } else {
+    $load disconnect
+    $load connect $tail_net
+  }
+  if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+
+  utl::info FLW 932 "scan chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
+  incr chain
+}

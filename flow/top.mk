@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------------------
+# top.mk : fac_top flow targets with content stamps
+# ------------------------------------------------------------------------------
+
+# Stages reuse run_stage from flow.mk, so a stage is run again when the
+# content of its inputs, the previous stage's stamp or its command changes.
+#
+# Set TOP_CHECK_BREAK=track or bump to see the floorplan check fail once, and
+# TOP_PARTITION_VIEWS=planned to build on the planned partition views even
+# where a placed partition exists.
+
+TOP_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+ifeq ($(origin run_stage),undefined)
+include $(TOP_MK_DIR)/flow.mk
+endif
+
+TOP_CHECK_BREAK     ?=
+TOP_PARTITION_VIEWS ?= placed
+
+TOP_FLOW     = $(FLOW_ROOT)/flow/fac_top
+TOP_WORK     = $(FLOW_ROOT)/build/flow/fac_top
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/fac_top/base
+TOP_REPORTS  = $(TOP_WORK)/reports/asap7/fac_top/base
+TOP_ABSTRACT = $(TOP_WORK)/abstract
+
+TOP_RTL = $(FLOW_ROOT)/rtl/common/fac_pkg.sv \
+          $(filter-out %/fac_pkg.sv $(wildcard $(FLOW_ROOT)/rtl/common/fac_sram_*.sv),$(wildcard $(FLOW_ROOT)/rtl/common/fac_*.sv)) \
+          $(wildcard $(FLOW_ROOT)/rtl/top/*.sv)
+TOP_SDC = $(FLOW_ROOT)/constraints/fac_top.func.sdc
+
+TOP_INPUTS = $(FLOW_ROOT)/flow/synth.mk $(TOP_FLOW)/config.mk
+TOP_VIEWS  = $(addprefix $(TOP_ABSTRACT)/,fac_bank.lef fac_bank.lib fac_dram.lef fac_dram.lib) \
+             $(wildcard $(FLOW_ROOT)/macros/dram_phy/dram_phy.lef $(FLOW_ROOT)/macros/dram_phy/dram_phy_ss.lib)
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+           WORK_HOME=$(TOP_WORK) NUM_CORES=$(FLOW_CORES) \
+           "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
+           "VERILOG_FILES=$(TOP_RTL)" SDC_FILE=$(TOP_SDC)
+
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pdn_dll.tcl bumps.csv) \
+                      $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
+TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/scan_stitch.tcl
+TOP_PLACE_HOOKS     = $(FLOW_ROOT)/flow/scripts/place_report.tcl
+
+.PHONY: top-abstract top-synth top-floorplan top-gpl top-gate top-place top-check top-image top-clean
+
+# ------------------------------------------------------------------------------
+# Partition views
+# ------------------------------------------------------------------------------
+
+# A placed partition gives its abstract LEF and slow Liberty view. Until it
+# is placed, placeholder.tcl writes the planned outline and pin windows.
+# $(1) level, $(2) source folder of its RTL
+define top_view_rule
+$(1)_PLACED = $$(if $$(filter placed,$(TOP_PARTITION_VIEWS)),$$(wildcard $(FLOW_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/3_place.odb))
+
+top-abstract-$(1):
+	@mkdir -p $(TOP_ABSTRACT)
+ifneq ($$($(1)_PLACED),)
+	$$(call run_stage,$(TOP_WORK),view_$(1),,$$($(1)_PLACED) $(FLOW_ROOT)/constraints/$(1).func.sdc $(TOP_FLOW)/abstract.tcl,$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/abstract.tcl RUN_LOG_NAME_STEM=view_$(1) ABSTRACT_DESIGN=$(1) ABSTRACT_ODB=$$($(1)_PLACED) ABSTRACT_SDC=$(FLOW_ROOT)/constraints/$(1).func.sdc ABSTRACT_DIR=$(TOP_ABSTRACT))
+else
+	$$(call run_stage,$(TOP_WORK),view_$(1),,$(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/$(2)/*.sv) $(TOP_FLOW)/placeholder.tcl,env PROJECT_DIR=$(FLOW_ROOT) ABSTRACT_DIR=$(TOP_ABSTRACT) PLACEHOLDERS=$(1) FLOW_HOME=$(FLOW_HOME) yosys -q -c $(TOP_FLOW)/placeholder.tcl)
+endif
+endef
+
+$(eval $(call top_view_rule,fac_bank,bank))
+$(eval $(call top_view_rule,fac_dram,dram))
+
+top-abstract: top-abstract-fac_bank top-abstract-fac_dram
+	@for view in fac_bank fac_dram; do \
+	  grep -q "^MACRO $$view" $(TOP_ABSTRACT)/$$view.lef || { echo "top: no LEF for $$view"; exit 1; }; \
+	  head -3 $(TOP_ABSTRACT)/$$view.lef | grep -q placeholder && echo "top: $$view from its planned outline" || echo "top: $$view from its placed database"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+top-synth: top-abstract
+	@test -f $(TOP_SDC) || { echo "fac_top: no SDC at $(TOP_SDC)"; exit 1; }
+	$(call run_stage,$(TOP_WORK),1_synth,,$(TOP_RTL) $(TOP_SDC) $(TOP_INPUTS) $(TOP_VIEWS),$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+	@awk '/ cells$$/ && !total { total = $$1; area = $$2 } \
+	  / (fac_bank|fac_dram|dram_phy)$$/ && !($$3 in seen) { seen[$$3] = 1; blocks += $$1; block_area += $$2 } \
+	  END { printf "fac_top: %d cells of its own, %.0f um2 after synthesis\n", total - blocks, area - block_area }' \
+	  $(TOP_REPORTS)/synth_stat.txt
+
+top-floorplan: top-synth
+	$(call run_stage,$(TOP_WORK),2_floorplan,1_synth,$(TOP_FLOW)/config.mk $(TOP_FLOORPLAN_HOOKS),$(TOP_ORFS) do-floorplan)
+
+top-gpl: top-floorplan
+	$(call run_stage,$(TOP_WORK),3_gpl,2_floorplan,$(TOP_GPL_HOOKS),$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(MAKE) --no-print-directory top-gate
+
+top-place: top-gpl
+	$(call run_stage,$(TOP_WORK),3_place,3_gpl,$(TOP_PLACE_HOOKS),$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	@grep -E "^(wns|tns|worst path|  (startpoint|endpoint))" $(TOP_REPORTS)/3_place_timing.rpt || true
+	$(MAKE) --no-print-directory top-image
+
+# ------------------------------------------------------------------------------
+# Checks and picture
+# ------------------------------------------------------------------------------
+
+# Both run every time and are quick. The session's own status is kept, since
+# the filter on its log would hide a failure.
+top-gate:
+	@$(TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/gate_checks.tcl \
+	  RUN_LOG_NAME_STEM=3_gate GATE_ODB=3_3_place_gp.odb GATE_SDC=$(TOP_SDC) \
+	  GATE_BREAK=$(GATE_BREAK) > $(TOP_WORK)/gate.log 2>&1; status=$$?; \
+	  grep -E "GATE|STA-|open supply|Error" $(TOP_WORK)/gate.log; exit $$status
+
+top-check:
+	@$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/check_top.tcl \
+	  RUN_LOG_NAME_STEM=2_check CHECK_ODB=2_floorplan.odb TOP_CHECK_BREAK=$(TOP_CHECK_BREAK) \
+	  > $(TOP_WORK)/check.log 2>&1; status=$$?; \
+	  grep -E "^(TOPCHECK|off track|bump off)|Error" $(TOP_WORK)/check.log; exit $$status
+
+top-image:
+	@$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/layout_dump.tcl RUN_LOG_NAME_STEM=3_image \
+	  LAYOUT_DUMP=$(TOP_WORK)/layout.txt > $(TOP_WORK)/image.log 2>&1 && \
+	  klayout -b -r $(TOP_FLOW)/layout_image.py -rd dump=$(TOP_WORK)/layout.txt \
+	  -rd png=$(TOP_WORK)/fac_top_placed.png >> $(TOP_WORK)/image.log 2>&1 || \
+	  { tail $(TOP_WORK)/image.log; exit 1; }
+	@echo "fac_top: picture in $(TOP_WORK)/fac_top_placed.png"
+
+top-clean:
+	rm -rf $(TOP_WORK)/stamps
