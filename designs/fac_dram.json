@@ -8,14 +8,17 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "fac_tb",
-    "files": ["rtl/bank/*.sv", "rtl/top/*.sv", "tb/fac_tb.sv"],
+    "files": ["rtl/bank/*.sv", "rtl/top/*.sv", "tb/fac_ref_model.sv", "tb/fac_tb.sv"],
     "inc": ["tb"],
     "instance": "dut.u_dram",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=misses",
+                 "+test=reset_clk"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/fac_ref_model.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": ["fakeram7_64x256", "fakeram_256x128", "fakeram7_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/fac_dram/config.mk", "sdc": ["constraints/fac_dram.func.sdc"]},
   "goal": {"figure": null, "claimed": null},

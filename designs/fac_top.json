@@ -10,15 +10,25 @@
   "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "fac_tb",
-    "files": ["tb/fac_tb.sv"],
+    "files": ["tb/fac_ref_model.sv", "tb/fac_tb.sv"],
     "inc": ["tb"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=misses",
+                 "+test=read_clear",
+                 "+test=credits",
+                 "+test=config",
+                 "+test=reset_clk",
+                 "+test=reset_cfg",
+                 "+test=hazards",
+                 "+test=pass_local",
+                 "+test=mixed"],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/fac_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeram7_64x256", "dram_phy"],
+  "macros": ["fac_bank", "fac_dram", "fakeram_256x128", "fakeram7_128x64", "fakeram7_64x256", "dram_phy"],
   "platform": "asap7",
   "flow": {"config": "flow/fac_top/config.mk", "sdc": ["constraints/fac_top.func.sdc"]},
   "goal": {"figure": "accumulates_per_kcycle", "claimed": null},

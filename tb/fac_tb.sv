@@ -1,0 +1,1724 @@
+// -----------------------------------------------------------------------------
+// fac_tb.sv : self-checking top-level testbench of fac_top
+// -----------------------------------------------------------------------------
+
+module fac_tb;
+
+  import fac_pkg::*;
+  import fac_ref_pkg::*;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+
+  real  period_ns;
+  logic clk       = 1'b0;
+  logic cfg_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  initial begin
+    period_ns = 0.9375;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  longint cycle     = 0;
+  longint cfg_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_cycle <= cfg_cycle + 1;
+  end
+
+  // The neighbours release their reset through the same four stages as the
+  // design, so both ends of a link leave reset on the same edge.
+  logic ring_sync_first = 1'b0;
+  logic ring_sync_second = 1'b0;
+  logic ring_hold_first = 1'b0;
+  logic neighbour_rst_n = 1'b0;
+  logic neighbour_rst_q = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_sync_first  <= 1'b0;
+      ring_sync_second <= 1'b0;
+    end else begin
+      ring_sync_first  <= 1'b1;
+      ring_sync_second <= ring_sync_first;
+    end
+  end
+
+  always @(posedge clk) begin
+    ring_hold_first <= ring_sync_second;
+    neighbour_rst_n <= ring_hold_first;
+    neighbour_rst_q <= neighbour_rst_n;
+  end
+
+  logic cfg_sync_first = 1'b0;
+  logic cfg_sync_second = 1'b0;
+  logic cfg_hold_first = 1'b0;
+  logic cfg_node_rst_n = 1'b0;
+  logic cfg_node_rst_q = 1'b0;
+
+  always @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_sync_first  <= 1'b0;
+      cfg_sync_second <= 1'b0;
+    end else begin
+      cfg_sync_first  <= 1'b1;
+      cfg_sync_second <= cfg_sync_first;
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_hold_first <= cfg_sync_second;
+    cfg_node_rst_n <= cfg_hold_first;
+    cfg_node_rst_q <= cfg_node_rst_n;
+  end
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic                ring_in_valid;
+  logic [FLIT_W-1:0]   ring_in_flit;
+  logic [CLASSES-1:0]  ring_in_credit;
+  logic                ring_out_valid;
+  logic [FLIT_W-1:0]   ring_out_flit;
+  logic [CLASSES-1:0]  ring_out_credit;
+  logic                cfg_in_valid;
+  logic [CFG_W-1:0]    cfg_in_data;
+  logic                cfg_out_valid;
+  logic [CFG_W-1:0]    cfg_out_data;
+  logic [23:0]         scan_out;
+
+  fac_top dut (
+    .clk             (clk),
+    .cfg_clk         (cfg_clk),
+    .rst_n           (rst_n),
+    .cfg_rst_n       (cfg_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_flit    (ring_in_flit),
+    .ring_in_credit  (ring_in_credit),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_flit   (ring_out_flit),
+    .ring_out_credit (ring_out_credit),
+    .cfg_in_valid    (cfg_in_valid),
+    .cfg_in_data     (cfg_in_data),
+    .cfg_out_valid   (cfg_out_valid),
+    .cfg_out_data    (cfg_out_data),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (24'd0),
+    .scan_out        (scan_out)
+  );
+
+  // ===========================================================================
+  // Scoreboard state
+  // ===========================================================================
+
+  fac_ref_model model = new();
+
+  logic [2:0] dut_node  = 3'd0;
+  logic [2:0] next_node = 3'd1;
+
+  int     errors          = 0;
+  bit     checks_on       = 1'b0;
+  longint watchdog_cycles = 200000;
+  string  test_name;
+
+  typedef struct {
+    flit_t  flit;
+    bit     forwarded;
+  } send_item_t;
+
+  typedef struct {
+    flit_t  flit;
+    longint in_cycle;
+    longint responses_before;
+  } pass_item_t;
+
+  typedef struct {
+    int     line;
+    logic [2:0] requester;
+    line_t  result;
+    bit     known;
+    longint in_cycle;
+  } response_item_t;
+
+  send_item_t     up_local [$];
+  send_item_t     up_transit [$];
+  send_item_t     up_response [$];
+  int             up_turn = 0;
+  pass_item_t     transit_expect [$];
+  pass_item_t     forward_expect [$];
+  response_item_t response_expect [$];
+
+  int  transit_serial   = 0;
+  int  forward_serial   = 0;
+
+  // counts
+  int  sent_local       = 0;
+  int  sent_transit     = 0;
+  int  sent_forward     = 0;
+  int  sent_dropped     = 0;
+  int  checked_transit  = 0;
+  int  checked_forward  = 0;
+  int  checked_response = 0;
+  int  lost_in_reset    = 0;
+  longint responses_out = 0;
+  longint response_history [64];
+
+  // throughput window
+  bit     measuring       = 1'b0;
+  int     measured        = 0;
+  longint first_send      = 0;
+  longint last_send       = 0;
+
+  // pass-through latency
+  bit     latency_check   = 1'b0;
+  int     latency_base    = 3;
+  int     latency_last    = 0;
+  int     latency_max     = 0;
+  longint response_latency = 0;
+
+  // back-pressure seen, per class
+  longint west_blocked [CLASSES];
+  longint east_empty   [CLASSES];
+  longint credits_in_cfg_reset = 0;
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= 20) begin
+      $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
+    end
+  endfunction
+
+  function automatic void conclude();
+    $display("counts: local %0d transit %0d forwarded %0d dropped %0d", sent_local, sent_transit,
+             sent_forward, sent_dropped);
+    $display("checked: responses %0d transit %0d forwarded %0d lost in reset %0d",
+             checked_response, checked_transit, checked_forward, lost_in_reset);
+    $display("model: accumulates %0d read-and-clears %0d first touches %0d", model.accumulates,
+             model.read_clears, model.first_touches);
+    $display("run %s: %0d errors, %0d cycles", test_name, errors, cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) begin
+      error($sformatf("watchdog after %0d cycles", watchdog_cycles));
+      conclude();
+    end
+    if (errors >= 25) begin
+      conclude();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard entry at the west port
+  // ---------------------------------------------------------------------------
+
+  function automatic void record_sent(input flit_t flit);
+    pass_item_t     pass;
+    response_item_t response;
+    int             line;
+    logic [1:0]     kind;
+    kind             = kind_of(flit);
+    line             = int'(line_address_of(flit));
+    pass.flit        = flit;
+    pass.in_cycle    = cycle + 1;
+    pass.responses_before = response_history[(cycle - 12) % 64];
+
+    if (destination_of(flit) != dut_node) begin
+      if (kind == FLIT_RESPONSE) begin
+        forward_expect.push_back(pass);
+        sent_forward++;
+      end else begin
+        transit_expect.push_back(pass);
+        sent_transit++;
+      end
+      return;
+    end
+
+    case (kind)
+      FLIT_ACCUMULATE: begin
+        model.accumulate(line, flit[MASK_HI:MASK_LO], flit[LINE_W-1:0]);
+        sent_local++;
+        if (measuring) begin
+          if (measured == 0) begin
+            first_send = cycle;
+          end
+          last_send = cycle;
+          measured++;
+        end
+      end
+      FLIT_READ_CLEAR: begin
+        response.line      = line;
+        response.requester = flit[2:0];
+        response.in_cycle  = cycle + 1;
+        model.read_clear(line, response.result, response.known);
+        response_expect.push_back(response);
+        sent_local++;
+      end
+      default: begin
+        model.drops++;
+        sent_dropped++;
+      end
+    endcase
+  endfunction
+
+  // ===========================================================================
+  // Upstream neighbour
+  // ===========================================================================
+
+  int up_credits [CLASSES];
+
+  function automatic flit_t random_flit();
+    flit_t flit;
+    for (int word = 0; word < FLIT_W / 32; word++) begin
+      flit[32*word +: 32] = $urandom;
+    end
+    return flit;
+  endfunction
+
+  function automatic int queued();
+    return up_local.size() + up_transit.size() + up_response.size();
+  endfunction
+
+  function automatic bit head_ready(input int class_index, output send_item_t item);
+    int needed;
+    case (class_index)
+      CLASS_LOCAL: begin
+        if (up_local.size() == 0) return 1'b0;
+        item = up_local[0];
+      end
+      CLASS_TRANSIT: begin
+        if (up_transit.size() == 0) return 1'b0;
+        item = up_transit[0];
+      end
+      default: begin
+        if (up_response.size() == 0) return 1'b0;
+        item = up_response[0];
+      end
+    endcase
+    needed = item.forwarded ? 1 : 2;
+    if (up_credits[class_index] < needed) begin
+      west_blocked[class_index]++;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    send_item_t item;
+    int         class_index;
+    bit         sent;
+
+    ring_in_valid <= 1'b0;
+    ring_in_flit  <= random_flit();
+
+    if (checks_on && !neighbour_rst_q && ring_in_credit != '0) begin
+      error($sformatf("ring_in_credit %b during rst_n", ring_in_credit));
+    end
+
+    if (!neighbour_rst_n) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        up_credits[c] = 0;
+      end
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (ring_in_credit[c]) begin
+          up_credits[c]++;
+          if (!cfg_node_rst_q) begin
+            credits_in_cfg_reset++;
+          end
+          if (up_credits[c] > RING_FIFO_DEPTH) begin
+            error($sformatf("ring_in_credit class %0d returned beyond %0d", c, RING_FIFO_DEPTH));
+          end
+        end
+      end
+
+      // Classes take turns. A flit that the neighbour forwards may take the
+      // last credit, a flit that it injects needs two.
+      sent = 1'b0;
+      for (int offset = 0; offset < CLASSES && rst_n && !sent; offset++) begin
+        class_index = (up_turn + offset) % CLASSES;
+        if (head_ready(class_index, item)) begin
+          ring_in_valid <= 1'b1;
+          ring_in_flit  <= item.flit;
+          up_credits[class_index]--;
+          case (class_index)
+            CLASS_LOCAL:   void'(up_local.pop_front());
+            CLASS_TRANSIT: void'(up_transit.pop_front());
+            default:       void'(up_response.pop_front());
+          endcase
+          record_sent(item.flit);
+          up_turn = class_index + 1;
+          sent    = 1'b1;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Downstream neighbour
+  // ===========================================================================
+
+  int  down_held    [CLASSES];
+  int  down_fill    [CLASSES];
+  int  down_initial [CLASSES];
+  int  drain_percent [CLASSES] = '{100, 100, 100};
+  bit  flushed      = 1'b0;
+
+  function automatic void flush_expectations();
+    lost_in_reset += transit_expect.size() + forward_expect.size() + response_expect.size();
+    transit_expect.delete();
+    forward_expect.delete();
+    response_expect.delete();
+    model.lose_cache();
+  endfunction
+
+  function automatic void check_response(input flit_t flit, input int visible);
+    int    line;
+    int    index;
+    flit_t expected;
+    line  = int'(line_address_of(flit));
+    index = -1;
+    if (visible < 2) begin
+      error($sformatf("local response sent with %0d response credits", visible));
+    end
+    for (int i = 0; i < response_expect.size(); i++) begin
+      if (response_expect[i].line == line) begin
+        index = i;
+        break;
+      end
+    end
+    if (index < 0) begin
+      error($sformatf("unexpected response, line %05h flit %072h", line, flit));
+      return;
+    end
+    expected = make_flit(FLIT_RESPONSE, response_expect[index].requester, 8'hff,
+                         address_t'(line), response_expect[index].result);
+    if (!response_expect[index].known) begin
+      expected[LINE_W-1:0] = flit[LINE_W-1:0];
+    end
+    if (flit !== expected) begin
+      error($sformatf("response line %05h: expected %072h seen %072h", line, expected, flit));
+    end
+    response_latency = cycle - response_expect[index].in_cycle;
+    response_expect.delete(index);
+    checked_response++;
+    responses_out++;
+  endfunction
+
+  function automatic void check_pass(input flit_t flit, ref pass_item_t queue [$], input string name);
+    int latency;
+    int allowance;
+    if (queue.size() == 0) begin
+      error($sformatf("unexpected %s flit %072h", name, flit));
+      return;
+    end
+    if (flit !== queue[0].flit) begin
+      error($sformatf("%s flit out of order or changed: expected %072h seen %072h", name,
+                      queue[0].flit, flit));
+    end
+    latency      = int'(cycle - queue[0].in_cycle);
+    allowance    = int'(responses_out - queue[0].responses_before);
+    latency_last = latency;
+    if (latency > latency_max) begin
+      latency_max = latency;
+    end
+    if (latency_check && latency > latency_base + allowance) begin
+      error($sformatf("%s flit took %0d cycles pin to pin, idle %0d", name, latency, latency_base));
+    end
+    void'(queue.pop_front());
+  endfunction
+
+  always @(posedge clk) begin
+    logic [CLASSES-1:0] credit;
+    int                 class_index;
+    int                 visible;
+
+    credit = '0;
+
+    response_history[cycle % 64] = responses_out;
+
+    if (checks_on && !neighbour_rst_q && ring_out_valid) begin
+      error("ring_out_valid during rst_n");
+    end
+
+    if (!neighbour_rst_n) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        down_held[c]    = 0;
+        down_fill[c]    = 0;
+        down_initial[c] = RING_FIFO_DEPTH;
+      end
+      if (!flushed) begin
+        flush_expectations();
+        flushed = 1'b1;
+      end
+    end else begin
+      flushed = 1'b0;
+
+      if (ring_out_valid) begin
+        class_index = class_of(ring_out_flit, next_node);
+        visible     = down_held[class_index] - int'(ring_out_credit[class_index]);
+        if (visible < 1) begin
+          error($sformatf("ring_out flit in class %0d without a credit", class_index));
+        end
+        down_held[class_index]--;
+        down_fill[class_index]++;
+        if (kind_of(ring_out_flit) == FLIT_RESPONSE) begin
+          if (forward_expect.size() != 0 && forward_expect[0].flit === ring_out_flit) begin
+            check_pass(ring_out_flit, forward_expect, "forwarded response");
+            checked_forward++;
+            responses_out++;
+          end else begin
+            check_response(ring_out_flit, visible);
+          end
+        end else begin
+          check_pass(ring_out_flit, transit_expect, "transit");
+          checked_transit++;
+        end
+      end
+
+      for (int c = 0; c < CLASSES; c++) begin
+        if (down_initial[c] > 0) begin
+          credit[c] = 1'b1;
+          down_initial[c]--;
+          down_held[c]++;
+        end else if (down_fill[c] > 0 && ($urandom % 100) < drain_percent[c]) begin
+          credit[c] = 1'b1;
+          down_fill[c]--;
+          down_held[c]++;
+        end
+        if (down_held[c] == 0) begin
+          east_empty[c]++;
+        end
+      end
+    end
+
+    ring_out_credit <= credit;
+  end
+
+  // ===========================================================================
+  // Configuration ring driver and monitor
+  // ===========================================================================
+
+  typedef struct {
+    bit          valid;
+    logic [15:0] data;
+    logic [15:0] expected;
+    bit          check;
+    bit          capture;
+  } cfg_word_t;
+
+  typedef struct {
+    logic [15:0] expected;
+    bit          check;
+    bit          capture;
+    longint      due;
+  } cfg_expect_t;
+
+  cfg_word_t   cfg_words [$];
+  cfg_expect_t cfg_expect [$];
+  logic [15:0] cfg_results [$];
+  int          cfg_checked = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_word_t   word;
+    cfg_expect_t expect_word;
+
+    cfg_in_valid <= 1'b0;
+    cfg_in_data  <= 16'($urandom);
+
+    if (cfg_words.size() != 0) begin
+      word = cfg_words.pop_front();
+      if (word.valid) begin
+        cfg_in_valid         <= 1'b1;
+        cfg_in_data          <= word.data;
+        expect_word.expected = word.expected;
+        expect_word.check    = word.check;
+        expect_word.capture  = word.capture;
+        expect_word.due      = cfg_cycle + 2;
+        cfg_expect.push_back(expect_word);
+      end
+    end
+
+    if (!cfg_node_rst_q) begin
+      if (checks_on && cfg_out_valid) begin
+        error("cfg_out_valid during cfg_rst_n");
+      end
+    end else if (cfg_out_valid) begin
+      if (cfg_expect.size() == 0) begin
+        error($sformatf("unexpected configuration word %04h", cfg_out_data));
+      end else begin
+        expect_word = cfg_expect.pop_front();
+        if (expect_word.due != cfg_cycle) begin
+          error($sformatf("configuration word %04h after %0d cfg_clk cycles, expected 1", cfg_out_data,
+                          cfg_cycle - expect_word.due + 1));
+        end
+        if (expect_word.check && cfg_out_data !== expect_word.expected) begin
+          error($sformatf("configuration word: expected %04h seen %04h", expect_word.expected,
+                          cfg_out_data));
+        end
+        if (expect_word.capture) begin
+          cfg_results.push_back(cfg_out_data);
+        end
+        cfg_checked++;
+      end
+    end else if (cfg_expect.size() != 0 && cfg_expect[0].due < cfg_cycle) begin
+      error($sformatf("configuration word %04h missing", cfg_expect[0].expected));
+      void'(cfg_expect.pop_front());
+    end
+  end
+
+  // ===========================================================================
+  // Stimulus helpers
+  // ===========================================================================
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_cfg_cycles(input int count);
+    repeat (count) @(negedge cfg_clk);
+  endtask
+
+  function automatic int line_at(input int bank, input int set, input int tag);
+    return int'(line_of(2'(bank), SET_W'(set), TAG_W'(tag)));
+  endfunction
+
+  function automatic line_t random_lanes();
+    line_t lanes;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes[LANE_W*lane +: LANE_W] = $urandom;
+    end
+    return lanes;
+  endfunction
+
+  function automatic logic [2:0] other_node();
+    logic [2:0] node;
+    do begin
+      node = 3'($urandom);
+    end while (node == dut_node);
+    return node;
+  endfunction
+
+  function automatic line_t same_lanes(input logic [31:0] lane_value);
+    return {LANES{lane_value}};
+  endfunction
+
+  task automatic push(input flit_t flit, input bit forwarded);
+    send_item_t item;
+    item.flit      = flit;
+    item.forwarded = forwarded;
+    case (class_of(flit, dut_node))
+      CLASS_LOCAL:   up_local.push_back(item);
+      CLASS_TRANSIT: up_transit.push_back(item);
+      default:       up_response.push_back(item);
+    endcase
+  endtask
+
+  task automatic accumulate(input int line, input logic [7:0] mask, input line_t lanes);
+    push(make_flit(FLIT_ACCUMULATE, dut_node, mask, address_t'(line), lanes), 1'b0);
+  endtask
+
+  task automatic read_clear(input int line);
+    line_t lanes;
+    lanes        = random_lanes();
+    lanes[2:0]   = other_node();
+    push(make_flit(FLIT_READ_CLEAR, dut_node, 8'($urandom), address_t'(line), lanes), 1'b0);
+  endtask
+
+  task automatic transit_to(input logic [2:0] destination, input bit forwarded);
+    line_t lanes;
+    lanes             = random_lanes();
+    lanes[255:224]    = {8'ha5, 24'(transit_serial)};
+    transit_serial++;
+    push(make_flit($urandom_range(1, 0) == 0 ? FLIT_ACCUMULATE : FLIT_READ_CLEAR, destination,
+                   8'($urandom), address_t'($urandom), lanes), forwarded);
+  endtask
+
+  task automatic transit(input bit forwarded);
+    transit_to(other_node(), forwarded);
+  endtask
+
+  task automatic forward_response();
+    line_t lanes;
+    lanes             = random_lanes();
+    lanes[255:224]    = {8'h5a, 24'(forward_serial)};
+    forward_serial++;
+    push(make_flit(FLIT_RESPONSE, other_node(), 8'hff, address_t'($urandom), lanes), 1'b1);
+  endtask
+
+  task automatic dropped_flit(input bit reserved);
+    push(make_flit(reserved ? FLIT_RESERVED : FLIT_RESPONSE, dut_node, 8'($urandom),
+                   address_t'($urandom), random_lanes()), 1'b1);
+  endtask
+
+  function automatic bit idle();
+    return queued() == 0 && transit_expect.size() == 0 && forward_expect.size() == 0
+        && response_expect.size() == 0;
+  endfunction
+
+  task automatic quiesce(input int limit);
+    int waited;
+    waited = 0;
+    while (!idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("no progress: %0d queued, %0d transit, %0d forwarded, %0d responses outstanding",
+                        queued(), transit_expect.size(), forward_expect.size(),
+                        response_expect.size()));
+        for (int i = 0; i < response_expect.size() && i < 4; i++) begin
+          $display("  response outstanding for line %05h", response_expect[i].line);
+        end
+        conclude();
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  // credits back to full on both ports once the ring is idle
+  task automatic check_credits_full();
+    wait_cycles(20);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (up_credits[c] != RING_FIFO_DEPTH) begin
+        error($sformatf("west credits of class %0d at %0d, expected %0d", c, up_credits[c],
+                        RING_FIFO_DEPTH));
+      end
+      if (down_fill[c] != 0 || down_held[c] != RING_FIFO_DEPTH) begin
+        error($sformatf("east class %0d: %0d credits held by the design", c, down_held[c]));
+      end
+    end
+  endtask
+
+  task automatic wait_credits_full(input int limit);
+    int waited;
+    waited = 0;
+    while (up_credits[0] != RING_FIFO_DEPTH || up_credits[1] != RING_FIFO_DEPTH
+           || up_credits[2] != RING_FIFO_DEPTH) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        error($sformatf("ring_in_credit not back to full after %0d cycles: %0d %0d %0d", limit,
+                        up_credits[0], up_credits[1], up_credits[2]));
+        conclude();
+      end
+    end
+  endtask
+
+  // read-and-clear of every line the model holds
+  task automatic sweep(input int limit);
+    int lines [$];
+    foreach (model.value[line]) begin
+      lines.push_back(line);
+    end
+    lines.shuffle();
+    foreach (lines[i]) begin
+      read_clear(lines[i]);
+    end
+    quiesce(limit);
+  endtask
+
+  task automatic random_traffic(input int count, input int lines [$], input int percent_clear,
+                                input int percent_transit, input int percent_forward,
+                                input int max_gap, input int queue_limit);
+    int choice;
+    for (int i = 0; i < count; i++) begin
+      while (queued() >= queue_limit) begin
+        @(negedge clk);
+      end
+      choice = $urandom % 100;
+      if (choice < percent_transit) begin
+        transit($urandom_range(1, 0));
+      end else if (choice < percent_transit + percent_forward) begin
+        forward_response();
+      end else if (choice < percent_transit + percent_forward + percent_clear) begin
+        read_clear(lines[$urandom % lines.size()]);
+      end else begin
+        accumulate(lines[$urandom % lines.size()], 8'($urandom), random_lanes());
+      end
+      if (max_gap > 0) begin
+        wait_cycles($urandom_range(max_gap, 0));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Configuration ring
+  // ---------------------------------------------------------------------------
+
+  task automatic cfg_packet(input logic [1:0] operation, input logic [2:0] hops,
+                            input logic [7:0] address, input logic [15:0] data);
+    logic [15:0] header;
+    logic [15:0] out_header;
+    logic [15:0] out_data;
+    bit          read_here;
+    bit          data_known;
+    cfg_word_t   word;
+    header = {operation, hops, 3'b000, address};
+    model.node_pass(header, data, out_header, out_data, read_here, data_known);
+    word.valid    = 1'b1;
+    word.data     = header;
+    word.expected = out_header;
+    word.check    = 1'b1;
+    word.capture  = 1'b0;
+    cfg_words.push_back(word);
+    word.data     = data;
+    word.expected = out_data;
+    word.check    = data_known;
+    word.capture  = read_here;
+    cfg_words.push_back(word);
+    word.valid    = 1'b0;
+    cfg_words.push_back(word);
+  endtask
+
+  task automatic cfg_write(input logic [7:0] address, input logic [15:0] data);
+    cfg_packet(CFG_OP_WRITE, 3'd0, address, data);
+  endtask
+
+  task automatic cfg_drain();
+    while (cfg_words.size() != 0 || cfg_expect.size() != 0) begin
+      @(negedge cfg_clk);
+    end
+  endtask
+
+  task automatic cfg_read(input logic [7:0] address, output logic [15:0] value);
+    cfg_results.delete();
+    cfg_packet(CFG_OP_READ, 3'd0, address, 16'($urandom));
+    cfg_drain();
+    if (cfg_results.size() == 0) begin
+      error($sformatf("no read data for register %02h", address));
+      value = 'x;
+    end else begin
+      value = cfg_results.pop_front();
+    end
+  endtask
+
+  task automatic cfg_expect_read(input logic [7:0] address, input logic [15:0] expected);
+    logic [15:0] value;
+    cfg_read(address, value);
+    if (value !== expected) begin
+      error($sformatf("register %02h reads %04h, expected %04h", address, value, expected));
+    end
+  endtask
+
+  // Four-phase crossing of every register write, with margin. The clk-side
+  // copy in the model follows once the wait is over.
+  task automatic cfg_settle();
+    cfg_drain();
+    wait_cycles(600);
+    model.copy_all();
+    dut_node  = 3'(model.copy_of(REG_NODE_ID));
+    next_node = 3'(model.copy_of(REG_NEXT_NODE_ID));
+  endtask
+
+  // polls a status counter until it shows the expected value
+  task automatic cfg_poll(input logic [7:0] address, input logic [15:0] expected, input string name);
+    logic [15:0] value;
+    for (int attempt = 0; attempt < 60; attempt++) begin
+      cfg_read(address, value);
+      if (value === expected) begin
+        return;
+      end
+      wait_cycles(500);
+    end
+    error($sformatf("%s reads %04h, expected %04h", name, value, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  task automatic pulse_rst_n(input int length);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(length);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+  endtask
+
+  // releases cfg_rst_n so that the first word is taken on the first edge
+  // after the node's own reset has ended
+  task automatic pulse_cfg_rst_n(input int length);
+    @(posedge cfg_clk);
+    #1.1;
+    cfg_rst_n = 1'b0;
+    wait_cfg_cycles(length);
+    cfg_rst_n = 1'b1;
+    model.node_reset();
+    repeat (3) @(posedge cfg_clk);
+    #0.5;
+  endtask
+
+  task automatic bring_up();
+    rst_n     = 1'b0;
+    cfg_rst_n = 1'b0;
+    wait_cycles(8);
+    checks_on = 1'b1;
+    wait_cycles(16);
+    cfg_rst_n = 1'b1;
+    rst_n     = 1'b1;
+    wait_credits_full(5000);
+  endtask
+
+  // read-and-clear latency of one line, idle ring
+  task automatic probe_latency(input int line, output longint latency);
+    quiesce(20000);
+    read_clear(line);
+    quiesce(20000);
+    latency = response_latency;
+  endtask
+
+  // lines resident and filled: the read-and-clear waits for each fill
+  task automatic warm(input int lines [$]);
+    foreach (lines[i]) begin
+      accumulate(lines[i], 8'hff, random_lanes());
+    end
+    foreach (lines[i]) begin
+      read_clear(lines[i]);
+    end
+    quiesce(40000);
+    foreach (lines[i]) begin
+      accumulate(lines[i], 8'hff, random_lanes());
+    end
+    quiesce(40000);
+  endtask
+
+  // a line resident, filled and holding value
+  task automatic make_resident(input int line, input line_t lanes);
+    accumulate(line, 8'hff, random_lanes());
+    read_clear(line);
+    quiesce(20000);
+    accumulate(line, 8'hff, lanes);
+    quiesce(20000);
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  // ---------------------------------------------------------------------------
+  // workload: throughput with lines resident, and pass-through
+  // ---------------------------------------------------------------------------
+
+  task automatic run_workload();
+    int lines [$];
+    int bank_lines [$];
+    int rate;
+
+    watchdog_cycles = 120000;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 64; set++) begin
+        lines.push_back(line_at(bank, set, set % 3));
+        if (bank == 0) begin
+          bank_lines.push_back(line_at(bank, set, set % 3));
+        end
+      end
+    end
+
+    // warm the footprint
+    foreach (lines[i]) begin
+      accumulate(lines[i], 8'hff, random_lanes());
+    end
+    quiesce(60000);
+    wait_cycles(1500);
+
+    // random lines over all banks, source always offering
+    measuring = 1'b1;
+    measured  = 0;
+    for (int i = 0; i < 4000; i++) begin
+      accumulate(lines[$urandom % lines.size()], 8'($urandom | 1), random_lanes());
+    end
+    quiesce(20000);
+    measuring = 1'b0;
+    rate = measured * 1000 / int'(last_send - first_send + 1);
+    $display("FIGURE accumulates_per_kcycle %0d", rate);
+    if (rate < 1000) begin
+      error($sformatf("%0d accumulates per kcycle at the ring port", rate));
+    end
+
+    // one bank
+    measuring = 1'b1;
+    measured  = 0;
+    for (int i = 0; i < 2000; i++) begin
+      accumulate(bank_lines[$urandom % bank_lines.size()], 8'($urandom), random_lanes());
+    end
+    quiesce(20000);
+    measuring = 1'b0;
+    rate = measured * 1000 / int'(last_send - first_send + 1);
+    $display("FIGURE bank_accumulates_per_kcycle %0d", rate);
+    if (rate < 500) begin
+      error($sformatf("%0d accumulates per kcycle into one bank", rate));
+    end
+
+    // pass-through, idle stop
+    latency_max = 0;
+    for (int i = 0; i < 4; i++) begin
+      transit(1'b1);
+      quiesce(1000);
+    end
+    forward_response();
+    quiesce(1000);
+    $display("FIGURE pass_through_cycles %0d", latency_max);
+    if (latency_max != 3) begin
+      error($sformatf("pass-through of %0d cycles, specified 3", latency_max));
+    end
+
+    sweep(40000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // misses: dirty and clean victims over a small DRAM footprint
+  // ---------------------------------------------------------------------------
+
+  task automatic run_misses();
+    int lines [$];
+    watchdog_cycles = 250000;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int tag = 0; tag < 5; tag++) begin
+          lines.push_back(line_at(bank, set, tag));
+        end
+      end
+    end
+    random_traffic(1200, lines, 15, 0, 0, 0, 8);
+    quiesce(100000);
+    sweep(100000);
+
+    // second pass with pass-through traffic mixed in
+    random_traffic(600, lines, 10, 15, 5, 1, 6);
+    quiesce(100000);
+    sweep(100000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // read_clear: directed read-and-clear sequences
+  // ---------------------------------------------------------------------------
+
+  task automatic run_read_clear();
+    int    line;
+    int    first;
+    int    second;
+    int    third;
+    int    fourth;
+    line_t lanes_six;
+    line_t lanes_three;
+
+    watchdog_cycles = 150000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lanes_six[LANE_W*lane +: LANE_W]   = 32'd6 + 32'(lane << 4);
+      lanes_three[LANE_W*lane +: LANE_W] = 32'd3 + 32'(lane);
+    end
+
+    // 6 + 3 written separately, then read twice
+    for (int bank = 0; bank < BANKS; bank++) begin
+      line = line_at(bank, 40, 1);
+      make_resident(line, lanes_six);
+      wait_cycles(30);
+      accumulate(line, 8'hff, lanes_three);
+      wait_cycles(30);
+      read_clear(line);
+      quiesce(20000);
+      wait_cycles(30);
+      read_clear(line);
+      quiesce(20000);
+    end
+
+    // same, with the second add forwarded and a partial mask
+    line = line_at(1, 41, 0);
+    make_resident(line, lanes_six);
+    accumulate(line, 8'h5a, lanes_three);
+    accumulate(line, 8'hff, lanes_three);
+    read_clear(line);
+    read_clear(line);
+    quiesce(20000);
+
+    // read-and-clear, accumulate, then a miss that evicts the line, all in
+    // consecutive slots; the other way is fill-pending so the miss must
+    // take this line as its victim
+    for (int set = 50; set < 54; set++) begin
+      first  = line_at(set % BANKS, set, 0);
+      second = line_at(set % BANKS, set, 1);
+      third  = line_at(set % BANKS, set, 2);
+      fourth = line_at(set % BANKS, set, 3);
+      make_resident(second, random_lanes());
+      make_resident(first, random_lanes());
+      accumulate(first, 8'hff, random_lanes());
+      accumulate(third, 8'hff, random_lanes());
+      read_clear(first);
+      accumulate(first, 8'($urandom), random_lanes());
+      accumulate(fourth, 8'hff, random_lanes());
+      quiesce(20000);
+      read_clear(first);
+      quiesce(20000);
+    end
+
+    // read-and-clear, accumulate, read-and-clear; and two in a row
+    for (int bank = 0; bank < BANKS; bank++) begin
+      line = line_at(bank, 60 + bank, 4);
+      make_resident(line, random_lanes());
+      read_clear(line);
+      accumulate(line, 8'($urandom), random_lanes());
+      read_clear(line);
+      read_clear(line);
+      quiesce(20000);
+    end
+
+    // uncached lines, a fill-pending line and lines evicted to DRAM
+    for (int set = 70; set < 78; set++) begin
+      read_clear(line_at(set % BANKS, set, 7));
+    end
+    line = line_at(2, 80, 0);
+    accumulate(line, 8'hff, random_lanes());
+    read_clear(line);
+    accumulate(line, 8'h0f, random_lanes());
+    read_clear(line);
+    quiesce(20000);
+    for (int tag = 0; tag < 4; tag++) begin
+      accumulate(line_at(3, 81, tag), 8'hff, random_lanes());
+    end
+    quiesce(20000);
+    for (int tag = 0; tag < 4; tag++) begin
+      read_clear(line_at(3, 81, tag));
+    end
+    quiesce(20000);
+
+    sweep(40000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // credits: back-pressure in every class at both ports
+  // ---------------------------------------------------------------------------
+
+  task automatic run_credits();
+    int lines [$];
+    int resident [$];
+    int responses;
+
+    watchdog_cycles = 150000;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 8; set++) begin
+        for (int tag = 0; tag < 3; tag++) begin
+          lines.push_back(line_at(bank, set, tag));
+        end
+        resident.push_back(line_at(bank, 20 + set, 0));
+      end
+    end
+    warm(resident);
+
+    // request credits held at the east port while read-and-clears are in
+    // flight: the responses must still leave
+    drain_percent[CLASS_LOCAL]   = 0;
+    drain_percent[CLASS_TRANSIT] = 0;
+    for (int i = 0; i < 16; i++) begin
+      transit_to((i % 2 == 0) ? next_node : 3'd7, 1'b1);
+    end
+    for (int i = 0; i < 8; i++) begin
+      read_clear(resident[i * 4]);
+    end
+    responses = int'(checked_response);
+    wait_cycles(600);
+    if (int'(checked_response) - responses != 8) begin
+      error($sformatf("%0d of 8 responses left while request credits were held",
+                      int'(checked_response) - responses));
+    end
+    drain_percent[CLASS_LOCAL]   = 100;
+    drain_percent[CLASS_TRANSIT] = 100;
+    quiesce(20000);
+
+    // responses held at the east port while forwarded responses arrive
+    drain_percent[CLASS_RESPONSE] = 0;
+    for (int i = 0; i < 20; i++) begin
+      forward_response();
+      if (i < 12) begin
+        read_clear(resident[i]);
+      end
+    end
+    for (int i = 0; i < 10; i++) begin
+      transit(1'b0);
+    end
+    wait_cycles(400);
+    drain_percent[CLASS_RESPONSE] = 100;
+    quiesce(20000);
+
+    // random back-pressure in every class while mixed traffic runs
+    for (int phase = 0; phase < 12; phase++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        drain_percent[c] = ($urandom % 3 == 0) ? 0 : $urandom_range(100, 10);
+      end
+      fork
+        random_traffic(180, lines, 15, 30, 15, 0, 4);
+        begin
+          wait_cycles(250);
+          for (int c = 0; c < CLASSES; c++) begin
+            drain_percent[c] = 100;
+          end
+        end
+      join
+      wait_cycles(50);
+    end
+    quiesce(60000);
+
+    for (int c = 0; c < CLASSES; c++) begin
+      if (west_blocked[c] == 0) begin
+        error($sformatf("no back-pressure seen at the west port in class %0d", c));
+      end
+      if (east_empty[c] == 0) begin
+        error($sformatf("credits of class %0d never ran out at the east port", c));
+      end
+    end
+    $display("west blocked cycles %0d %0d %0d, east empty cycles %0d %0d %0d", west_blocked[0],
+             west_blocked[1], west_blocked[2], east_empty[0], east_empty[1], east_empty[2]);
+    sweep(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // config: every register, back-to-back writes, hops and status counters
+  // ---------------------------------------------------------------------------
+
+  task automatic run_config();
+    logic [15:0] value;
+    logic [15:0] written [int];
+    int          lines [$];
+    longint      latency_fast;
+    longint      latency_slow;
+    int          held;
+
+    watchdog_cycles = 200000;
+
+    // status and reset values
+    cfg_poll(REG_STATUS, 16'h0003, "STATUS");
+    for (int address = 0; address <= REG_T_RP; address++) begin
+      cfg_expect_read(8'(address), register_reset(8'(address)));
+    end
+    for (int address = REG_ACC_COUNT; address <= REG_DROP_COUNT; address++) begin
+      cfg_expect_read(8'(address), 16'd0);
+    end
+
+    // unknown addresses and packets for other nodes
+    cfg_write(8'h0d, 16'h1234);
+    cfg_expect_read(8'h0d, 16'h0000);
+    cfg_expect_read(8'h20, 16'h0000);
+    cfg_expect_read(8'hff, 16'h0000);
+    cfg_packet(CFG_OP_WRITE, 3'd3, REG_NODE_ID, 16'h0006);
+    cfg_packet(CFG_OP_READ, 3'd1, REG_T_RC, 16'hbeef);
+    cfg_packet(CFG_OP_DONE, 3'd0, REG_NODE_ID, 16'h0007);
+    cfg_packet(CFG_OP_DONE, 3'd2, REG_T_RP, 16'h4321);
+    cfg_expect_read(REG_NODE_ID, 16'h0000);
+
+    // default timing, read-and-clear latency of an uncached line
+    probe_latency(line_at(0, 90, 0), latency_fast);
+
+    // three back-to-back writes, carried by at most two transfers
+    cfg_write(REG_NODE_ID, 16'd5);
+    cfg_write(REG_NEXT_NODE_ID, 16'd6);
+    cfg_write(REG_T_RCD, 16'd200);
+    cfg_settle();
+    if (dut_node != 3'd5 || next_node != 3'd6) begin
+      error("model did not take the new node numbers");
+    end
+
+    // NODE_ID: flits for node 5 are ejected, flits for node 0 pass
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 10; set < 14; set++) begin
+        lines.push_back(line_at(bank, set, 0));
+        lines.push_back(line_at(bank, set, 1));
+      end
+    end
+    random_traffic(200, lines, 20, 25, 10, 1, 4);
+    quiesce(40000);
+
+    // NEXT_NODE_ID: flits for node 6 are local at the next stop, whose local
+    // buffer does not drain, so exactly six may leave
+    drain_percent[CLASS_LOCAL] = 0;
+    held = checked_transit;
+    for (int i = 0; i < 8; i++) begin
+      transit_to(3'd6, 1'b1);
+    end
+    wait_cycles(200);
+    if (checked_transit - held != RING_FIFO_DEPTH) begin
+      error($sformatf("%0d flits for the next stop left with its local buffer full",
+                      checked_transit - held));
+    end
+    drain_percent[CLASS_LOCAL] = 100;
+    quiesce(20000);
+
+    // T_RCD: the uncached read now takes at least 200 cycles
+    probe_latency(line_at(1, 91, 0), latency_slow);
+    $display("read-and-clear miss latency %0d cycles at T_RCD 20, %0d at T_RCD 200", latency_fast,
+             latency_slow);
+    if (latency_slow < 200 || latency_slow < latency_fast + 150) begin
+      error($sformatf("T_RCD of 200 not applied: miss latency %0d, was %0d", latency_slow,
+                      latency_fast));
+    end
+
+    // every writable register written and read back
+    written[REG_NODE_ID]      = 16'd5;
+    written[REG_NEXT_NODE_ID] = 16'd6;
+    written[REG_CONTROL]      = 16'd0;
+    written[REG_T_RCD]        = 16'd21;
+    written[REG_T_RC]         = 16'd70;
+    written[REG_T_RDA_ACT]    = 16'd40;
+    written[REG_T_WRA_ACT]    = 16'd72;
+    written[REG_T_RRD]        = 16'd7;
+    written[REG_T_WTR]        = 16'd12;
+    written[REG_T_RTW]        = 16'd9;
+    written[REG_T_RFC]        = 16'd320;
+    written[REG_T_REFI]       = 16'd4000;
+    written[REG_T_RP]         = 16'd25;
+    foreach (written[address]) begin
+      cfg_write(8'(address), written[address]);
+    end
+    foreach (written[address]) begin
+      cfg_expect_read(8'(address), written[address]);
+    end
+    cfg_write(REG_CONTROL, 16'd1);
+    cfg_expect_read(REG_CONTROL, 16'd1);
+    cfg_settle();
+
+    // drops
+    dropped_flit(1'b0);
+    dropped_flit(1'b1);
+    dropped_flit(1'b0);
+    random_traffic(150, lines, 20, 20, 10, 2, 4);
+    quiesce(40000);
+
+    // status counters, once the snapshot has crossed
+    cfg_poll(REG_ACC_COUNT, 16'(model.accumulates), "ACC_COUNT");
+    cfg_poll(REG_RDC_COUNT, 16'(model.read_clears), "RDC_COUNT");
+    cfg_poll(REG_MISS_COUNT, 16'(model.first_touches), "MISS_COUNT");
+    cfg_poll(REG_DROP_COUNT, 16'(model.drops), "DROP_COUNT");
+    cfg_poll(REG_STATUS, 16'h0003, "STATUS");
+
+    sweep(40000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_clk: rst_n alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  bit traffic_on = 1'b0;
+
+  task automatic background(input int lines [$], input int percent_transit);
+    while (traffic_on) begin
+      random_traffic(1, lines, 15, percent_transit, 10, 3, 3);
+    end
+  endtask
+
+  task automatic run_reset_clk();
+    int     kept_lines [$];
+    int     cached [$];
+    int     fresh [$];
+    longint latency;
+
+    watchdog_cycles = 200000;
+    cfg_write(REG_NODE_ID, 16'd4);
+    cfg_write(REG_NEXT_NODE_ID, 16'd5);
+    cfg_settle();
+
+    // lines written back to DRAM before the reset, which must survive it
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 4; set++) begin
+        kept_lines.push_back(line_at(bank, set, 0));
+        kept_lines.push_back(line_at(bank, set, 1));
+        cached.push_back(line_at(bank, set, 2));
+        cached.push_back(line_at(bank, set, 3));
+        fresh.push_back(line_at(bank, 8 + set, 0));
+      end
+    end
+    foreach (kept_lines[i]) begin
+      accumulate(kept_lines[i], 8'hff, random_lanes());
+    end
+    foreach (cached[i]) begin
+      accumulate(cached[i], 8'hff, random_lanes());
+    end
+    quiesce(40000);
+    wait_cycles(2000);
+    foreach (kept_lines[i]) begin
+      model.keep(kept_lines[i]);
+    end
+
+    // reset during misses and during a configuration transfer
+    traffic_on = 1'b1;
+    fork
+      background(cached, 20);
+    join_none
+    wait_cycles(300);
+    cfg_write(REG_T_RCD, 16'd200);
+    cfg_drain();
+    wait_cycles(2);
+    pulse_rst_n(20);
+    traffic_on = 1'b0;
+    wait_credits_full(5000);
+    model.copy_all();
+    quiesce(40000);
+
+    // the fresh copy holds NODE_ID 4 and T_RCD 200
+    probe_latency(fresh[0], latency);
+    if (latency < 200) begin
+      error($sformatf("T_RCD written before rst_n not applied after it: miss latency %0d", latency));
+    end
+    cfg_write(REG_T_RCD, 16'd20);
+    cfg_settle();
+
+    // reset during refresh, which is made frequent for it
+    cfg_write(REG_T_REFI, 16'd600);
+    cfg_settle();
+    traffic_on = 1'b1;
+    fork
+      background(fresh, 10);
+    join_none
+    wait_cycles(400 + $urandom % 300);
+    pulse_rst_n(12);
+    traffic_on = 1'b0;
+    wait_credits_full(5000);
+    quiesce(40000);
+    cfg_write(REG_T_REFI, 16'd4166);
+    cfg_settle();
+
+    // accesses offered from the first cycle after the reset, refused until
+    // the credits return
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_cycles(4);
+    accumulate(fresh[3], 8'hff, random_lanes());
+    read_clear(fresh[3]);
+    transit(1'b0);
+    forward_response();
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait_credits_full(5000);
+    quiesce(40000);
+
+    sweep(60000);
+    foreach (kept_lines[i]) begin
+      accumulate(kept_lines[i], 8'($urandom), random_lanes());
+    end
+    sweep(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // reset_cfg: cfg_rst_n alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic check_node_kept(input int lines [$], input string when);
+    longint credits_before;
+    credits_before = credits_in_cfg_reset;
+    traffic_on = 1'b1;
+    fork
+      background(lines, 25);
+    join_none
+    wait_cycles(150);
+    fork
+      pulse_cfg_rst_n(4);
+      for (int i = 0; i < 8; i++) begin
+        wait_cycles(3);
+        transit(1'b1);
+      end
+    join
+    if (credits_in_cfg_reset == credits_before) begin
+      error($sformatf("ring stalled during cfg_rst_n %s", when));
+    end
+    cfg_expect_read(REG_NODE_ID, 16'd0);
+    for (int address = 1; address <= REG_T_RP; address++) begin
+      cfg_expect_read(8'(address), register_reset(8'(address)));
+    end
+    wait_cycles(600);
+    traffic_on = 1'b0;
+    quiesce(40000);
+  endtask
+
+  task automatic run_reset_cfg();
+    int lines [$];
+    watchdog_cycles = 150000;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 6; set++) begin
+        lines.push_back(line_at(bank, set, set % 3));
+      end
+    end
+
+    // after one write
+    cfg_write(REG_NODE_ID, 16'd2);
+    cfg_settle();
+    warm(lines);
+    check_node_kept(lines, "after one write");
+
+    // after two writes, each carried by its own transfer
+    cfg_write(REG_NODE_ID, 16'd3);
+    cfg_settle();
+    cfg_write(REG_T_RCD, 16'd24);
+    cfg_settle();
+    check_node_kept(lines, "after two writes");
+
+    // during a write, with a write in the first cycle after the reset
+    cfg_write(REG_NODE_ID, 16'd3);
+    cfg_settle();
+    traffic_on = 1'b1;
+    fork
+      background(lines, 25);
+    join_none
+    wait_cycles(100);
+    cfg_write(REG_T_RCD, 16'd30);
+    cfg_drain();
+    wait_cfg_cycles(1);
+    pulse_cfg_rst_n(3);
+    cfg_write(REG_NODE_ID, 16'd3);
+    cfg_expect_read(REG_NODE_ID, 16'd3);
+    cfg_expect_read(REG_T_RCD, register_reset(REG_T_RCD));
+    wait_cycles(800);
+    traffic_on = 1'b0;
+    quiesce(40000);
+    cfg_settle();
+
+    random_traffic(200, lines, 15, 20, 10, 1, 4);
+    quiesce(40000);
+    sweep(40000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hazards: same line, victim of the previous slot, tokens, pending ways
+  // ---------------------------------------------------------------------------
+
+  task automatic run_hazards();
+    int first;
+    int second;
+    int third;
+    int fourth;
+    int tiny [$];
+
+    watchdog_cycles = 200000;
+
+    // back-to-back same-line accumulates, and two lines of one set alternating
+    first  = line_at(0, 5, 0);
+    second = line_at(0, 5, 1);
+    make_resident(first, random_lanes());
+    make_resident(second, random_lanes());
+    for (int i = 0; i < 64; i++) begin
+      accumulate(first, 8'($urandom), random_lanes());
+    end
+    for (int i = 0; i < 64; i++) begin
+      accumulate((i % 2 == 0) ? first : second, 8'($urandom), random_lanes());
+    end
+    for (int i = 0; i < 64; i++) begin
+      accumulate((i % 3 == 0) ? first : line_at(0, 6, 0), 8'($urandom), random_lanes());
+    end
+    read_clear(first);
+    read_clear(second);
+    quiesce(20000);
+
+    // a miss evicting the line written in the previous slot, the other way
+    // being fill-pending
+    for (int set = 30; set < 38; set++) begin
+      first  = line_at(set % BANKS, set, 0);
+      second = line_at(set % BANKS, set, 1);
+      third  = line_at(set % BANKS, set, 2);
+      fourth = line_at(set % BANKS, set, 3);
+      make_resident(second, random_lanes());
+      make_resident(first, random_lanes());
+      accumulate(first, 8'hff, random_lanes());
+      accumulate(third, 8'hff, random_lanes());
+      accumulate(first, 8'($urandom), random_lanes());
+      accumulate(fourth, 8'hff, random_lanes());
+      quiesce(20000);
+    end
+
+    // both ways fill-pending, then a third miss to the set
+    for (int bank = 0; bank < BANKS; bank++) begin
+      accumulate(line_at(bank, 45, 0), 8'hff, random_lanes());
+      accumulate(line_at(bank, 45, 1), 8'hff, random_lanes());
+      accumulate(line_at(bank, 45, 2), 8'hff, random_lanes());
+      accumulate(line_at(bank, 45, 0), 8'hff, random_lanes());
+      read_clear(line_at(bank, 45, 1));
+      accumulate(line_at(bank, 45, 3), 8'hff, random_lanes());
+    end
+    quiesce(40000);
+
+    // every token of a bank outstanding, with hits queued behind, under a
+    // long activate-to-read delay
+    cfg_write(REG_T_RCD, 16'd150);
+    cfg_settle();
+    make_resident(line_at(2, 100, 0), random_lanes());
+    for (int set = 101; set < 115; set++) begin
+      accumulate(line_at(2, set, 0), 8'hff, random_lanes());
+      accumulate(line_at(2, 100, 0), 8'hff, random_lanes());
+    end
+    for (int set = 101; set < 105; set++) begin
+      accumulate(line_at(1, set, 5), 8'hff, random_lanes());
+    end
+    quiesce(60000);
+    cfg_write(REG_T_RCD, 16'd20);
+    cfg_settle();
+
+    // random traffic over one bank, two sets and five tags
+    for (int set = 0; set < 2; set++) begin
+      for (int tag = 0; tag < 5; tag++) begin
+        tiny.push_back(line_at(3, 120 + set, tag));
+      end
+    end
+    random_traffic(500, tiny, 15, 0, 0, 0, 8);
+    quiesce(60000);
+
+    sweep(60000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // pass_local: transit traffic while a bank is stalled
+  // ---------------------------------------------------------------------------
+
+  task automatic run_pass_local();
+    int     others [$];
+    longint held_before;
+    watchdog_cycles = 100000;
+
+    transit(1'b1);
+    quiesce(1000);
+    latency_base  = latency_last;
+    latency_check = 1'b1;
+
+    for (int bank = 1; bank < BANKS; bank++) begin
+      for (int set = 0; set < 8; set++) begin
+        others.push_back(line_at(bank, set, 0));
+      end
+    end
+
+    // read-and-clears of uncached lines hold bank 0, local flits back up
+    // behind it, and transit flits must keep their idle latency
+    for (int set = 0; set < 10; set++) begin
+      read_clear(line_at(0, 64 + set, 1));
+      accumulate(line_at(0, 64 + set, 1), 8'hff, random_lanes());
+      accumulate(line_at(0, 64 + set, 2), 8'hff, random_lanes());
+    end
+    for (int i = 0; i < 40; i++) begin
+      accumulate(others[$urandom % others.size()], 8'hff, random_lanes());
+    end
+    held_before = west_blocked[CLASS_LOCAL];
+    fork
+      for (int i = 0; i < 300; i++) begin
+        if (i % 50 < 10) begin
+          transit($urandom_range(1, 0));
+        end else begin
+          wait_cycles($urandom_range(4, 0));
+          transit($urandom_range(1, 0));
+        end
+        if (i % 7 == 0) begin
+          forward_response();
+        end
+      end
+    join
+    if (west_blocked[CLASS_LOCAL] - held_before < 200) begin
+      error($sformatf("local flits held for only %0d cycles", west_blocked[CLASS_LOCAL] - held_before));
+    end
+    quiesce(60000);
+    latency_check = 1'b0;
+    $display("pass-through %0d cycles idle, %0d at most under local back-pressure", latency_base,
+             latency_max);
+    sweep(40000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // mixed: every kind of flit under random back-pressure, status counters
+  // ---------------------------------------------------------------------------
+
+  task automatic run_mixed();
+    int          lines [$];
+    int unsigned local_operations;
+    logic [15:0] misses;
+
+    watchdog_cycles = 150000;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 12; set++) begin
+        for (int tag = 0; tag < 4; tag++) begin
+          lines.push_back(line_at(bank, set * 9, tag));
+        end
+      end
+    end
+
+    for (int phase = 0; phase < 16; phase++) begin
+      for (int c = 0; c < CLASSES; c++) begin
+        drain_percent[c] = ($urandom % 4 == 0) ? $urandom_range(60, 5) : 100;
+      end
+      if (phase % 4 == 3) begin
+        dropped_flit(phase % 8 == 3);
+      end
+      random_traffic(160, lines, 20, 20, 10, phase % 3, 6);
+    end
+    for (int c = 0; c < CLASSES; c++) begin
+      drain_percent[c] = 100;
+    end
+    quiesce(60000);
+    sweep(60000);
+
+    // status counters once the snapshot has crossed
+    local_operations = model.accumulates + model.read_clears;
+    cfg_poll(REG_ACC_COUNT, 16'(model.accumulates), "ACC_COUNT");
+    cfg_poll(REG_RDC_COUNT, 16'(model.read_clears), "RDC_COUNT");
+    cfg_poll(REG_DROP_COUNT, 16'(model.drops), "DROP_COUNT");
+    cfg_read(REG_MISS_COUNT, misses);
+    if (misses < 16'(model.first_touches) || misses > 16'(local_operations)) begin
+      error($sformatf("MISS_COUNT %0d outside %0d to %0d", misses, model.first_touches,
+                      local_operations));
+    end
+  endtask
+
+  // ===========================================================================
+  // Main
+  // ===========================================================================
+
+  initial begin
+    int seed;
+    ring_in_valid   = 1'b0;
+    ring_in_flit    = '0;
+    ring_out_credit = '0;
+    cfg_in_valid    = 1'b0;
+    cfg_in_data     = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      west_blocked[c] = 0;
+      east_empty[c]   = 0;
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    bring_up();
+    case (test_name)
+      "workload":   run_workload();
+      "misses":     run_misses();
+      "read_clear": run_read_clear();
+      "credits":    run_credits();
+      "config":     run_config();
+      "reset_clk":  run_reset_clk();
+      "reset_cfg":  run_reset_cfg();
+      "hazards":    run_hazards();
+      "pass_local": run_pass_local();
+      "mixed":      run_mixed();
+      default:      error($sformatf("unknown test %s", test_name));
+    endcase
+    quiesce(40000);
+    check_credits_full();
+    conclude();
+  end
+
+endmodule
