@@ -34,7 +34,7 @@ DRAM_SDC ?= $(FLOW_ROOT)/constraints/fac_dram.func.sdc
 
 FLOORPLAN_HOOKS = pins.tcl scan_swap.tcl macro_keepout.tcl pdn.tcl tapcell.tcl
 GPL_HOOKS       = post_global_place.tcl scan_stitch.tcl
-PLACE_HOOKS     = place_report.tcl
+PLACE_HOOKS     = place_repair.tcl place_report.tcl
 
 # ------------------------------------------------------------------------------
 # Stage runner

@@ -2,12 +2,15 @@
 # floorplan.mk : fac_bank outline and floorplan targets
 # ------------------------------------------------------------------------------
 
+# 53% of the placed area (2,410 um2 of cells and 3,170 um2 of SRAM) needs a
+# core of 10,528 um2, which over 97.47 um of rows is 108.0 um wide, a
+# multiple of both the 0.054 um site and the 0.048 um M4 pitch.
 # Height is 0.024 um above a multiple of the 0.048 um M4 pitch, so east-edge
 # pins stay on the top's M4 tracks in the R0, MX, MY and R180 copies.
-export DIE_AREA  = 0 0 124.000 97.992
+export DIE_AREA  = 0 0 108.000 97.992
 
 # Rows start one row above the die edge, so the bottom rail keeps its vias.
-export CORE_AREA = 0 0.270 124.000 97.740
+export CORE_AREA = 0 0.270 108.000 97.740
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -23,7 +26,7 @@ export PIN_PLAN = {eject_valid eject_data* eject_credit resp_valid resp_data* re
 # ------------------------------------------------------------------------------
 
 export CHECK_UTILIZATION       = 53
-export CHECK_UTILIZATION_SLACK = 12
+export CHECK_UTILIZATION_SLACK = 2
 export CHECK_MACRO_ORIENT      = fakeram_256x128 MY fakeram7_128x64 MY
 export CHECK_TOP_LAYER         = M6
 export CHECK_CHAINS            = 4

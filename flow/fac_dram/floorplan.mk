@@ -31,7 +31,7 @@ export PIN_PLAN = {bank0_*}   west   0     96.96 \
 # ------------------------------------------------------------------------------
 
 export CHECK_UTILIZATION       = 54
-export CHECK_UTILIZATION_SLACK = 12
+export CHECK_UTILIZATION_SLACK = 2
 export CHECK_MACRO_ORIENT      = u_evict.* R0 u_fill.* MY
 export CHECK_TOP_LAYER         = M6
 export CHECK_CHAINS            = 4

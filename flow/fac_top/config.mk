@@ -77,3 +77,7 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
 export PLACE_DENSITY = 0.65
+
+# Repair buffers on long wires can land over a partition, 30 um or more from
+# the nearest free row, so the legaliser may move cells further than usual.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 400}

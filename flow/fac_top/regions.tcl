@@ -26,15 +26,26 @@ proc fence_registers { side prefix channel_low_x channel_high_x } {
     utl::error FLW 970 "no registers match $prefix"
   }
 
-  set width  [expr {($channel_high_x - $channel_low_x) / double($::dbu)}]
+  # The fence follows the site and row grid, so that no flop can end a few nm
+  # past it.
+  set row         [lindex [$block getRows] 0]
+  set site_width  [[$row getSite] getWidth]
+  set row_height  [[$row getSite] getHeight]
+  set core        [$block getCoreArea]
+  set low_x  [expr {max([$core xMin], $site_width * int(ceil($channel_low_x / double($site_width))))}]
+  set high_x [expr {min([$core xMax], $site_width * int(floor($channel_high_x / double($site_width))))}]
+
+  set width  [expr {($high_x - $low_x) / double($::dbu)}]
   set height [expr {max(36.0, $area / (0.40 * $width))}]
   set center [expr {[[$block getDieArea] yMax] / 2}]
-  set low_y  [expr {round($center - $height * $::dbu / 2)}]
-  set high_y [expr {round($center + $height * $::dbu / 2)}]
+  set low_y  [expr {$row_height * int(floor(($center - $height * $::dbu / 2) / $row_height))}]
+  set high_y [expr {$row_height * int(ceil(($center + $height * $::dbu / 2) / $row_height))}]
 
+  # The legaliser's region check counts a cell that ends on the fence's upper
+  # or right edge as outside, so both edges stand 1 dbu beyond the grid.
   set region [odb::dbRegion_create $block ${side}_ring]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $channel_low_x $low_y $channel_high_x $high_y
+  odb::dbBox_create $region $low_x $low_y [expr {$high_x + 1}] [expr {$high_y + 1}]
   set group [odb::dbGroup_create $region ${side}_ring]
   foreach inst $members {
     $group addInst $inst

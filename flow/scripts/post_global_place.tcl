@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------------------
-# post_global_place.tcl : supplies and scan after global placement
+# post_global_place.tcl : scan and supplies after global placement
 # ------------------------------------------------------------------------------
 
-# Port and timing-driven buffers are added without supply connections.
-global_connect
-
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Port, timing-driven and scan-out buffers are added without supply
+# connections.
+global_connect
 estimate_parasitics -placement

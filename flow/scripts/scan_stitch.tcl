@@ -6,12 +6,13 @@
 # split into four bands of equal count from south to north, and each band is
 # walked in strips that alternate direction. scan_out is tied low in the RTL,
 # so its tie cell is removed and the port (or the port buffer) is moved onto
-# the last flop of its chain.
+# a buffer after the last flop of its chain.
 
-set block        [ord::get_db_block]
-set dbu          [$block getDbUnitsPerMicron]
-set chain_count  4
-set strip_height [expr {5.4 * $dbu}]
+set block         [ord::get_db_block]
+set dbu           [$block getDbUnitsPerMicron]
+set chain_count   4
+set strip_height  [expr {5.4 * $dbu}]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 # A chain must not end on the first stage of a synchroniser, whose output can
 # be metastable in capture.
@@ -125,13 +126,22 @@ foreach order $chains {
     utl::error FLW 931 "scan_out\[$chain\] is not tied low in the netlist"
   }
 
-  set tail_net [[[lindex $order end] findITerm QN] getNet]
+  # The last flop's QN also carries functional data, so the wire to the pin
+  # hangs on a buffer beside that flop and never loads the functional net.
+  set tail     [lindex $order end]
+  set tail_net [[$tail findITerm QN] getNet]
+  set buffer   [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set out_net  [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $tail_net
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[$tail getLocation]
+  $buffer setPlacementStatus PLACED
   if { $load == $bterm } {
     $bterm disconnect
-    $bterm connect $tail_net
+    $bterm connect $out_net
   } else {
     $load disconnect
-    $load connect $tail_net
+    $load connect $out_net
   }
   if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     odb::dbInst_destroy [$driver getInst]
