@@ -41,11 +41,9 @@ proc fence_registers { side prefix channel_low_x channel_high_x } {
   set low_y  [expr {$row_height * int(floor(($center - $height * $::dbu / 2) / $row_height))}]
   set high_y [expr {$row_height * int(ceil(($center + $height * $::dbu / 2) / $row_height))}]
 
-  # The legaliser's region check counts a cell that ends on the fence's upper
-  # or right edge as outside, so both edges stand 1 dbu beyond the grid.
   set region [odb::dbRegion_create $block ${side}_ring]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $low_x $low_y [expr {$high_x + 1}] [expr {$high_y + 1}]
+  odb::dbBox_create $region $low_x $low_y $high_x $high_y
   set group [odb::dbGroup_create $region ${side}_ring]
   foreach inst $members {
     $group addInst $inst
