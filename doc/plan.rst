@@ -39,12 +39,14 @@ Bank      ``fac_bank`` 4 (``u_bank0``..``u_bank3``) 22,000    2 x ``fakeram_256x
 DRAM      ``fac_dram`` 1 (``u_dram``)               19,000    2 x ``fakeram7_64x256``
 ========= ============ =========================== ========== =====================================
 
-The cell column gives the planned sizes. The counts measured at the first
-synthesis are recorded in the run table.
+The cell column gives the planned sizes. At the first synthesis the bank
+has 13,721 cells, the DRAM partition 20,415 and the top's own logic 37,812,
+113,111 in all (run 004).
 
 The bank ingress queue depth ``INGRESS_DEPTH`` is the sizing parameter. It is
 set in ``fac_pkg`` because hardened blocks take no parameter override, and it
-must be at least 3 (section 6.1).
+must be at least 3 (section 6.1). It is 6, the accepted depth that comes
+nearest to the planned sizes (run 004).
 
 3. Clocks, resets and modes
 ===========================
@@ -112,13 +114,16 @@ Every top channel is at most 12 um wide.
 ----------------------
 
 Utilisation is the area of cells and macros over the core area, as placed
-after repair. The targets are 53% for a bank and 54% for the DRAM partition.
-A bank's macros take 2 x 16.72 x 84.0 + 16.72 x 21.6 = 3,170 um2, so a
-124 x 98 um bank (12,152 um2) at 53% leaves 3,270 um2 for standard cells. The
-DRAM partition's two 33.25 x 46.8 um SRAMs take 3,112 um2, so a 120 x 91 um
-outline (10,920 um2) at 54% leaves 2,785 um2 for standard cells. The outlines
-are set from the cell area measured after placement and repair, and are
-recorded with the run that measured them.
+after repair. The targets are 53% for a bank and 54% for the DRAM partition,
+and the outlines are set from the areas measured after placement.
+
+The bank's macros take 2 x 16.72 x 84.0 + 16.72 x 21.6 = 3,170.1 um2 and its
+placed cells 2,409.9 um2, so 53% needs (2,409.9 + 3,170.1) / 0.53 = 10,528 um2
+of core. The height stays at 97.992 um (section 4.3), which leaves 97.47 um
+of rows, so the bank is 108.0 um wide (run 002). The DRAM partition's two
+33.25 x 46.8 um SRAMs take 3,112 um2 and its placed cells 3,497 um2, so 54%
+needs 12,239 um2 of core, and the partition is 127.008 x 96.960 um at the
+plan's aspect (run 003).
 
 4.3 Bank
 --------
@@ -128,9 +133,9 @@ with their pins facing east, which leaves rows below them for tap cells. All
 bank pins are on M4 on the east edge: the ring-side port (``eject_``,
 ``resp_``) in the lowest 32 um, next to the spine, and the DRAM-side port
 (``miss_``, ``fill_``) from 34 to 66 um. The ring-side port has 292 pins. At two
-M4 tracks (96 nm) a pin, 32 um holds 333 pins. The bank height is a multiple
-of the M4 pitch (48 nm) and of the row height, so the pins of the mirrored
-copies stay on the top's M4 tracks.
+M4 tracks (96 nm) a pin, 32 um holds 333 pins. The bank height of 97.992 um
+is a multiple of the M4 pitch (48 nm), so the pins of the mirrored copies
+stay on the top's M4 tracks.
 
 4.4 DRAM partition
 ------------------
