@@ -219,8 +219,8 @@ No multicycle path is used.
 An eject buffer sends a flit to its bank as two beats. The loop from a beat
 leaving the eject register to the returned credit reaching the eject buffer's
 counter takes at least six cycles. At one flit per two cycles a bank therefore
-needs three credits, and ``INGRESS_DEPTH`` = 4 leaves one entry for a replayed
-operation at the queue head.
+needs three credits. ``INGRESS_DEPTH`` = 6 also holds a replayed operation at
+the queue head and the flits that arrive behind it.
 
 6.2 Ring link
 -------------
