@@ -15,12 +15,12 @@ package ``fac_pkg``.
 Every level has two clocks at most and one reset for each clock. The following
 table gives them.
 
-========== =========== ================= =======================================
-Clock      Reset       Period (func)     Logic
-========== =========== ================= =======================================
-``clk``    ``rst_n``   0.9375 ns         everything but the configuration node
-``cfg_clk`` ``cfg_rst_n`` 5.0 ns         configuration node in ``fac_top``
-========== =========== ================= =======================================
+============= =============== ============= =======================================
+Clock         Reset           Period (func) Logic
+============= =============== ============= =======================================
+``clk``       ``rst_n``       0.9375 ns     everything but the configuration node
+``cfg_clk``   ``cfg_rst_n``   5.0 ns        configuration node in ``fac_top``
+============= =============== ============= =======================================
 
 Both resets are active low, asserted asynchronously and released through the
 reset synchroniser of each level (``fac_reset_sync``). The synchroniser is

@@ -1,6 +1,6 @@
-=====================================
+==================================
 Sweetgale-FAC Protocol Model Check
-=====================================
+==================================
 
 1. Models
 =========

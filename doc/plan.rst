@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Sweetgale-FAC Force-Accumulation Cache Plan
-==========================================
+===========================================
 
 1. Design
 =========
@@ -31,13 +31,13 @@ resident, and one per two cycles at each bank.
 The design has three levels. Level names are module names and the names of
 the sign-off configurations.
 
-========= ============ =========================== ========== =====================================
-Level     Module       Instances                   Cells      SRAMs per copy
-========= ============ =========================== ========== =====================================
-Top       ``fac_top``  1                           13,000     none (holds the PHY)
-Bank      ``fac_bank`` 4 (``u_bank0``..``u_bank3``) 22,000    2 x ``fakeram_256x128``, 1 x ``fakeram7_128x64``
-DRAM      ``fac_dram`` 1 (``u_dram``)               19,000    2 x ``fakeram7_64x256``
-========= ============ =========================== ========== =====================================
+========= ============ ================================ ========== ==================================================
+Level     Module       Instances                        Cells      SRAMs per copy
+========= ============ ================================ ========== ==================================================
+Top       ``fac_top``  1                                13,000     none (holds the PHY)
+Bank      ``fac_bank`` 4 (``u_bank0`` to ``u_bank3``)   22,000     2 x ``fakeram_256x128``, 1 x ``fakeram7_128x64``
+DRAM      ``fac_dram`` 1 (``u_dram``)                   19,000     2 x ``fakeram7_64x256``
+========= ============ ================================ ========== ==================================================
 
 The cell column gives the planned sizes. At the first synthesis the bank
 has 13,721 cells, the DRAM partition 20,415 and the top's own logic 37,812,
