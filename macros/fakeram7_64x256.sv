@@ -13,10 +13,13 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [63:0];
 
-  // read returns the old word on a write
+  // The read data changes 218 ps after the clock, as in the Liberty view, so
+  // that a register capturing it on a gated clock in the same edge takes the
+  // old word in a zero-delay simulation too. A read returns the old word on a
+  // write.
   always_ff @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= memory[addr_in];
+      rd_out <= #0.218 memory[addr_in];
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
