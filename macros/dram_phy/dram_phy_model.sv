@@ -61,6 +61,7 @@ module dram_phy #(
   // ---------------------------------------------------------------------------
 
   longint cycle;
+  logic   armed;
 
   logic         init_start_last;
   logic         init_running;
@@ -107,6 +108,7 @@ module dram_phy #(
 
   initial begin
     cycle              = 0;
+    armed              = 1'b0;
     init_start_last    = 1'b0;
     init_running       = 1'b0;
     init_count         = 0;
@@ -284,6 +286,17 @@ module dram_phy #(
     logic [18:0]  line;
 
     slot = 4'(cycle);
+
+    // The PHY has no reset pin, so nothing is judged until the controller's
+    // reset has driven the DFI idle once. A simulation that starts from
+    // random or all-ones state would otherwise fail on the first cycle.
+    if (!armed) begin
+      armed = dfi_init_start === 1'b0 && dfi_cs === 1'b0 && dfi_wrdata_en === 1'b0 && dfi_rddata_en === 1'b0;
+      if (!armed) begin
+        cycle++;
+        return;
+      end
+    end
 
     // initialisation handshake
     if (dfi_init_start === 1'b1 && !init_start_last) begin
