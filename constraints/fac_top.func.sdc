@@ -152,3 +152,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # and the DRAM partition bounds them from its pins like asynchronous inputs.
 # The top wire to those pins is bounded to one period as well.
 set_max_delay 937.5 -ignore_clock_latency -to [get_pins {u_dram/dram_cfg* u_dram/cfg_ready}]
+
+# -----------------------------------------------------------------------------
+# DFI address, DRAM partition to PHY
+# -----------------------------------------------------------------------------
+
+# The DRAM partition drives dfi_address[9] from a tie cell, because every
+# command address has a zero top bit, so its view has no arc from that pin.
+# The constant is stated here, since the PHY's input would otherwise be an
+# unconstrained endpoint.
+set_case_analysis 0 [get_pins {u_dram/dfi_address[9]}]

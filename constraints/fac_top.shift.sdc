@@ -126,3 +126,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # dram_cfg and cfg_ready keep the functional bound of one clk period on the
 # top wire to the DRAM partition's pins.
 set_max_delay 937.5 -ignore_clock_latency -to [get_pins {u_dram/dram_cfg* u_dram/cfg_ready}]
+
+# -----------------------------------------------------------------------------
+# DFI address, DRAM partition to PHY
+# -----------------------------------------------------------------------------
+
+# The DRAM partition drives dfi_address[9] from a tie cell, because every
+# command address has a zero top bit, so its view has no arc from that pin.
+# The constant is stated here, since the PHY's input would otherwise be an
+# unconstrained endpoint.
+set_case_analysis 0 [get_pins {u_dram/dfi_address[9]}]

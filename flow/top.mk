@@ -4,6 +4,8 @@
 
 # Stages reuse run_stage from flow.mk, so a stage is run again when the
 # content of its inputs, the previous stage's stamp or its command changes.
+# Pin placement is given KEEP_VARS=1, as in the partitions, or the place
+# stage drops FOOTPRINT_TCL and the I/O placer moves every port.
 #
 # Set TOP_CHECK_BREAK=track or bump to see the floorplan check fail once, and
 # TOP_PARTITION_VIEWS=planned to build on the planned partition views even
@@ -39,10 +41,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
            "VERILOG_FILES=$(TOP_RTL)" SDC_FILE=$(TOP_SDC)
 
-TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pdn_dll.tcl bumps.csv) \
+TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,floorplan.mk pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pdn_dll.tcl bumps.csv) \
                       $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
-TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/scan_stitch.tcl
-TOP_PLACE_HOOKS     = $(FLOW_ROOT)/flow/scripts/place_report.tcl
+TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/place.mk $(TOP_FLOW)/scan_stitch.tcl
+TOP_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,fence_release.tcl place_repair.tcl)
 
 .PHONY: top-abstract top-synth top-floorplan top-gpl top-gate top-place top-check top-image top-clean
 
@@ -90,7 +92,7 @@ top-floorplan: top-synth
 	$(call run_stage,$(TOP_WORK),2_floorplan,1_synth,$(TOP_FLOW)/config.mk $(TOP_FLOORPLAN_HOOKS),$(TOP_ORFS) do-floorplan)
 
 top-gpl: top-floorplan
-	$(call run_stage,$(TOP_WORK),3_gpl,2_floorplan,$(TOP_GPL_HOOKS),$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call run_stage,$(TOP_WORK),3_gpl,2_floorplan,$(TOP_GPL_HOOKS),$(TOP_ORFS) do-3_1_place_gp_skip_io && $(TOP_ORFS) KEEP_VARS=1 do-3_2_place_iop && $(TOP_ORFS) do-3_3_place_gp)
 	$(MAKE) --no-print-directory top-gate
 
 top-place: top-gpl

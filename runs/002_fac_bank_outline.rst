@@ -1,6 +1,6 @@
-=======================================
+====================================
 002 fac_bank: outline for 53% placed
-=======================================
+====================================
 
 The first bank placement used the planned 124 x 97.992 um outline and came
 out at 46.2% utilization, well under the 53% target, with +0.5 ps of setup

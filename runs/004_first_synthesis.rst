@@ -1,6 +1,6 @@
-==============================================
+===============================================
 004 all levels: first synthesis and queue depth
-==============================================
+===============================================
 
 The three levels were synthesised at full size with the flow's settings
 (slow corner, LVT, RVT and SLVT, no stock adder map, ``-noabc``), and the bank

@@ -1,6 +1,6 @@
-=================
+==================
 Sweetgale-FAC Runs
-=================
+==================
 
 Every run that decided something is listed below, with its record in this
 folder. Timing is at SS with 5% OCV and 28 ps of setup uncertainty. Runs that

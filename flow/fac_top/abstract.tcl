@@ -51,6 +51,26 @@ estimate_parasitics -placement
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $design $output/$design.lib
+
+# ------------------------------------------------------------------------------
+# Reset arc
+# ------------------------------------------------------------------------------
+
+# rst_n reaches only the partition's reset synchroniser, so its arc in the
+# view is that flop's recovery check, which write_timing_model writes as
+# setup. The timer counts a setup check fed from an unclocked input as an
+# unconstrained endpoint, whatever set_max_delay bounds it, so the arc is
+# written back as recovery.
+set stream [open $output/$design.lib]
+set text   [read $stream]
+close $stream
+set pattern {(pin\("rst_n"\) \{[^\}]*?timing_type : )setup_rising;}
+if { ![regsub $pattern $text {\1recovery_rising;} text] } {
+  utl::error FLW 991 "$design: no setup arc on rst_n in the view"
+}
+set stream [open $output/$design.lib w]
+puts -nonewline $stream $text
+close $stream
 write_abstract_lef -bloat_occupied_layers $output/$design.lef
 file delete $stripped
 utl::info FLW 990 "$design: views written from [file tail $::env(ABSTRACT_ODB)]"

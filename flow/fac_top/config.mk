@@ -37,47 +37,10 @@ export ADDITIONAL_LIBS = $(TOP_ABSTRACT)/fac_bank.lib \
                          $(PHY_DIR)/dram_phy_ss.lib
 
 # ------------------------------------------------------------------------------
-# Floorplan
+# Floorplan and placement
 # ------------------------------------------------------------------------------
 
-# The north row of partitions stands at y 109.968 um, on the top's M4 grid,
-# and ends at 207.960 um. The height is rounded up to 771 rows, so that the
-# core, which follows the rows, still holds them.
-export DIE_AREA  = 0 0 404.000 208.170
-export CORE_AREA = 0 0 404.000 208.170
-
-export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
-export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
-export TAPCELL_TCL          = $(TOP_FLOW)/tapcell.tcl
-export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
-export POST_PDN_TCL         = $(TOP_FLOW)/pdn_dll.tcl
-export TOP_BUMPS            = $(TOP_FLOW)/bumps.csv
-
-# Blocks are placed exactly by macros.tcl, so the macro placer only checks
-# them. Its halo would reach past the die at the corners.
-export MACRO_PLACE_HALO     = 0 0
-
-# Rows stop 1 um short of the partitions, which leaves rows in the 6 um edge
-# channels for the ring registers.
-export MACRO_ROWS_HALO_X    = 1.0
-export MACRO_ROWS_HALO_Y    = 1.0
-
-export MIN_ROUTING_LAYER    = M2
-export MAX_ROUTING_LAYER    = M7
-
-# ------------------------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------------------------
-
-include $(PROJECT_DIR)/flow/place.mk
-
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
-
-export PLACE_DENSITY = 0.65
-
-# Repair buffers on long wires can land over a partition, 30 um or more from
-# the nearest free row, so the legaliser may move cells further than usual.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 400}
+# Kept apart from this file, so that a floorplan or placement change does not
+# run synthesis again.
+include $(TOP_FLOW)/floorplan.mk
+include $(TOP_FLOW)/place.mk

@@ -2,22 +2,25 @@
 # macros.tcl : partitions and PHY at their planned places
 # ------------------------------------------------------------------------------
 
-# Positions are lower-left corners after orientation. The north row stands at
-# y 109.968 um, a multiple of the 0.048 um M4 pitch that keeps the spine under
-# 12 um, and the bank height is 0.024 um above such a multiple, so bank pins
-# meet the top's M4 tracks in every orientation. The DRAM partition's x is a multiple of the M5 pitch for
-# its south pins, and the PHY's x puts its M7 pins on the top's M7 tracks.
+# Positions are lower-left corners after orientation. Bank x values are on
+# the 0.054 um site grid and leave every channel just under 12 um. The south
+# banks stand 6 um above the die edge, which gives the ring-stop region beside
+# the PHY 6 um more rows. Both rows start on a multiple of the 0.048 um M4
+# pitch, and the bank height is 0.024 um above such a multiple, so bank pins
+# meet the top's M4 tracks in every orientation. The DRAM partition's x is a
+# multiple of the M5 pitch for its south pins, and the PHY's x is a multiple
+# of the M7 pitch for its DFI pins, centred on the die within 0.02 um.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set plan {
-  u_bank2  MX     6.102    0.000
-  u_bank0  R0     6.102  109.968
-  u_bank1  MY   274.050  109.968
-  u_bank3  R180 274.050    0.000
-  u_dram   R0   142.080  109.968
-  u_phy    R0   152.000    0.000
+  u_bank2  MX    11.988    6.000
+  u_bank0  R0    11.988  115.968
+  u_bank1  MY   270.918  115.968
+  u_bank3  R180 270.918    6.000
+  u_dram   R0   131.952  115.968
+  u_phy    R0   145.472    0.000
 }
 
 # ------------------------------------------------------------------------------

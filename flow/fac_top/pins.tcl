@@ -70,8 +70,8 @@ proc place_ring { names edge low high } {
 # Ring ports
 # ------------------------------------------------------------------------------
 
-# 36 um centred on the spine, which lies between the two rows of banks
-set spine_center [expr {$::die_height / 2.0}]
+# 36 um centred on the spine
+set spine_center $::env(TOP_SPINE_Y)
 set ring_low     [expr {$spine_center - 18.0}]
 set ring_high    [expr {$spine_center + 18.0}]
 
@@ -82,9 +82,10 @@ place_ring [port_names {ring_out_valid ring_out_flit* ring_out_credit*}] east $r
 # Configuration ring, test, clocks and resets
 # ------------------------------------------------------------------------------
 
-# North strip above the DRAM partition, from west to east
-set north_ports [port_names {cfg_in_* scan_in* scan_en test_mode clk cfg_clk rst_n cfg_rst_n scan_out* cfg_out_*}]
-place_window $north_ports north M5 146.0 258.0
+# Over the DRAM partition, 112 um centred on the die, from west to east
+set north_center [expr {$::die_width / 2.0}]
+set north_ports  [port_names {cfg_in_* scan_in* scan_en test_mode clk cfg_clk rst_n cfg_rst_n scan_out* cfg_out_*}]
+place_window $north_ports north M5 [expr {$north_center - 56.0}] [expr {$north_center + 56.0}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

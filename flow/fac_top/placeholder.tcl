@@ -256,16 +256,16 @@ if { [lsearch $partitions fac_bank] >= 0 } {
 # DRAM partition, bank ports on three edges and DFI above the PHY
 # ------------------------------------------------------------------------------
 
-# The DFI window lies over the PHY's DFI pins (top x 171.5 to 207.5 um) with
-# the partition at x 142.08 um.
+# The DFI window lies over the PHY's DFI pins (top x 164.9 to 200.9 um) with
+# the partition at x 131.952 um.
 if { [lsearch $partitions fac_dram] >= 0 } {
   set module fac_dram
   set ports [port_list fac_dram]
   place_window [bit_names $ports {bank0_*}] west 2.0 60.0
   place_window [bit_names $ports {bank1_*}] east 2.0 60.0
-  place_window [bit_names $ports {bank2_*}] south 0.5 29.0
-  place_window [bit_names $ports {dfi_*}] south 30.0 65.0
-  place_window [bit_names $ports {bank3_*}] south 66.0 95.0
+  place_window [bit_names $ports {bank2_*}] south 0.5 33.0
+  place_window [bit_names $ports {dfi_*}] south 34.0 68.0
+  place_window [bit_names $ports {bank3_*}] south 69.0 95.0
   place_window [bit_names $ports {clk rst_n test_mode scan_en scan_in scan_out dram_cfg cfg_ready dram_ready miss_event}] south 96.0 119.5
   write_lef $ports
   write_liberty $ports

@@ -5,8 +5,8 @@
 # The west and east ring registers are fenced into the edge channels next to
 # the ring pins, so each 420 ps port budget is spent on the neighbour's wire.
 # The fence is only as tall as 40% utilisation needs, and leaves the spine
-# free for the port buffers. End caps, taps and flops upsized by repair take
-# the rest, and at 55% the legaliser left 23 flops outside.
+# free for the port buffers. It bounds global placement, and
+# fence_release.tcl lifts it before legalisation.
 
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
@@ -37,7 +37,7 @@ proc fence_registers { side prefix channel_low_x channel_high_x } {
 
   set width  [expr {($high_x - $low_x) / double($::dbu)}]
   set height [expr {max(36.0, $area / (0.40 * $width))}]
-  set center [expr {[[$block getDieArea] yMax] / 2}]
+  set center [expr {round($::env(TOP_SPINE_Y) * $::dbu)}]
   set low_y  [expr {$row_height * int(floor(($center - $height * $::dbu / 2) / $row_height))}]
   set high_y [expr {$row_height * int(ceil(($center + $height * $::dbu / 2) / $row_height))}]
 

@@ -5,11 +5,13 @@
 # Chains 0 to 19 run inside the partitions. The top's clk flops are split
 # into chains 20 to 22 by bands from south to north, each walked in strips of
 # alternating direction, and its cfg_clk flops form chain 23. The RTL ties
-# scan_out[23:20] low, so each tie is replaced by the chain's last flop.
+# scan_out[23:20] low, so each tie is replaced by a buffer after the chain's
+# last flop.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set ::strip_height [expr {round(5.4 * $dbu)}]
+set buffer_master  [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -141,9 +143,18 @@ dict for {chain order} $chains {
     utl::error FLW 982 "scan_out\[$chain\] is not tied low in the netlist"
   }
 
-  set tail_net [[[lindex $order end] findITerm QN] getNet]
+  # The last flop's QN also carries functional data, so the wire to the pin
+  # hangs on a buffer beside that flop and never loads the functional net.
+  set tail     [lindex $order end]
+  set tail_net [[$tail findITerm QN] getNet]
+  set buffer   [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set out_net  [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$buffer findITerm A] connect $tail_net
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}[$tail getLocation]
+  $buffer setPlacementStatus PLACED
   $load disconnect
-  $load connect $tail_net
+  $load connect $out_net
   if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net

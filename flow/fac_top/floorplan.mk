@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# floorplan.mk : fac_top outline, hooks and routing layers
+# ------------------------------------------------------------------------------
+
+# Two 108 um banks, the 127.008 um DRAM partition and four channels of just
+# under 12 um give 390.906 um, 7239 sites. A 6 um strip under the south
+# banks, the banks and the spine put the north row at y 115.968 um, on the
+# top's M4 grid, and it ends at 213.960 um. The height is rounded up to 793
+# rows, so that the core, which follows the rows, still holds them.
+export DIE_AREA  = 0 0 390.906 214.110
+export CORE_AREA = 0 0 390.906 214.110
+
+# Centre of the spine, between the two rows of banks, for the ring pins and
+# the ring fences
+export TOP_SPINE_Y = 109.980
+
+export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+export TAPCELL_TCL          = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(TOP_FLOW)/pdn_dll.tcl
+export TOP_BUMPS            = $(TOP_FLOW)/bumps.csv
+
+# Blocks are placed exactly by macros.tcl, so the macro placer only checks
+# them. Its halo would reach past the die at the corners.
+export MACRO_PLACE_HALO     = 0 0
+
+# Rows stop 1 um short of the partitions, which leaves 10 um of rows in each
+# channel.
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
