@@ -87,26 +87,34 @@ corners, mirrored so that every bank's ring port faces the spine between the
 north and south rows, and the DRAM partition stands in the middle of the north
 row above the ring stop and the PHY.
 
-The first estimate of the outline is 404 x 208 um, with the origin at the
-south-west corner. The table below gives the regions.
+The plan's first estimate of the outline was 404 x 208 um. The placed
+partitions are smaller and the top's own logic larger than estimated, so the
+die is 390.906 x 214.110 um (run 007), with the origin at the south-west
+corner. The table below gives the regions.
 
-========================== ============ ============ ==========================
-Object                     x (um)       y (um)       Orientation
-========================== ============ ============ ==========================
-west edge channel          0 to 6       0 to 208
-``u_bank2`` (south-west)   6 to 130     0 to 98      MX
-spine channel              0 to 404     98 to 110
-``u_bank0`` (north-west)   6 to 130     110 to 208   R0
-west channel               130 to 142   0 to 208
-``u_phy``                  152 to 252   0 to 40      R0, halo 10 um
-ring-stop region           142 to 262   50 to 98
-``u_dram``                 142 to 262   110 to 201   R0
-north strip                142 to 262   201 to 208
-east channel               262 to 274   0 to 208
-``u_bank1`` (north-east)   274 to 398   110 to 208   MY
-``u_bank3`` (south-east)   274 to 398   0 to 98      R180
-east edge channel          398 to 404   0 to 208
-========================== ============ ============ ==========================
+========================== ===================== ===================== ==========================
+Object                     x (um)                y (um)                Orientation
+========================== ===================== ===================== ==========================
+west edge channel          0 to 11.988           0 to 214.110
+``u_bank2`` (south-west)   11.988 to 119.988     6.000 to 103.992      MX
+south strips               under each south bank 0 to 6.000
+spine                      0 to 390.906          103.992 to 115.968
+``u_bank0`` (north-west)   11.988 to 119.988     115.968 to 213.960    R0
+west channel               119.988 to 131.952    115.968 to 214.110
+``u_phy``                  145.472 to 245.472    0 to 40.000           R0, halo 10 um
+ring-stop region           119.988 to 270.918    0 to 103.992          around the PHY's halo
+``u_dram``                 131.952 to 258.960    115.968 to 212.928    R0
+east channel               258.960 to 270.918    115.968 to 214.110
+``u_bank1`` (north-east)   270.918 to 378.918    115.968 to 213.960    MY
+``u_bank3`` (south-east)   270.918 to 378.918    6.000 to 103.992      R180
+east edge channel          378.918 to 390.906    0 to 214.110
+========================== ===================== ===================== ==========================
+
+The south strips give the ring-stop logic the rows it needs at 64%
+utilisation. The bank and DRAM origins lie on the M4 grid, so every bank pin
+is on a top M4 track in all four orientations, and the DRAM partition's DFI
+pins (x 169.5 to 196.2 um) lie within the span of the PHY's (164.9 to
+200.9 um).
 
 Every top channel is at most 12 um wide.
 

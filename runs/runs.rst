@@ -3,19 +3,26 @@ Sweetgale-FAC Runs
 ==================
 
 Every run that decided something is listed below, with its record in this
-folder. Timing is at SS with 5% OCV and 28 ps of setup uncertainty. Runs that
-stop at placement use ideal clocks, so they have no hold, overflow or DRC
-figure (shown as a dash). Cell counts are after synthesis and as placed.
+folder. Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with
+ideal clocks, since no run has reached the clock tree yet. Runs that stop at
+placement have no hold, overflow or DRC figure (shown as a dash). Cell counts
+are after synthesis and as placed, and for the top they count its own logic.
 
-===== ========= ========== =========== ======== ================= ======= =========== ======== =========
-Run   Level     Stage      WNS (ps)    TNS (ps) Cells             Util    Area (um2)  Hold     Commit
-===== ========= ========== =========== ======== ================= ======= =========== ======== =========
-001   fac_dram  placement  +12.5       0        20,415 / 23,249   54.1%   12,315      \-       bea3338
-002   fac_bank  placement  +39.6       0        13,721 / 15,867   53.0%   10,583      \-       bea3338
-003   fac_dram  placement  +27.8       0        20,415 / 23,249   54.1%   12,315      \-       bea3338
-004   all       synthesis  \-          \-       see record        \-      \-          \-       this one
-===== ========= ========== =========== ======== ================= ======= =========== ======== =========
+===== ========= =============== =========== ============ ================= ======= =========== ====== =========
+Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util    Area (um2)  Hold   Commit
+===== ========= =============== =========== ============ ================= ======= =========== ====== =========
+001   fac_dram  placement       +12.5       0            20,415 / 23,249   54.1%   12,315      \-     bea3338
+002   fac_bank  placement       +39.6       0            13,721 / 15,867   53.0%   10,583      \-     bea3338
+003   fac_dram  placement       +27.8       0            20,415 / 23,249   54.1%   12,315      \-     bea3338
+004   all       synthesis       \-          \-           see record        \-      \-          \-     740e585
+005   fac_top   global place    -425.3      -4,105,000   37,812 / \-       70.1%   81,318      \-     fd4a642
+006   fac_top   placement       -164.8      -1,790,200   37,812 / 47,891   50.3%   81,318      \-     fd4a642
+007   fac_top   placement       -89.8       -365,400     37,812 / 48,249   45.4%   83,697      \-     fd4a642
+===== ========= =============== =========== ============ ================= ======= =========== ====== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
 bank at +0.5 ps in a 124 um outline at 46.2%. Those runs are described in
-records 001 and 002.
+records 001 and 002. The top's utilisation is that of all its own rows, and
+its ring-stop region is given in records 005 to 007. In run 007 the top's
+WNS with ``scan_en`` held low, as in the functional mode of sign-off, is
+-64.0 ps (TNS -14,313 ps).

@@ -27,10 +27,10 @@ has been routed yet, so nothing below is signed off.
 | Ring pass-through, west pin to east pin | <= 4 cycles | 3 | bench `workload` | met |
 | fac_bank placed WNS at SS | >= -47 ps (trial) | +39.6 ps | 002 | met at placement |
 | fac_dram placed WNS at SS | >= -47 ps (trial) | +27.8 ps | 003 | met at placement |
-| fac_top placed WNS at SS | >= -47 ps (trial) | not placed yet | | open |
+| fac_top placed WNS at SS | >= -47 ps (trial) | -89.8 ps; -64.0 ps with `scan_en` held low | 007 | open |
 | Bank utilisation | 53% | 53.0% | 002 | met at placement |
 | DRAM partition utilisation | 54% | 54.1% | 003 | met at placement |
-| Top channels | <= 12 um | see runs | | open |
+| Top channels | <= 12 um | 11.988 um widest | 007 | met at placement |
 | SLVT share | <= 35% | 9.2% (bank), 9.0% (DRAM) | 002, 003 | met at placement |
 | Setup and hold at SS and FF, extracted | no violation | not routed | | open |
 | Static IR drop per rail, flat | <= 3% | not run | | open |
