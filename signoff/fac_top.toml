@@ -183,3 +183,14 @@ sources.VSS = [
 
 # two dedicated bumps over the PHY's DLL quarter, 20 um apart
 sources.VDDDLL = [["M9", 229.5, 20.0], ["M9", 249.5, 20.0]]
+
+# -----------------------------------------------------------------------------
+# Directed counterexample bench
+# -----------------------------------------------------------------------------
+
+# one run for each counterexample of the protocol model check
+[[extra_bench]]
+top       = "fac_cases_tb"
+files     = ["tb/fac_ref_model.sv", "tb/fac_cases_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=fill_before_eviction", "+test=token_reuse", "+test=response_one_credit", "+test=clear_forwards_value", "+test=victim_forwarding"]
