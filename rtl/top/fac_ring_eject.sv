@@ -9,7 +9,8 @@ module fac_ring_eject
   input  logic               rst_n,
   input  logic               scan_en,
 
-  // from the local buffer
+  // from the local buffer, push one cycle after reserve
+  input  logic               reserve,
   input  logic               push,
   input  logic [FLIT_W-1:0]  push_data,
   output logic               not_full,
@@ -77,6 +78,8 @@ module fac_ring_eject
     end
   end
 
+  // A reserved flit sits in the ring stop's eject register for a cycle
+  // before it is pushed, so it is counted against the depth from then on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= EJECT_DEPTH'(1);
@@ -94,7 +97,7 @@ module fac_ring_eject
       end
       count         <= count_next;
       nonempty_q    <= count_next != '0;
-      not_full_q    <= count_next != COUNT_W'(EJECT_DEPTH);
+      not_full_q    <= count_next + COUNT_W'(reserve) != COUNT_W'(EJECT_DEPTH);
       second_beat_q <= send_first;
     end
   end

@@ -18,7 +18,6 @@ module fac_ring_fifo #(
 
   output logic              nonempty,
   output logic [SIDE_W-1:0] head_side,
-  input  logic              head_select,
   output logic [WIDTH-1:0]  head_data
 );
 
@@ -109,7 +108,7 @@ module fac_ring_fifo #(
     head_data = '0;
     head_side = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      head_data = head_data | (entry_data[index] & {WIDTH{read_pointer[index] && head_select}});
+      head_data = head_data | (entry_data[index] & {WIDTH{read_pointer[index]}});
       head_side = head_side | (entry_side[index] & {SIDE_W{read_pointer[index]}});
     end
   end

@@ -91,8 +91,7 @@ module fac_ring_response
   assign flit = {second_half[BEAT_W-1 -: HALF_HDR],
                  first_half[BEAT_W-1 -: HALF_HDR],
                  second_half[HALF_LINE-1:0],
-                 first_half[HALF_LINE-1:0]}
-              & {FLIT_W{select}};
+                 first_half[HALF_LINE-1:0]};
 
   // ---------------------------------------------------------------------------
   // Response credit

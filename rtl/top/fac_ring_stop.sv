@@ -9,14 +9,14 @@ module fac_ring_stop
   input  logic                          rst_n,
   input  logic                          scan_en,
 
-  // applied configuration
-  input  logic [NODE_W-1:0]             node_id,
-  input  logic [NODE_W-1:0]             next_node_id,
   input  logic                          cfg_ready,
 
   // west edge
   input  logic                          west_valid,
   input  logic [FLIT_W-1:0]             west_flit,
+  input  logic                          west_for_node,
+  input  logic                          west_next_local,
+  input  logic [1:0]                    west_bank,
   output logic [CLASSES-1:0]            credit_return,
 
   // east edge
@@ -48,8 +48,6 @@ module fac_ring_stop
   // ---------------------------------------------------------------------------
 
   logic [1:0]         west_type;
-  logic [NODE_W-1:0]  west_dest;
-  logic               west_for_node;
   logic               west_is_response;
   logic               west_is_reserved;
   logic               west_local;
@@ -57,12 +55,8 @@ module fac_ring_stop
   logic               west_forward;
   logic               west_drop_local;
   logic               west_drop_response;
-  logic [1:0]         west_bank;
-  logic               west_next_local;
 
   assign west_type          = west_flit[TYPE_HI:TYPE_LO];
-  assign west_dest          = west_flit[DEST_HI:DEST_LO];
-  assign west_for_node      = west_dest == node_id;
   assign west_is_response   = west_type == FLIT_RESPONSE;
   assign west_is_reserved   = west_type == FLIT_RESERVED;
   assign west_local         = west_valid && west_for_node && !west_is_response && !west_is_reserved;
@@ -70,8 +64,6 @@ module fac_ring_stop
   assign west_forward       = west_valid && !west_for_node && west_is_response;
   assign west_drop_local    = west_valid && west_for_node && west_is_reserved;
   assign west_drop_response = west_valid && west_for_node && west_is_response;
-  assign west_bank          = bank_of(west_flit[ADDR_HI:ADDR_LO]);
-  assign west_next_local    = west_dest == next_node_id;
 
   // ---------------------------------------------------------------------------
   // Local buffer and bank ejection
@@ -87,8 +79,12 @@ module fac_ring_stop
   logic               local_through;
   logic               local_push;
   logic [FLIT_W-1:0]  local_head_data;
-  logic [FLIT_W-1:0]  eject_bus;
-  logic [BANKS-1:0]   eject_push;
+  logic [FLIT_W-1:0]  eject_flit_next;
+  logic               eject_enable;
+  logic               eject_clk;
+  logic [FLIT_W-1:0]  eject_flit_q;
+  logic [BANKS-1:0]   eject_reserve;
+  logic [BANKS-1:0]   eject_push_q;
   logic [BANKS-1:0]   eject_not_full;
 
   fac_ring_fifo #(
@@ -105,7 +101,6 @@ module fac_ring_stop
     .pop         (local_pop),
     .nonempty    (local_nonempty),
     .head_side   (local_head_side),
-    .head_select (local_pop),
     .head_data   (local_head_data)
   );
 
@@ -116,17 +111,49 @@ module fac_ring_stop
   assign local_pop             = local_take && local_nonempty;
   assign local_through         = local_take && !local_nonempty;
   assign local_push            = west_local && !local_through;
-  assign eject_bus             = local_head_data | (west_flit & {FLIT_W{local_through}});
+  assign eject_flit_next       = local_nonempty ? local_head_data : west_flit;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_reserve
+    assign eject_reserve[bank] = local_take && (local_head_bank == 2'(bank));
+  end
+
+  // Eject register
+  // The taken flit is registered once here, next to the local buffer, and
+  // written to its eject buffer a cycle later. The eject buffers are about
+  // 150 um apart, so the bus to them gets a cycle of its own.
+  assign eject_enable = local_take || !rst_n;
+
+  fac_clock_gate u_eject_gate (
+    .clk       (clk),
+    .enable    (eject_enable),
+    .scan_en   (scan_en),
+    .gated_clk (eject_clk)
+  );
+
+  always_ff @(posedge eject_clk) begin
+    if (!rst_n) begin
+      eject_flit_q <= '0;
+    end else begin
+      eject_flit_q <= eject_flit_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eject_push_q <= '0;
+    end else begin
+      eject_push_q <= eject_reserve;
+    end
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_eject
-    assign eject_push[bank] = local_take && (local_head_bank == 2'(bank));
-
     fac_ring_eject u_eject (
       .clk          (clk),
       .rst_n        (rst_n),
       .scan_en      (scan_en),
-      .push         (eject_push[bank]),
-      .push_data    (eject_bus),
+      .reserve      (eject_reserve[bank]),
+      .push         (eject_push_q[bank]),
+      .push_data    (eject_flit_q),
       .not_full     (eject_not_full[bank]),
       .eject_valid  (eject_valid[bank]),
       .eject_data   (eject_data[bank]),
@@ -169,7 +196,6 @@ module fac_ring_stop
     .pop         (transit_pop),
     .nonempty    (transit_nonempty),
     .head_side   (transit_head_next_local),
-    .head_select (transit_pop),
     .head_data   (transit_head_data)
   );
 
@@ -193,7 +219,6 @@ module fac_ring_stop
     .pop         (forward_pop),
     .nonempty    (forward_nonempty),
     .head_side   (forward_side_unused),
-    .head_select (forward_pop),
     .head_data   (forward_head_data)
   );
 
@@ -210,6 +235,7 @@ module fac_ring_stop
   logic [BANKS-1:0]              response_pick;
   logic [BANKS-1:0]              response_select;
   logic [BANKS-1:0][FLIT_W-1:0]  response_flit;
+  logic [FLIT_W-1:0]             response_line;
   logic [1:0]                    response_pointer_q;
   logic [1:0]                    response_index;
   logic                          response_found;
@@ -242,6 +268,14 @@ module fac_ring_stop
         response_pick[response_index] = 1'b1;
         response_found                = 1'b1;
       end
+    end
+  end
+
+  // pick comes from registers only, so this merge runs ahead of the grant
+  always_comb begin
+    response_line = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      response_line = response_line | (response_flit[bank] & {FLIT_W{response_pick[bank]}});
     end
   end
 
@@ -290,6 +324,8 @@ module fac_ring_stop
   logic                merge_found;
   logic                stop_valid_q;
   logic [FLIT_W-1:0]   stop_flit_q;
+  logic [FLIT_W-1:0]   transit_flit;
+  logic [FLIT_W-1:0]   forward_flit;
   logic [FLIT_W-1:0]   stop_flit_next;
 
   // A forwarded flit needs one credit of its class, a local response two.
@@ -328,15 +364,13 @@ module fac_ring_stop
     end
   end
 
-  // single AND-OR level over every source of the ring-stop register
-  always_comb begin
-    stop_flit_next = (west_flit & {FLIT_W{transit_through || forward_through}})
-                   | transit_head_data
-                   | forward_head_data;
-    for (int bank = 0; bank < BANKS; bank++) begin
-      stop_flit_next = stop_flit_next | response_flit[bank];
-    end
-  end
+  // Each source is chosen from registered state first, so the grant meets
+  // the data in one AND-OR level at the ring-stop register.
+  assign transit_flit   = transit_nonempty ? transit_head_data : west_flit;
+  assign forward_flit   = forward_nonempty ? forward_head_data : west_flit;
+  assign stop_flit_next = (transit_flit & {FLIT_W{grant[SOURCE_TRANSIT]}})
+                        | (forward_flit & {FLIT_W{grant[SOURCE_FORWARD]}})
+                        | (response_line & {FLIT_W{grant[SOURCE_RESPONSE]}});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

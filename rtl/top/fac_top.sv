@@ -133,6 +133,9 @@ module fac_top
 
   logic                          west_valid;
   logic [FLIT_W-1:0]             west_flit;
+  logic                          west_for_node;
+  logic                          west_next_local;
+  logic [1:0]                    west_bank;
   logic [CLASSES-1:0]            credit_return;
   logic                          stop_valid;
   logic [FLIT_W-1:0]             stop_flit;
@@ -145,25 +148,31 @@ module fac_top
   logic [BANKS-1:0]              resp_credit;
 
   fac_ring_west u_ring_west (
-    .clk            (clk),
-    .rst_n          (clk_rst_n),
-    .ring_in_valid  (ring_in_valid),
-    .ring_in_flit   (ring_in_flit),
-    .ring_in_credit (ring_in_credit),
-    .west_valid     (west_valid),
-    .west_flit      (west_flit),
-    .credit_return  (credit_return)
+    .clk             (clk),
+    .rst_n           (clk_rst_n),
+    .node_id         (node_id),
+    .next_node_id    (next_node_id),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_flit    (ring_in_flit),
+    .ring_in_credit  (ring_in_credit),
+    .west_valid      (west_valid),
+    .west_flit       (west_flit),
+    .west_for_node   (west_for_node),
+    .west_next_local (west_next_local),
+    .west_bank       (west_bank),
+    .credit_return   (credit_return)
   );
 
   fac_ring_stop u_ring_stop (
     .clk               (clk),
     .rst_n             (clk_rst_n),
     .scan_en           (scan_en),
-    .node_id           (node_id),
-    .next_node_id      (next_node_id),
     .cfg_ready         (cfg_ready),
     .west_valid        (west_valid),
     .west_flit         (west_flit),
+    .west_for_node     (west_for_node),
+    .west_next_local   (west_next_local),
+    .west_bank         (west_bank),
     .credit_return     (credit_return),
     .stop_valid        (stop_valid),
     .stop_flit         (stop_flit),
