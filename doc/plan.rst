@@ -246,7 +246,10 @@ With random line addresses each bank receives a flit in a quarter of the
 cycles and drains one per two cycles. With two-flit eject buffers the local
 buffer stalls in about 1.9% of cycles, and every further flit of depth cuts the
 stall rate about ninefold. ``EJECT_DEPTH`` = 8 gives a stall rate below 1e-7,
-so the port accepts one accumulate per cycle.
+so the port accepts one accumulate per cycle. A flit taken for ejection is
+registered once before it enters its eject buffer, and it counts against the
+buffer's depth from the cycle in which it is taken, which costs one entry of
+that margin (run 008).
 
 6.4 Responses and misses
 ------------------------

@@ -18,6 +18,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 005   fac_top   global place    -425.3      -4,105,000   37,812 / \-       70.1%   81,318      \-     fd4a642
 006   fac_top   placement       -164.8      -1,790,200   37,812 / 47,891   50.3%   81,318      \-     fd4a642
 007   fac_top   placement       -89.8       -365,400     37,812 / 48,249   45.4%   83,697      \-     fd4a642
+008   fac_top   placement       +30.7       0            39,340 / \-       \-      83,697      \-     0de6a6b
 ===== ========= =============== =========== ============ ================= ======= =========== ====== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -25,4 +26,6 @@ bank at +0.5 ps in a 124 um outline at 46.2%. Those runs are described in
 records 001 and 002. The top's utilisation is that of all its own rows, and
 its ring-stop region is given in records 005 to 007. In run 007 the top's
 WNS with ``scan_en`` held low, as in the functional mode of sign-off, is
--64.0 ps (TNS -14,313 ps).
+-64.0 ps (TNS -14,313 ps). Run 008 registers the eject bus and holds
+``scan_en`` at 0 in the flow's functional constraints, so its figure is the
+functional one. Its placed cell count and utilisation were not measured.

@@ -8,11 +8,11 @@ DRAM partition and a hard PHY. It is built hierarchically in ASAP7 at
 1,066.7 MHz (0.9375 ns at SS, 0.63 V, 100 C) with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Placed bank partition](runs/fac_bank_placed.png)
+![Placed top level](runs/fac_top_placed.png)
 
-The picture shows the bank partition placed (run 002): the two data SRAMs
-flush with the north edge, the tag SRAM beside them and the standard cells
-towards the port edge in the east.
+The picture shows the top level placed (run 008): the four bank partitions
+in the corners, the DRAM partition in the middle of the north row, the PHY
+on the south edge and the ring stop's cells between them.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ has been routed yet, so nothing below is signed off.
 | Ring pass-through, west pin to east pin | <= 4 cycles | 3 | bench `workload` | met |
 | fac_bank placed WNS at SS | >= -47 ps (trial) | +39.6 ps | 002 | met at placement |
 | fac_dram placed WNS at SS | >= -47 ps (trial) | +27.8 ps | 003 | met at placement |
-| fac_top placed WNS at SS | >= -47 ps (trial) | -89.8 ps; -64.0 ps with `scan_en` held low | 007 | open |
+| fac_top placed WNS at SS | >= -47 ps (trial) | +30.7 ps | 008 | met at placement |
 | Bank utilisation | 53% | 53.0% | 002 | met at placement |
 | DRAM partition utilisation | 54% | 54.1% | 003 | met at placement |
 | Top channels | <= 12 um | 11.988 um widest | 007 | met at placement |
