@@ -265,8 +265,8 @@ if { [lsearch $partitions fac_dram] >= 0 } {
   place_window [bit_names $ports {bank1_*}] east 2.0 60.0
   place_window [bit_names $ports {bank2_*}] south 0.5 33.0
   place_window [bit_names $ports {dfi_*}] south 34.0 68.0
-  place_window [bit_names $ports {bank3_*}] south 69.0 95.0
-  place_window [bit_names $ports {clk rst_n test_mode scan_en scan_in scan_out dram_cfg cfg_ready dram_ready miss_event}] south 96.0 119.5
+  place_window [bit_names $ports {bank3_*}] south 69.0 98.5
+  place_window [bit_names $ports {clk rst_n test_mode scan_en scan_in scan_out dram_cfg cfg_ready dram_ready miss_event}] south 99.0 126.5
   write_lef $ports
   write_liberty $ports
 }
