@@ -84,11 +84,15 @@ Other targets:
 
 ## State
 
-Closed: the specification, the interface, the RTL of every level at full
-size, the testbench with its three figures at their goals, the protocol
-models, the constraints of both modes, and placement of both partitions on
-their floorplans with timing met at SS.
+Closed: the specification, the interface, the review table, the protocol
+models, the RTL of every level at full size, the testbench with its three
+figures at their goals and a directed bench for every model counterexample,
+mutants in CI, the constraints of both modes, and placement of every level
+on its floorplan with setup met at SS (runs 002, 003, 008).
 
-Open: the top level's placement, clock trees, routing, GDS and the full
-sign-off of every level. The open items and their figures are listed in
-`signoff/pending` and `tb/pending`.
+Open: clock trees, routing, GDS and the whole sign-off of every level, the
+partitions' timing views for each corner, and the top's size: its own logic
+(about 36,000 logic cells after synthesis, run 004 and 008) is far above its
+planned 13,000 and the locked ceiling of 26,000, though within the 1.5 times
+that sign-off's size check allows. The open sign-off items are listed in
+`signoff/pending`. Nothing is signed off.
