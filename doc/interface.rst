@@ -440,8 +440,12 @@ Address   Name               Reset  Function
 0x14      ``STATUS``         0      [0] copy complete, [1] DRAM ready
 ========= ================== ====== ===================================
 
-Counters are 16 bits and wrap. A status read returns the latest snapshot that
-has crossed from the ``clk`` side, which is at most a few microseconds old.
+Counters are 16 bits and wrap. A read takes the register's value as its
+header passes the node. A status read returns the latest snapshot that has
+crossed from the ``clk`` side. The snapshot is taken when the status request
+rises and is held until the acknowledge is seen, so a status read never
+includes an event from the last four ``cfg_clk`` periods, and it is at most a
+few microseconds old.
 
 7.3 Crossing
 ------------

@@ -23,8 +23,10 @@ module fac_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  localparam realtime CFG_PERIOD_NS = 5.0;
+
   initial begin
-    forever #2.5 cfg_clk = ~cfg_clk;
+    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
   end
 
   longint cycle     = 0;
@@ -190,6 +192,10 @@ module fac_tb;
   int     latency_max     = 0;
   longint response_latency = 0;
 
+  // entry times of local accumulates, for the age of status counts
+  bit      entry_times_on = 1'b0;
+  realtime accumulate_entry [$];
+
   // back-pressure seen, per class
   longint west_blocked [CLASSES];
   longint east_empty   [CLASSES];
@@ -258,6 +264,9 @@ module fac_tb;
       FLIT_ACCUMULATE: begin
         model.accumulate(line, flit[MASK_HI:MASK_LO], flit[LINE_W-1:0]);
         sent_local++;
+        if (entry_times_on) begin
+          accumulate_entry.push_back($realtime + period_ns);
+        end
         if (measuring) begin
           if (measured == 0) begin
             first_send = cycle;
@@ -537,6 +546,7 @@ module fac_tb;
   cfg_word_t   cfg_words [$];
   cfg_expect_t cfg_expect [$];
   logic [15:0] cfg_results [$];
+  realtime     cfg_result_time = 0.0;
   int          cfg_checked = 0;
 
   always @(posedge cfg_clk) begin
@@ -578,6 +588,7 @@ module fac_tb;
         end
         if (expect_word.capture) begin
           cfg_results.push_back(cfg_out_data);
+          cfg_result_time = $realtime - CFG_PERIOD_NS;
         end
         cfg_checked++;
       end
@@ -843,6 +854,38 @@ module fac_tb;
     error($sformatf("%s reads %04h, expected %04h", name, value, expected));
   endtask
 
+  // The snapshot is held from its request until the acknowledge. The node
+  // takes it on the edge after the request has passed its two-stage
+  // synchroniser, a read picks up the register as its header passes, and the
+  // data word leaves a cycle later. No flit of the last four cfg_clk periods
+  // can therefore be in a count that is read.
+  task automatic check_count_age(input int reads);
+    logic [15:0] value;
+    int          read_count;
+    int          counted;
+    realtime     limit;
+    realtime     youngest;
+    youngest = 1.0e9;
+    for (int i = 0; i < reads; i++) begin
+      cfg_read(REG_ACC_COUNT, value);
+      read_count = int'(value);
+      limit      = cfg_result_time - 4 * CFG_PERIOD_NS;
+      counted    = 0;
+      while (counted < accumulate_entry.size() && accumulate_entry[counted] < limit) begin
+        counted++;
+      end
+      if (read_count > counted) begin
+        error($sformatf("ACC_COUNT %0d read at %0.3f ns counts flits that entered after %0.3f ns",
+                        read_count, cfg_result_time, limit));
+      end
+      if (read_count > 0 && read_count <= accumulate_entry.size()
+          && cfg_result_time - accumulate_entry[read_count - 1] < youngest) begin
+        youngest = cfg_result_time - accumulate_entry[read_count - 1];
+      end
+    end
+    $display("youngest counted flit %0.3f ns before its read word", youngest);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
@@ -926,6 +969,7 @@ module fac_tb;
     int rate;
 
     watchdog_cycles = 120000;
+    entry_times_on  = 1'b1;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int set = 0; set < 64; set++) begin
         lines.push_back(line_at(bank, set, set % 3));
@@ -948,6 +992,7 @@ module fac_tb;
     for (int i = 0; i < 4000; i++) begin
       accumulate(lines[$urandom % lines.size()], 8'($urandom | 1), random_lanes());
     end
+    check_count_age(120);
     quiesce(20000);
     measuring = 1'b0;
     rate = measured * 1000 / int'(last_send - first_send + 1);
@@ -987,11 +1032,12 @@ module fac_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // misses: dirty and clean victims over a small DRAM footprint
+  // misses: dirty and clean victims, every tag bit, a nearly full record queue
   // ---------------------------------------------------------------------------
 
   task automatic run_misses();
     int lines [$];
+    int wide [$];
     watchdog_cycles = 250000;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int set = 0; set < 4; set++) begin
@@ -1007,6 +1053,44 @@ module fac_tb;
     // second pass with pass-through traffic mixed in
     random_traffic(600, lines, 10, 15, 5, 1, 6);
     quiesce(100000);
+    sweep(100000);
+
+    // walking ones and zeros in the tag, each line evicted and read back
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 8; set < 10; set++) begin
+        wide.push_back(line_at(bank, set, 0));
+        for (int index = 0; index < TAG_W; index++) begin
+          wide.push_back(line_at(bank, set, 1 << index));
+          wide.push_back(line_at(bank, set, ~(1 << index)));
+        end
+      end
+    end
+    foreach (wide[i]) begin
+      accumulate(wide[i], 8'hff, random_lanes());
+    end
+    quiesce(100000);
+    sweep(100000);
+
+    // Every set gets two dirty lines, then a third line under a slow
+    // activate-to-column delay. Every bank then has all its tokens out, and
+    // the record queue holds nearly all of its 32 entries.
+    for (int set = 24; set < 34; set++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        accumulate(line_at(bank, set, $urandom), 8'hff, random_lanes());
+        accumulate(line_at(bank, set, $urandom), 8'hff, random_lanes());
+      end
+    end
+    quiesce(100000);
+    cfg_write(REG_T_RCD, 16'd150);
+    cfg_settle();
+    for (int set = 24; set < 34; set++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        accumulate(line_at(bank, set, $urandom), 8'hff, random_lanes());
+      end
+    end
+    quiesce(100000);
+    cfg_write(REG_T_RCD, 16'(T_RCD_RESET));
+    cfg_settle();
     sweep(100000);
   endtask
 
