@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include flow/top.mk
+include scripts/physical_checks.mk
 
 SIGNOFF ?= signoff
 LEVELS   = fac_bank fac_dram fac_top

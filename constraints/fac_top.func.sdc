@@ -35,11 +35,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */dram_phy]
 # Test mode off: the synchronised resets reach the logic.
 set_case_analysis 0 [get_ports test_mode]
 
-# Shift enable held low in the flow as in sign-off. Left free, it timed the
-# tree to every scan register at the functional period and drew repair onto
-# it. Shift paths get their hold repair at the clock-tree stage, against
-# fac_top.shift.sdc.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free, so that the shift paths get hold repair in
+# the same run. Sign-off, which sets SIGNOFF_MODE, holds it low.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # shift enable held low
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Shift runs at 100 MHz, so the flow repairs no setup on scan_en at this
+  # period. Timed, it drew repair onto the enable tree of every scan
+  # register (WNS -119.6 ps at placement).
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # -----------------------------------------------------------------------------
 # Drivers and loads

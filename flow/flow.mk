@@ -35,6 +35,7 @@ DRAM_SDC ?= $(FLOW_ROOT)/constraints/fac_dram.func.sdc
 FLOORPLAN_HOOKS = pins.tcl scan_swap.tcl macro_keepout.tcl pdn.tcl tapcell.tcl
 GPL_HOOKS       = post_global_place.tcl scan_stitch.tcl
 PLACE_HOOKS     = place_repair.tcl place_report.tcl
+CTS_HOOKS       = cts_prepare.tcl cts_repair.tcl sram_clock.tcl
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -72,13 +73,18 @@ $(1)_FLOORPLAN_INPUTS = $(FLOW_ROOT)/flow/floorplan.mk $(FLOW_ROOT)/flow/$(2)/fl
                         $$(addprefix $(FLOW_ROOT)/flow/scripts/,$(2)_macros.tcl $(FLOORPLAN_HOOKS))
 $(1)_GPL_INPUTS       = $(FLOW_ROOT)/flow/place.mk $$(addprefix $(FLOW_ROOT)/flow/scripts/,$(GPL_HOOKS))
 $(1)_PLACE_INPUTS     = $$(addprefix $(FLOW_ROOT)/flow/scripts/,$(PLACE_HOOKS))
+$(1)_VIEW_INPUTS      = $(FLOW_ROOT)/flow/scripts/views.tcl $$($(4))
+$(1)_CTS_INPUTS       = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/$(2)/backend.mk \
+                        $$(addprefix $(FLOW_ROOT)/flow/scripts/,$(CTS_HOOKS))
 $(1)_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(2)/config.mk \
                WORK_HOME=$$($(1)_WORK) NUM_CORES=$(FLOW_CORES) \
                "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
                "VERILOG_FILES=$$(abspath $$($(3)))" SDC_FILE=$$(abspath $$($(4)))
+$(1)_BACKEND = $$(subst /$(2)/config.mk,/$(2)/backend.mk,$$($(1)_ORFS))
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-gate $(1)-place $(1)-check $(1)-image $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-gate $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-views $(1)-check $(1)-image $(1)-clean
 
 $(1)-synth:
 	@test -n "$$(filter %/$(2).sv,$$($(3)))" || { echo "$(2): no RTL for $(2)"; exit 1; }
@@ -104,6 +110,26 @@ $(1)-gate:
 $(1)-place: $(1)-gpl
 	$$(call run_stage,$$($(1)_WORK),3_place,3_gpl,$$($(1)_PLACE_INPUTS),$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@grep -E "^(wns|tns|worst path|  (startpoint|endpoint))" $$($(1)_WORK)/reports/asap7/$(2)/base/3_place_timing.rpt || true
+
+$(1)-cts: $(1)-place
+	$$(call run_stage,$$($(1)_WORK),4_cts,3_place,$$($(1)_CTS_INPUTS),$$($(1)_BACKEND) do-cts)
+	@grep -E "^CTS:|^(worst slack|tns)" $$($(1)_WORK)/logs/asap7/$(2)/base/4_1_cts.log || true
+
+$(1)-grt: $(1)-cts
+	$$(call run_stage,$$($(1)_WORK),5_grt,4_cts,,$$($(1)_BACKEND) do-5_1_grt)
+
+$(1)-route: $(1)-grt
+	$$(call run_stage,$$($(1)_WORK),5_route,5_grt,,$$($(1)_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(1)-final: $(1)-route
+	$$(call run_stage,$$($(1)_WORK),6_final,5_route,,$$($(1)_BACKEND) do-finish && $$($(1)_BACKEND) do-gds)
+
+# One session a corner, each with its own stamp.
+$(1)-views: $(1)-final
+	$$(call run_stage,$$($(1)_WORK),view_slow,6_final,$$($(1)_VIEW_INPUTS),$$($(1)_BACKEND) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=view_slow VIEW_CORNER=slow VIEW_SDC=$$(abspath $$($(4))))
+	$$(call run_stage,$$($(1)_WORK),view_typ,6_final,$$($(1)_VIEW_INPUTS),$$($(1)_BACKEND) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=view_typ VIEW_CORNER=typ VIEW_SDC=$$(abspath $$($(4))))
+	$$(call run_stage,$$($(1)_WORK),view_fast,6_final,$$($(1)_VIEW_INPUTS),$$($(1)_BACKEND) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=view_fast VIEW_CORNER=fast VIEW_SDC=$$(abspath $$($(4))))
+	@grep -h "FLW-0992" $$($(1)_WORK)/view_*.log
 
 $(1)-check:
 	@$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \

@@ -18,7 +18,7 @@ include $(TOP_MK_DIR)/flow.mk
 endif
 
 TOP_CHECK_BREAK     ?=
-TOP_PARTITION_VIEWS ?= placed
+TOP_PARTITION_VIEWS ?= routed
 
 TOP_FLOW     = $(FLOW_ROOT)/flow/fac_top
 TOP_WORK     = $(FLOW_ROOT)/build/flow/fac_top
@@ -41,23 +41,41 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
            "VERILOG_FILES=$(TOP_RTL)" SDC_FILE=$(TOP_SDC)
 
+TOP_BACKEND = $(subst $(TOP_FLOW)/config.mk,$(TOP_FLOW)/backend.mk,$(TOP_ORFS))
+
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,floorplan.mk pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pdn_dll.tcl bumps.csv) \
                       $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
 TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/place.mk $(TOP_FLOW)/scan_stitch.tcl
 TOP_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,fence_release.tcl place_repair.tcl)
+TOP_CTS_HOOKS       = $(FLOW_ROOT)/flow/backend.mk $(TOP_FLOW)/backend.mk \
+                      $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl block_clock.tcl) \
+                      $(addprefix $(TOP_ABSTRACT)/,fac_bank_fast.lib fac_dram_fast.lib fac_bank.clock fac_dram.clock)
 
-.PHONY: top-abstract top-synth top-floorplan top-gpl top-gate top-place top-check top-image top-clean
+.PHONY: top-abstract top-synth top-floorplan top-gpl top-gate top-place top-cts top-grt top-route top-final
+.PHONY: top-check top-image top-clean
 
 # ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
 
-# A placed partition gives its abstract LEF and slow Liberty view. Until it
-# is placed, placeholder.tcl writes the planned outline and pin windows.
-# $(1) level, $(2) source folder of its RTL
+# A routed partition gives its abstract LEF and its slow and fast Liberty
+# views, each written in a session of its own (views.tcl). With
+# TOP_PARTITION_VIEWS=placed, abstract.tcl writes a slow view from the placed
+# database instead, and until then placeholder.tcl writes the planned outline
+# and pin windows.
+# $(1) level, $(2) source folder of its RTL, $(3) target prefix
 define top_view_rule
-$(1)_PLACED = $$(if $$(filter placed,$(TOP_PARTITION_VIEWS)),$$(wildcard $(FLOW_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/3_place.odb))
+$(1)_PLACED  = $$(if $$(filter placed,$(TOP_PARTITION_VIEWS)),$$(wildcard $(FLOW_ROOT)/build/flow/$(1)/results/asap7/$(1)/base/3_place.odb))
+$(1)_VIEWS   = $(FLOW_ROOT)/build/flow/$(1)/results/asap7/$(1)/base
 
+ifeq ($(TOP_PARTITION_VIEWS),routed)
+top-abstract-$(1): $(3)-views
+	@mkdir -p $(TOP_ABSTRACT)
+	cp $$($(1)_VIEWS)/$(1).lef $(TOP_ABSTRACT)/$(1).lef
+	cp $$($(1)_VIEWS)/$(1)_slow.lib $(TOP_ABSTRACT)/$(1).lib
+	cp $$($(1)_VIEWS)/$(1)_fast.lib $(TOP_ABSTRACT)/$(1)_fast.lib
+	cp $$($(1)_VIEWS)/$(1)_slow.clock $(TOP_ABSTRACT)/$(1).clock
+else
 top-abstract-$(1):
 	@mkdir -p $(TOP_ABSTRACT)
 ifneq ($$($(1)_PLACED),)
@@ -65,15 +83,16 @@ ifneq ($$($(1)_PLACED),)
 else
 	$$(call run_stage,$(TOP_WORK),view_$(1),,$(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/$(2)/*.sv) $(TOP_FLOW)/placeholder.tcl,env PROJECT_DIR=$(FLOW_ROOT) ABSTRACT_DIR=$(TOP_ABSTRACT) PLACEHOLDERS=$(1) FLOW_HOME=$(FLOW_HOME) yosys -q -c $(TOP_FLOW)/placeholder.tcl)
 endif
+endif
 endef
 
-$(eval $(call top_view_rule,fac_bank,bank))
-$(eval $(call top_view_rule,fac_dram,dram))
+$(eval $(call top_view_rule,fac_bank,bank,bank))
+$(eval $(call top_view_rule,fac_dram,dram,dram))
 
 top-abstract: top-abstract-fac_bank top-abstract-fac_dram
 	@for view in fac_bank fac_dram; do \
 	  grep -q "^MACRO $$view" $(TOP_ABSTRACT)/$$view.lef || { echo "top: no LEF for $$view"; exit 1; }; \
-	  head -3 $(TOP_ABSTRACT)/$$view.lef | grep -q placeholder && echo "top: $$view from its planned outline" || echo "top: $$view from its placed database"; \
+	  head -3 $(TOP_ABSTRACT)/$$view.lef | grep -q placeholder && echo "top: $$view from its planned outline" || echo "top: $$view from its $(TOP_PARTITION_VIEWS) database"; \
 	done
 
 # ------------------------------------------------------------------------------
@@ -99,6 +118,19 @@ top-place: top-gpl
 	$(call run_stage,$(TOP_WORK),3_place,3_gpl,$(TOP_PLACE_HOOKS),$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	@grep -E "^(wns|tns|worst path|  (startpoint|endpoint))" $(TOP_REPORTS)/3_place_timing.rpt || true
 	$(MAKE) --no-print-directory top-image
+
+top-cts: top-place
+	$(call run_stage,$(TOP_WORK),4_cts,3_place,$(TOP_CTS_HOOKS),$(TOP_BACKEND) do-cts)
+	@grep -E "^CTS:|^(worst slack|tns)" $(TOP_WORK)/logs/asap7/fac_top/base/4_1_cts.log || true
+
+top-grt: top-cts
+	$(call run_stage,$(TOP_WORK),5_grt,4_cts,,$(TOP_BACKEND) do-5_1_grt)
+
+top-route: top-grt
+	$(call run_stage,$(TOP_WORK),5_route,5_grt,,$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+top-final: top-route
+	$(call run_stage,$(TOP_WORK),6_final,5_route,$(wildcard $(FLOW_ROOT)/build/flow/fac_*/results/asap7/fac_*/base/6_final.gds),$(TOP_BACKEND) do-finish && $(TOP_BACKEND) do-gds)
 
 # ------------------------------------------------------------------------------
 # Checks and picture

@@ -55,8 +55,10 @@ bank_job=$!
     --out build/signoff/early_fac_dram
 ) &
 dram_job=$!
+# The top synthesises on the partitions' planned views, since CI routes no
+# partition.
 (
-  step top_synth make --no-print-directory top-synth
+  step top_synth make --no-print-directory top-synth TOP_PARTITION_VIEWS=planned
   signoff_step early_fac_top run signoff/fac_top.toml \
     --early build/flow/fac_top/results/asap7/fac_top/base/1_2_yosys.v \
     --out build/signoff/early_fac_top

@@ -194,3 +194,12 @@ top       = "fac_cases_tb"
 files     = ["tb/fac_ref_model.sv", "tb/fac_cases_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=fill_before_eviction", "+test=token_reuse", "+test=response_one_credit", "+test=clear_forwards_value", "+test=victim_forwarding"]
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "fac_cfg_node"
+text   = ["default: ;"]
+reason = "a register write needs an address of at most T_RP (0x0c), and the write case names every address from 0x00 to 0x0c, so its empty default is never taken"

@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# backend.mk : fac_top settings from the clock tree on
+# ------------------------------------------------------------------------------
+
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+SLOW_MACRO_LIBS = $(ADDITIONAL_LIBS)
+FAST_MACRO_LIBS = $(TOP_ABSTRACT)/fac_bank_fast.lib \
+                  $(TOP_ABSTRACT)/fac_dram_fast.lib \
+                  $(PHY_DIR)/dram_phy_ff.lib
+
+# The partitions' GDS is merged in. The PHY comes as a black box with no
+# layout of its own.
+PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
+export ADDITIONAL_GDS  = $(call PARTITION_RESULTS,fac_bank)/6_final.gds \
+                         $(call PARTITION_RESULTS,fac_dram)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*|dram_phy
+
+# Each hardened block's clock pin leads the top's registers by the block's
+# own insertion delay at SS: its registers' mean arrival, which views.tcl
+# writes beside its Liberty view, or the PHY's 110 ps.
+BANK_INSERTION := $(shell cat $(TOP_ABSTRACT)/fac_bank.clock 2>/dev/null)
+DRAM_INSERTION := $(shell cat $(TOP_ABSTRACT)/fac_dram.clock 2>/dev/null)
+export MACRO_CLOCK_ADVANCE = fac_bank $(BANK_INSERTION) fac_dram $(DRAM_INSERTION) dram_phy 110
+
+include $(PROJECT_DIR)/flow/backend.mk
+
+export PRE_CTS_TCL  = $(TOP_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
+export TOP_FLOW

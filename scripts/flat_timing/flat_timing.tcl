@@ -1,0 +1,280 @@
+# ------------------------------------------------------------------------------
+# flat_timing.tcl : one mode and corner of the flat design
+# ------------------------------------------------------------------------------
+
+# Run in sta by flat_timing.sh, one session for each mode and corner.
+
+set mode        $::env(FLAT_MODE)
+set corner      $::env(FLAT_CORNER)
+set ideal       $::env(FLAT_IDEAL_CLOCKS)
+set report      $::env(FLAT_REPORT)
+set break_input [expr {[info exists ::env(FLAT_TIMING_BREAK)] ? $::env(FLAT_TIMING_BREAK) : ""}]
+set faults      {}
+
+proc finish { line faults } {
+  set verdict [expr {[llength $faults] == 0 ? "PASS" : "FAIL"}]
+  set result [open $::env(FLAT_RESULT) w]
+  puts $result "$line  $verdict"
+  foreach fault $faults {
+    puts $result "FLAT FAIL $::mode $::corner: $fault"
+  }
+  close $result
+  exit [expr {$verdict == "PASS" ? 0 : 1}]
+}
+
+proc slack_text { value } {
+  if { $value eq "" || abs($value) > 1e20 } {
+    return "none"
+  }
+  return [format %+.1f $value]
+}
+
+# ------------------------------------------------------------------------------
+# Libraries and netlists
+# ------------------------------------------------------------------------------
+
+# The platform's SIMPLE libraries carry timing groups on output pins, which
+# OpenSTA skips with one warning each.
+suppress_msg 1212
+foreach liberty $::env(FLAT_LIBERTY) {
+  read_liberty $liberty
+}
+
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+
+# A partition without its netlist would become a black box, so none is allowed.
+if { ![link_design -no_black_boxes fac_top] } {
+  finish "FLAT $mode $corner" [list "the netlists do not link (a module or cell is missing)"]
+}
+
+set partitions [dict create]
+foreach level $::env(FLAT_PARTITIONS) {
+  set instances [get_cells -quiet -filter "ref_name == $level"]
+  if { [llength $instances] == 0 } {
+    lappend faults "no instance of $level in fac_top"
+  }
+  foreach instance $instances {
+    if { ![get_property $instance is_hierarchical] } {
+      lappend faults "[get_full_name $instance] is linked as a leaf cell, not as its netlist"
+    }
+    dict lappend partitions $level [get_full_name $instance]
+  }
+}
+if { [llength $faults] > 0 } {
+  finish "FLAT $mode $corner" $faults
+}
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Every message from the SPEF reader counts as a fault, since a net that it
+# cannot place keeps no parasitics. Each file is read once and before the SDC,
+# because a second read_spef adds to the parasitics already read and the mean
+# clock arrival behind the port delays must see them. FLAT_TIMING_BREAK=spef
+# leaves the last bank's SPEF out.
+set spefs_read  0
+set spefs_total 0
+set spef_faults {}
+set skipped [expr {$break_input == "spef" ? [lindex [dict get $partitions fac_bank] end] : ""}]
+foreach {level spef} $::env(FLAT_SPEFS) {
+  set paths [expr {$level == "fac_top" ? [list ""] : [dict get $partitions $level]}]
+  foreach path $paths {
+    incr spefs_total
+    if { $path != "" && $path == $skipped } {
+      continue
+    }
+    sta::redirect_string_begin
+    if { $path == "" } {
+      set status [catch {read_spef $spef} result]
+    } else {
+      set status [catch {read_spef -path $path $spef} result]
+    }
+    set messages [sta::redirect_string_end]
+    set complaints [regexp -all -line -inline {^(Warning|Error).*$} $messages]
+    if { $status != 0 || !$result || [llength $complaints] > 0 } {
+      set first [lindex [concat $complaints [list $result]] 0]
+      lappend spef_faults "SPEF [file tail $spef] at [expr {$path == "" ? "fac_top" : $path}]: $first"
+    } else {
+      incr spefs_read
+    }
+  }
+}
+set faults [concat $faults $spef_faults]
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+
+# Port delays follow the mean clock arrival once the tree is built. Placed
+# databases have no tree yet, so their trial runs keep ideal clocks.
+set ::clock_tree_built [expr {!$ideal}]
+set ::env(SIGNOFF_MODE) $mode
+
+sta::redirect_string_begin
+set status [catch {read_sdc $::env(FLAT_SDC)} result]
+set sdc_messages [sta::redirect_string_end]
+puts $sdc_messages
+if { $status != 0 } {
+  finish "FLAT $mode $corner" [list "$::env(FLAT_SDC) stops: $result"]
+}
+
+# The top's SDC has no SRAM of its own, so the partitions' 10% derate on the
+# SRAMs' typical-only views is set here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram*]
+
+if { $break_input == "period" } {
+  set period [get_property [get_clocks clk] period]
+  create_clock -name clk -period [expr {0.6 * $period}] [get_ports clk]
+  puts "FLAT break: clk period cut from $period to [expr {0.6 * $period}]"
+}
+
+if { !$ideal } {
+  set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Annotation
+# ------------------------------------------------------------------------------
+
+# A driver whose net reaches no other pin or port has no wire and no SPEF net.
+# Every other unannotated or partly annotated driver is a fault.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+
+set section ""
+set dangling {}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  if { [regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section] } {
+    continue
+  }
+  set name [string trim $line]
+  if { $name == "" || $section == "" } {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  set net [expr {$driver == "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver]}]
+  set connections [expr {$net == "" ? 0 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  if { $section == "unannotated" && $driver != "" && $connections <= 1 } {
+    lappend dangling $name
+  } else {
+    lappend unannotated $name
+  }
+}
+if { [llength $unannotated] > 0 } {
+  lappend faults "[llength $unannotated] nets without parasitics, first [lindex $unannotated 0]"
+}
+if { $spefs_read < $spefs_total } {
+  lappend faults "[expr {$spefs_total - $spefs_read}] of $spefs_total SPEF files not read cleanly"
+}
+
+# ------------------------------------------------------------------------------
+# Slack
+# ------------------------------------------------------------------------------
+
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+if { $setup_slack < 0 } {
+  lappend faults "setup slack [slack_text $setup_slack] ps"
+}
+if { $hold_slack < 0 } {
+  lappend faults "hold slack [slack_text $hold_slack] ps"
+}
+
+# ------------------------------------------------------------------------------
+# DFI paths between the DRAM partition and the PHY
+# ------------------------------------------------------------------------------
+
+set phy [get_cells -quiet -filter "ref_name == dram_phy"]
+if { [llength $phy] != 1 } {
+  finish "FLAT $mode $corner" [concat $faults [list "found [llength $phy] instances of dram_phy, expected one"]]
+}
+set phy         [get_full_name $phy]
+set dram        [lindex [dict get $partitions fac_dram] 0]
+set dram_pins   [get_pins $dram/dfi_*]
+set phy_inputs  [get_pins -filter "direction == input" $phy/dfi_*]
+set phy_outputs [get_pins -filter "direction == output" $phy/dfi_*]
+
+# Worst slack each way, and over both ways
+set dfi {}
+set dfi_worst [dict create setup "" hold ""]
+foreach {direction through} [list to_phy [list -through $dram_pins -to $phy_inputs] \
+                                  from_phy [list -through $phy_outputs -through $dram_pins]] {
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths {*}$through -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set worst ""
+    foreach path_end $ends {
+      set slack [get_property $path_end slack]
+      if { $worst == "" || $slack < $worst } {
+        set worst $slack
+      }
+    }
+    lappend dfi [list $direction $check $worst [llength $ends]]
+    if { $worst != "" && ([dict get $dfi_worst $check] == "" || $worst < [dict get $dfi_worst $check]) } {
+      dict set dfi_worst $check $worst
+    }
+    if { $worst == "" } {
+      lappend faults "no DFI $check path $direction"
+    } elseif { $worst < 0 } {
+      lappend faults "DFI $check slack $direction [slack_text $worst] ps"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set stream [open $report w]
+puts $stream "Flat timing, mode $mode, corner $corner, [expr {$ideal ? "ideal clocks" : "propagated clocks"}]"
+puts $stream "Liberty:   $::env(FLAT_LIBERTY)"
+puts $stream "Netlists:  $::env(FLAT_NETLISTS)"
+puts $stream "SPEF:      $::env(FLAT_SPEFS)"
+puts $stream "SDC:       $::env(FLAT_SDC)"
+puts $stream ""
+puts $stream "SPEF reads without a message: $spefs_read of $spefs_total"
+foreach fault $spef_faults {
+  puts $stream "  $fault"
+}
+puts $stream "Unannotated drivers: [llength $unannotated]"
+foreach name [lrange $unannotated 0 49] {
+  puts $stream "  $name"
+}
+puts $stream "Drivers with no load, which carry no parasitics: [llength $dangling]"
+foreach name $dangling {
+  puts $stream "  $name"
+}
+set dropped [regexp -all -line -inline {^Warning.*is not a valid endpoint.*$} $sdc_messages]
+puts $stream "SDC exceptions on partition pins, which are no endpoints when flat: [llength $dropped]"
+foreach line [lrange $dropped 0 9] {
+  puts $stream "  $line"
+}
+puts $stream ""
+foreach entry $dfi {
+  lassign $entry direction check slack count
+  puts $stream [format "DFI %-8s %-5s worst slack %s ps over %d path groups" $direction $check [slack_text $slack] $count]
+}
+close $stream
+
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 >> $report
+report_checks -through $dram_pins -to $phy_inputs -path_delay min_max \
+  -format full_clock_expanded -digits 1 >> $report
+report_checks -through $phy_outputs -through $dram_pins -path_delay min_max \
+  -format full_clock_expanded -digits 1 >> $report
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+finish [format "FLAT %-5s %-4s  setup %8s ps  hold %8s ps  DFI setup %8s ps  hold %8s ps  unannotated %d (%d no load)  SPEF %d/%d" \
+  $mode $corner [slack_text $setup_slack] [slack_text $hold_slack] \
+  [slack_text [dict get $dfi_worst setup]] [slack_text [dict get $dfi_worst hold]] \
+  [llength $unannotated] [llength $dangling] $spefs_read $spefs_total] $faults
