@@ -5,6 +5,7 @@
 include flow/flow.mk
 include flow/top.mk
 include scripts/physical_checks.mk
+include scripts/sim_checks.mk
 
 SIGNOFF ?= signoff
 LEVELS   = fac_bank fac_dram fac_top

@@ -210,7 +210,34 @@ about 100 ps before the bank's registers at SS, which gives that path
 it covers most of the SRAM's 50 ps input hold. The paths into the SRAMs keep
 937.5 - 100 - 28 = 809.5 ps less the SRAM's setup.
 
-5.5 Crossings and resets
+5.5 Clock trees
+---------------
+
+Each level's register tree is built by the tree builder from BUFx4, BUFx8
+and BUFx12f buffers in LVT, with clock wires estimated on M5. Macro clock
+pins are taken off the clock net before the tree and tapped back after it,
+each by a BUFx12f buffer at the pin, from the tree net that brings the pin
+nearest its target. The targets below are leads on the registers' mean
+clock arrival at SS.
+
+================== ========================== ==================================
+Macro              Lead at SS                 Reason
+================== ========================== ==================================
+Bank SRAMs         100 ps                     read path into the sum register
+DRAM SRAMs         60 ps                      50 ps of input hold at every corner
+``fac_bank``       its mean register arrival  partition registers with the top's
+``fac_dram``       its mean register arrival  partition registers with the top's
+``dram_phy``       110 ps                     PHY's internal clock with the
+                                              DRAM partition's registers
+================== ========================== ==================================
+
+A partition's mean register arrival is measured on its routed database and
+kept beside its Liberty views. Where a lead is larger than the top's own
+tree allows, a chain of buffers goes in between the clock port and the
+top's register tree. The clock port drives one BUFx12f buffer at its pin,
+and every tree and tap hangs below that buffer.
+
+5.6 Crossings and resets
 ------------------------
 
 Crossings between ``cfg_clk`` and ``clk`` are bounded by ``set_max_delay
