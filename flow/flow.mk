@@ -33,9 +33,9 @@ DRAM_RTL ?= $(COMMON_RTL) $(wildcard $(FLOW_ROOT)/rtl/dram/*.sv)
 DRAM_SDC ?= $(FLOW_ROOT)/constraints/fac_dram.func.sdc
 
 FLOORPLAN_HOOKS = pins.tcl scan_swap.tcl macro_keepout.tcl pdn.tcl tapcell.tcl
-GPL_HOOKS       = post_global_place.tcl scan_stitch.tcl
+GPL_HOOKS       = post_global_place.tcl scan_stitch.tcl scan_order.tcl
 PLACE_HOOKS     = place_repair.tcl place_report.tcl
-CTS_HOOKS       = cts_prepare.tcl cts_repair.tcl sram_clock.tcl
+CTS_HOOKS       = cts_prepare.tcl cts_repair.tcl macro_clock.tcl
 
 # ------------------------------------------------------------------------------
 # Stage runner

@@ -45,10 +45,11 @@ TOP_BACKEND = $(subst $(TOP_FLOW)/config.mk,$(TOP_FLOW)/backend.mk,$(TOP_ORFS))
 
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,floorplan.mk pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pdn_dll.tcl bumps.csv) \
                       $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
-TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/place.mk $(TOP_FLOW)/scan_stitch.tcl
+TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/place.mk $(TOP_FLOW)/scan_stitch.tcl \
+                      $(FLOW_ROOT)/flow/scripts/scan_order.tcl
 TOP_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,fence_release.tcl place_repair.tcl)
 TOP_CTS_HOOKS       = $(FLOW_ROOT)/flow/backend.mk $(TOP_FLOW)/backend.mk \
-                      $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl block_clock.tcl) \
+                      $(addprefix $(FLOW_ROOT)/flow/scripts/,$(CTS_HOOKS)) \
                       $(addprefix $(TOP_ABSTRACT)/,fac_bank_fast.lib fac_dram_fast.lib fac_bank.clock fac_dram.clock)
 
 .PHONY: top-abstract top-synth top-floorplan top-gpl top-gate top-place top-cts top-grt top-route top-final

@@ -24,7 +24,3 @@ DRAM_INSERTION := $(shell cat $(TOP_ABSTRACT)/fac_dram.clock 2>/dev/null)
 export MACRO_CLOCK_ADVANCE = fac_bank $(BANK_INSERTION) fac_dram $(DRAM_INSERTION) dram_phy 110
 
 include $(PROJECT_DIR)/flow/backend.mk
-
-export PRE_CTS_TCL  = $(TOP_FLOW)/cts_prepare.tcl
-export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
-export TOP_FLOW

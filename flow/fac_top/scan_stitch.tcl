@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # Chains 0 to 19 run inside the partitions. The top's clk flops are split
-# into chains 20 to 22 by bands from south to north, each walked in strips of
-# alternating direction, and its cfg_clk flops form chain 23. The RTL ties
+# into chains 20 to 22 by bands from south to north, each walked clock net
+# by clock net in strips of alternating direction, and its cfg_clk flops
+# form chain 23. The RTL ties
 # scan_out[23:20] low, so each tie is replaced by a buffer after the chain's
 # last flop.
 
@@ -12,6 +13,8 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set ::strip_height [expr {round(5.4 * $dbu)}]
 set buffer_master  [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
 
 proc driver_of { net } {
   foreach iterm [$net getITerms] {
@@ -49,37 +52,6 @@ proc location { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Serpentine order: strips from south to north, alternating west and east
-proc serpentine { entries } {
-  set strips [dict create]
-  foreach entry $entries {
-    dict lappend strips [expr {[lindex $entry 2] / $::strip_height}] $entry
-  }
-  set order {}
-  set eastward 1
-  foreach strip [lsort -integer [dict keys $strips]] {
-    set members [lsort -integer -index 1 [dict get $strips $strip]]
-    if { !$eastward } {
-      set members [lreverse $members]
-    }
-    foreach entry $members {
-      lappend order [lindex $entry 0]
-    }
-    set eastward [expr {!$eastward}]
-  }
-
-  # A synchroniser's first stage may be metastable in capture, so it must
-  # not end a chain.
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index > 0 && [string match *.stage_first* [[lindex $order $index] getName]]} {incr index -1} {}
-  if { $index != $last } {
-    set tail [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $tail
-  }
-  return $order
-}
-
 # ------------------------------------------------------------------------------
 # Flops by clock
 # ------------------------------------------------------------------------------
@@ -103,9 +75,9 @@ set band_size [expr {int(ceil([llength $clk_flops] / 3.0))}]
 set chains [dict create]
 for {set band 0} {$band < 3} {incr band} {
   set members [lrange $clk_flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
-  dict set chains [expr {20 + $band}] [serpentine $members]
+  dict set chains [expr {20 + $band}] [chain_order $members]
 }
-dict set chains 23 [serpentine $cfg_flops]
+dict set chains 23 [chain_order $cfg_flops]
 
 # ------------------------------------------------------------------------------
 # Stitch

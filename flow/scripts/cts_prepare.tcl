@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# cts_prepare.tcl : clock wires and SRAM clock pins before the tree
+# cts_prepare.tcl : clock wires and macro clock pins before the tree
 # ------------------------------------------------------------------------------
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on
@@ -7,24 +7,28 @@
 set_wire_rc -clock -layer M5
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins
+# Macro clock pins
 # ------------------------------------------------------------------------------
 
-# The tree builder puts macros on a tree of their own and clocks them far
-# from the registers. Their clock pins leave the clock net here, and
-# cts_repair.tcl connects them to the tree net whose arrival they need.
-# Only partitions set SRAM_CLOCK_ADVANCE. The top's hardened blocks stay on
-# the tree, which balances them by the insertion delay of their views.
-set ::sram_clock_pins {}
-if { [info exists ::env(SRAM_CLOCK_ADVANCE)] } {
-  set block [ord::get_db_block]
-  set clock_net [[$block findBTerm clk] getNet]
-  foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if { [[$inst getMaster] isBlock] } {
-      lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-      $iterm disconnect
-    }
+# The tree builder puts macros on a tree of their own. It clocked the
+# bank's SRAMs after its registers, and at the top it balanced the blocks
+# by their views' clock-tree path and put the top's registers 3.7 ns late.
+# Every macro clock pin of clk leaves the net here, with the lead on the
+# registers' mean arrival that MACRO_CLOCK_ADVANCE gives its master, and
+# macro_clock.tcl taps it back after the tree.
+set ::macro_clock_pins {}
+set advance [dict create {*}$::env(MACRO_CLOCK_ADVANCE)]
+set block   [ord::get_db_block]
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  set inst   [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if { ![[$inst getMaster] isBlock] } {
+    continue
   }
+  if { ![dict exists $advance $master] } {
+    utl::error FLW 993 "CTS: no clock advance given for $master"
+  }
+  lappend ::macro_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [dict get $advance $master]]
+  $iterm disconnect
 }
-puts "CTS: [llength $::sram_clock_pins] macro clock pins held off the tree"
+puts "CTS: [llength $::macro_clock_pins] macro clock pins held off the tree"

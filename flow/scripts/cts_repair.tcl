@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# cts_repair.tcl : SRAM clock tap, constraints and repair after the tree
+# cts_repair.tcl : constraints, macro clock taps and repair after the tree
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
@@ -23,12 +23,12 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins
+# Macro clock pins
 # ------------------------------------------------------------------------------
 
 report_worst_slack -max -digits 1
-if { [llength $::sram_clock_pins] } {
-  source $::env(FLOW_SCRIPTS)/sram_clock.tcl
+if { [llength $::macro_clock_pins] } {
+  source $::env(FLOW_SCRIPTS)/macro_clock.tcl
 }
 
 # ------------------------------------------------------------------------------
@@ -36,11 +36,11 @@ if { [llength $::sram_clock_pins] } {
 # ------------------------------------------------------------------------------
 
 # Scan flops came in after synthesis, so the resizer may size them now. The
-# platform bars the HB delay cells along with every *xp* cell. They are
-# freed here for hold repair on the scan links.
+# HB delay cells stay barred with every *xp* cell. Freed for hold repair,
+# 1,600 of them in the bank slowed detailed routing to over 20 minutes an
+# iteration.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells SDFH*]
-unset_dont_use [get_lib_cells HB*]
 
 repair_timing_helper
 detailed_placement

@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
-# scan_stitch.tcl : four scan chains ordered by placed location
+# scan_stitch.tcl : four scan chains ordered by clock net and location
 # ------------------------------------------------------------------------------
 
 # Runs after global placement, when the scan flops have locations. Flops are
 # split into four bands of equal count from south to north, and each band is
-# walked in strips that alternate direction. scan_out is tied low in the RTL,
+# walked clock net by clock net, in strips that alternate direction. scan_out is tied low in the RTL,
 # so its tie cell is removed and the port (or the port buffer) is moved onto
 # a buffer after the last flop of its chain.
 
@@ -14,22 +14,11 @@ set chain_count   4
 set strip_height  [expr {5.4 * $dbu}]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
-# A chain must not end on the first stage of a synchroniser, whose output can
-# be metastable in capture.
-set ::sync_first_patterns {*.stage_first* *.sync_first*}
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
 
 proc inst_center { inst } {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc is_sync_first { inst } {
-  foreach pattern $::sync_first_patterns {
-    if { [string match $pattern [$inst getName]] } {
-      return 1
-    }
-  }
-  return 0
 }
 
 proc driver_of { net } {
@@ -62,34 +51,11 @@ if { [llength $flops] < $chain_count } {
 set flops     [lsort -integer -index 2 $flops]
 set band_size [expr {int(ceil([llength $flops] / double($chain_count)))}]
 
+set ::strip_height $strip_height
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set band [lrange $flops [expr {$chain * $band_size}] [expr {($chain + 1) * $band_size - 1}]]
-  set strips [dict create]
-  foreach entry $band {
-    dict lappend strips [expr {int([lindex $entry 2] / $strip_height)}] $entry
-  }
-  set order {}
-  set eastward 1
-  foreach strip [lsort -integer [dict keys $strips]] {
-    set members [lsort -integer -index 1 [dict get $strips $strip]]
-    if { !$eastward } {
-      set members [lreverse $members]
-    }
-    foreach entry $members {
-      lappend order [lindex $entry 0]
-    }
-    set eastward [expr {!$eastward}]
-  }
-
-  set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index > 0 && [is_sync_first [lindex $order $index]]} {incr index -1} {}
-  if { $index != $last } {
-    set tail [lindex $order $index]
-    set order [lreplace $order $index $index]
-    lappend order $tail
-  }
-  lappend chains $order
+  lappend chains [chain_order $band]
 }
 
 # ------------------------------------------------------------------------------

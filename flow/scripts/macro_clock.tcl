@@ -1,17 +1,37 @@
 # ------------------------------------------------------------------------------
-# block_clock.tcl : hardened block clock pins tapped ahead of registers
+# macro_clock.tcl : macro clock pins tapped ahead of the registers
 # ------------------------------------------------------------------------------
 
-# cts_prepare.tcl took every block clock pin of clk off the tree, with the
-# time by which it must lead the registers' mean arrival at SS, which is the
-# block's own insertion delay. Each pin gets a
-# buffer of its own, placed at the pin, whose input joins the tree net that
-# brings the pin nearest its target. Where even the clock port is too late
-# for a pin, a delay chain goes in ahead of the register tree first.
+# cts_prepare.tcl took every macro clock pin of clk off the tree, with the
+# time by which it must lead the registers' mean arrival at SS: an SRAM's
+# advance, or a hardened block's own insertion delay. Each pin gets a buffer of its own, placed at
+# the pin, whose input joins the tree net that brings the pin nearest its
+# target.
 
 set block      [ord::get_db_block]
-set port_net   [[$block findBTerm clk] getNet]
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# ------------------------------------------------------------------------------
+# Port buffer
+# ------------------------------------------------------------------------------
+
+# The port's BUFx2 driver from the SDC drove the wire to the tree's root
+# and the taps across the die, about 900 ps at SS. One strong buffer at
+# the pin drives them all instead.
+set port      [$block findBTerm clk]
+set pin_net   [$port getNet]
+set pin_box   [[lindex [$port getBPins] 0] getBBox]
+set port_buffer [odb::dbInst_create $block $tap_master clk_port_buffer]
+set port_net    [odb::dbNet_create $block clk_port_buffered]
+$port_net setSigType CLOCK
+foreach iterm [$pin_net getITerms] {
+  $iterm disconnect
+  $iterm connect $port_net
+}
+$port_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+$port_buffer setPlacementStatus PLACED
+[$port_buffer findITerm A] connect $pin_net
+[$port_buffer findITerm Y] connect $port_net
 
 proc pin_arrival { pin } {
   return [get_property [get_pins [join [lrange $pin 0 1] /]] arrival_max_rise]
@@ -86,64 +106,21 @@ global_connect
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Delay ahead of the register tree
+# Lead that the tree allows
 # ------------------------------------------------------------------------------
 
+# A pin whose target lies before its arrival from the port buffer is tapped
+# there, and the shortfall stays as skew between the macro and the
+# registers. A delay chain ahead of the register tree would remove it. One
+# built stage by stage in this session read no gain at its last stage after
+# 354 stages, so it is left out until that is understood.
 set mean [mean_clock_arrival clk slow]
-set shortfall 0.0
 foreach pin $::macro_clock_pins {
   set late [expr { [pin_arrival $pin] - ($mean - [lindex $pin 2]) }]
-  set shortfall [expr { max($shortfall, $late) }]
-}
-
-# The chain grows at its head: each new stage takes the port net and drives
-# the previous head. Every register hangs below the chain, so the mean
-# moves by exactly the arrival gained at the root's first load, which is
-# quick to read.
-if { $shortfall > 0.0 } {
-  set root_loads {}
-  foreach iterm [$port_net getITerms] {
-    if { [[$iterm getInst] getName] ni $taps } {
-      lappend root_loads $iterm
-    }
+  if { $late > 0.0 } {
+    puts [format "CTS: %s cannot lead by %s ps, %.1f ps short from the port buffer" \
+      [join [lrange $pin 0 1] /] [lindex $pin 2] $late]
   }
-  set root_load [lindex $root_loads 0]
-  set anchor    [$root_load getBBox]
-  set base      [get_property [get_pins [$root_load getName]] arrival_max_rise]
-
-  set root [odb::dbNet_create $block clk_register_root]
-  $root setSigType CLOCK
-  foreach iterm $root_loads {
-    $iterm disconnect
-    $iterm connect $root
-  }
-
-  set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set head   ""
-  set stage  0
-  set gained 0.0
-  while { $gained < $shortfall + 10.0 && $stage < 40 } {
-    set buffer [odb::dbInst_create $block $chain_master clk_root_delay_$stage]
-    $buffer setLocation [$anchor xMin] [$anchor yMin]
-    $buffer setPlacementStatus PLACED
-    if { $head eq "" } {
-      [$buffer findITerm Y] connect $root
-    } else {
-      set net [odb::dbNet_create $block clk_root_delay_$stage]
-      $net setSigType CLOCK
-      [$head findITerm A] disconnect
-      [$head findITerm A] connect $net
-      [$buffer findITerm Y] connect $net
-    }
-    [$buffer findITerm A] connect $port_net
-    set head $buffer
-    global_connect
-    estimate_parasitics -placement
-    set gained [expr { [get_property [get_pins [$root_load getName]] arrival_max_rise] - $base }]
-    incr stage
-  }
-  set mean [mean_clock_arrival clk slow]
-  puts [format "CTS: %d delay stages ahead of the register tree, mean now %.1f ps" $stage $mean]
 }
 
 # ------------------------------------------------------------------------------
@@ -171,11 +148,19 @@ foreach pin $::macro_clock_pins tap_name $taps {
     estimate_parasitics -placement
     set arrival [pin_arrival $pin]
     set driver  [lindex [lsearch -exact -inline -index 1 $nets $candidate] 0]
+    puts [format "CTS: %s on %s, driver %s ps, pin %s ps" [join [lrange $pin 0 1] /] \
+      [$candidate getName] $driver $arrival]
+    if { ![string is double -strict $arrival] || abs($arrival) > 1e6 } {
+      continue
+    }
     set offset  [expr { $arrival - $driver }]
     if { abs($arrival - $target) < abs($best_arrival - $target) } {
       set best $candidate
       set best_arrival $arrival
     }
+  }
+  if { $best eq "" } {
+    utl::error FLW 994 "CTS: no tree net gives [join [lrange $pin 0 1] /] a clock arrival"
   }
   [$tap findITerm A] disconnect
   [$tap findITerm A] connect $best
