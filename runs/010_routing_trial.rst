@@ -70,3 +70,34 @@ flop's. Chains are now ordered clock net by clock net: the flops behind one
 clock gate, or on the free clock, follow each other in a serpentine, and the
 groups follow each other by their centroids. Only the links between groups
 cross branches.
+
+4. Result of the new order
+==========================
+
+The partitions were placed and clocked again with the new order and without
+the HB cells. The table compares their clock-tree stage with run 009.
+
+=========== ===================== ================= ============ ============
+Level       Hold-failing before   Hold buffers      Setup (ps)   Hold (ps)
+            repair
+=========== ===================== ================= ============ ============
+fac_bank    1,880 (run 009)       1,600 (HB)        +21.8        -15.3
+fac_bank    311                   263               +23.2        -12.6
+fac_dram    2,890 (run 009)       1,976 (HB)        -14.3        -13.3
+fac_dram    741                   62                -23.5        -16.7
+=========== ===================== ================= ============ ============
+
+The remaining misses are on input-port registers. In the bank the eject
+data registers hang on the free branch of the tree behind four balancing
+buffers, 26 ps after the register that the port delays count from, so their
+inputs miss hold at FF by up to 12.6 ps. In the DRAM partition the miss
+record registers miss setup by up to 23.5 ps and hold by up to 16.7 ps on
+different bits, as the capturing flops' clocks spread around the reference.
+
+The top, on the placed views, had 2,340 hold-failing endpoints with the new
+order, against 13,424 before. Its register tree reached a mean of 574.1 ps
+at SS, and the resizer still stopped at its limit after 8,149 buffers,
+mostly on paths to and from the partitions, whose placed views put their
+clock pins up to 284 ps ahead of the top's registers. Detailed routing of
+the bank's first iteration took 24 minutes without the HB cells, so they
+were not the main cause of its slow routing.

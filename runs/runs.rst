@@ -3,23 +3,29 @@ Sweetgale-FAC Runs
 ==================
 
 Every run that decided something is listed below, with its record in this
-folder. Timing is at SS with 5% OCV and 28 ps of setup uncertainty, with
-ideal clocks, since no run has reached the clock tree yet. Runs that stop at
-placement have no hold, overflow or DRC figure (shown as a dash). Cell counts
+folder. Timing is at SS with 5% OCV and 28 ps of setup uncertainty. Runs
+that stop at placement have ideal clocks and no hold, overflow or DRC figure
+(shown as a dash). From the clock tree on, hold is the worst over the
+corners, and a routed run's figures are the sign-off command's. Cell counts
 are after synthesis and as placed, and for the top they count its own logic.
 
-===== ========= =============== =========== ============ ================= ======= =========== ====== =========
-Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util    Area (um2)  Hold   Commit
-===== ========= =============== =========== ============ ================= ======= =========== ====== =========
-001   fac_dram  placement       +12.5       0            20,415 / 23,249   54.1%   12,315      \-     bea3338
-002   fac_bank  placement       +39.6       0            13,721 / 15,867   53.0%   10,583      \-     bea3338
-003   fac_dram  placement       +27.8       0            20,415 / 23,249   54.1%   12,315      \-     bea3338
-004   all       synthesis       \-          \-           see record        \-      \-          \-     740e585
-005   fac_top   global place    -425.3      -4,105,000   37,812 / \-       70.1%   81,318      \-     fd4a642
-006   fac_top   placement       -164.8      -1,790,200   37,812 / 47,891   50.3%   81,318      \-     fd4a642
-007   fac_top   placement       -89.8       -365,400     37,812 / 48,249   45.4%   83,697      \-     fd4a642
-008   fac_top   placement       +30.7       0            39,340 / \-       \-      83,697      \-     0de6a6b
-===== ========= =============== =========== ============ ================= ======= =========== ====== =========
+===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
+Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util    Area (um2)  Hold   Overflow DRC   Commit
+===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
+001   fac_dram  placement       +12.5       0            20,415 / 23,249   54.1%   12,315      \-     \-       \-    bea3338
+002   fac_bank  placement       +39.6       0            13,721 / 15,867   53.0%   10,583      \-     \-       \-    bea3338
+003   fac_dram  placement       +27.8       0            20,415 / 23,249   54.1%   12,315      \-     \-       \-    bea3338
+004   all       synthesis       \-          \-           see record        \-      \-          \-     \-       \-    740e585
+005   fac_top   global place    -425.3      -4,105,000   37,812 / \-       70.1%   81,318      \-     \-       \-    fd4a642
+006   fac_top   placement       -164.8      -1,790,200   37,812 / 47,891   50.3%   81,318      \-     \-       \-    fd4a642
+007   fac_top   placement       -89.8       -365,400     37,812 / 48,249   45.4%   83,697      \-     \-       \-    fd4a642
+008   fac_top   placement       +30.7       0            39,340 / \-       \-      83,697      \-     \-       \-    0de6a6b
+009   fac_bank  clock tree      +21.8       0            13,721 / \-       \-      10,583      -15.3  \-       \-    e6bd8d0
+009   fac_dram  clock tree      -14.3       -33.9        20,415 / \-       \-      12,315      -13.3  \-       \-    e6bd8d0
+010   fac_bank  clock tree      +23.2       0            13,721 / \-       \-      10,583      -12.6  \-       \-    849a693
+010   fac_dram  clock tree      -23.5       -69.5        20,415 / \-       \-      12,315      -16.7  \-       \-    849a693
+011   fac_bank  routed, GDS     +26.2       0            13,718 / 14,972   54.5%   10,583      -18.1  0        0     849a693
+===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
 bank at +0.5 ps in a 124 um outline at 46.2%. Those runs are described in

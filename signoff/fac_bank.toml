@@ -115,6 +115,17 @@ modes  = ["shift"]
 reason = "test_mode holds the synchronised reset inactive in shift"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["fill_data[131]", "fill_data[132]", "fill_data[133]", "fill_data[134]", "fill_data[135]",
+          "fill_data[136]", "fill_data[137]", "fill_data[138]", "fill_data[139]", "fill_data[140]",
+          "fill_data[141]", "fill_data[142]", "fill_data[143]"]
+reason = "a fill beat carries its token in header bits [2:0] and its other header bits are zero and ignored (Sweetgale-FAC Interface Specification, fill port)"
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 

@@ -36,9 +36,8 @@ if { [llength $::macro_clock_pins] } {
 # ------------------------------------------------------------------------------
 
 # Scan flops came in after synthesis, so the resizer may size them now. The
-# HB delay cells stay barred with every *xp* cell. Freed for hold repair,
-# 1,600 of them in the bank slowed detailed routing to over 20 minutes an
-# iteration.
+# HB delay cells stay barred with every *xp* cell, as the platform has them
+# to ease congestion.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells SDFH*]
 

@@ -17,24 +17,27 @@ on the south edge and the ring stop's cells between them.
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-so far, with the run that measured it. Runs are recorded in `runs/`. No level
-has been routed yet, so nothing below is signed off.
+so far, with the run that measured it. Runs are recorded in `runs/`. Only the
+bank partition has been routed and run through the whole sign-off, so nothing
+below is signed off. Figures through the SRAMs are estimates, because their
+Liberty views are typical only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Accumulates per 1,000 cycles, lines resident | >= 1000 | 1000 | bench `workload` | met |
 | One bank, accumulates per 1,000 cycles | >= 500 | 502 | bench `workload` | met |
 | Ring pass-through, west pin to east pin | <= 4 cycles | 3 | bench `workload` | met |
-| fac_bank placed WNS at SS | >= -47 ps (trial) | +39.6 ps | 002 | met at placement |
-| fac_dram placed WNS at SS | >= -47 ps (trial) | +27.8 ps | 003 | met at placement |
-| fac_top placed WNS at SS | >= -47 ps (trial) | +30.7 ps | 008 | met at placement |
-| Bank utilisation | 53% | 53.0% | 002 | met at placement |
-| DRAM partition utilisation | 54% | 54.1% | 003 | met at placement |
+| fac_bank setup, extracted, SS and FF | >= 0 | +26.2 ps | 011 | met |
+| fac_bank hold, extracted, FF | >= 0 | -18.1 ps on input-port registers | 011 | open |
+| fac_bank DRC, LVS, antennas | clean | clean | 011 | met |
+| fac_bank static IR drop | <= 0.6% | 0.543% | 011 | met |
+| Bank utilisation | 53% | 54.5% routed | 011 | within 2 points |
+| DRAM partition utilisation | 54% | 54.1% placed | 003 | met at placement |
+| fac_dram and fac_top, routed | | routing not finished | 010, 011 | open |
 | Top channels | <= 12 um | 11.988 um widest | 007 | met at placement |
-| SLVT share | <= 35% | 9.2% (bank), 9.0% (DRAM) | 002, 003 | met at placement |
-| Setup and hold at SS and FF, extracted | no violation | not routed | | open |
-| Static IR drop per rail, flat | <= 3% | not run | | open |
-| DRC and LVS | clean | not run | | open |
+| SLVT share | <= 35% | 9.3% (bank), 9.7% (DRAM), 9.0% (top) | placed | met at placement |
+| Static IR drop per rail, flat | <= 3% | not run, no routed top | | open |
+| Flat timing, both levels | no violation | not run, no routed top | | open |
 
 ## Layout of the repository
 
@@ -78,21 +81,39 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make bank-place`, `dram-place`, `top-place` | a level through detailed placement, each stage redone only when its inputs change |
+| `make bank-final`, `dram-final`, `top-final` | a level on to its clock tree, routing, fill, final report and GDS (stages `-cts`, `-grt`, `-route`, `-final`) |
+| `make bank-views`, `dram-views` | a routed partition's Liberty view for SS, TT and FF, one session each, its abstract LEF and its mean clock arrival |
+| `make signoff` | every level to GDS, `signoff run` on each level (`signoff-LEVEL` alone), then the project's own checks |
+| `make flat-timing` | flat timing of the whole design, each partition's netlist and SPEF by instance path, both modes at SS and FF |
+| `make physical` | partition utilisation, top channel widths and SLVT share on the routed databases |
+| `make flat-ir` | top and worst partition IR drop from the sign-off reports, summed per rail against 3% |
+| `make scan-flush-LEVEL` | every scan chain of a level traced in its netlist and flushed in simulation |
+| `make reset-x` | four-state Icarus runs of every level's RTL and netlist, no control output unknown after reset |
 | `make bank-check`, `top-check` | the floorplan and track checks on the placed database |
 | `make model` | both Murphi models and their broken-rule variants |
 | `make bench` | the testbench alone |
+
+Each own check has a variable that feeds it a bad input (`FLAT_TIMING_BREAK`,
+`PHYSICAL_BREAK`, `FLAT_IR_BREAK`, `SCAN_FLUSH_BREAK`, `RESET_X_BREAK`),
+described in `scripts/physical_checks.mk` and `scripts/sim_checks.mk`.
 
 ## State
 
 Closed: the specification, the interface, the review table, the protocol
 models, the RTL of every level at full size, the testbench with its three
 figures at their goals and a directed bench for every model counterexample,
-mutants in CI, the constraints of both modes, and placement of every level
-on its floorplan with setup met at SS (runs 002, 003, 008).
+mutants in CI, coverage (over 99% of lines and branches at every level), the
+constraints of both modes, placement of every level with setup met at SS
+(runs 002, 003, 008), and the flow stages of every level from the clock
+tree to GDS, run to the end on the bank. The bank partition is routed, clean in DRC and LVS, and passes every
+sign-off check but hold on its input-port registers (run 011).
 
-Open: clock trees, routing, GDS and the whole sign-off of every level, the
-partitions' timing views for each corner, and the top's size: its own logic
-(about 36,000 logic cells after synthesis, run 004 and 008) is far above its
-planned 13,000 and the locked ceiling of 26,000, though within the 1.5 times
-that sign-off's size check allows. The open sign-off items are listed in
-`signoff/pending`. Nothing is signed off.
+Open: the DRAM partition's detailed routing, which had not converged when
+the session ended, and with it the top, which is built on the routed
+partitions' views. The top's own logic (about 36,000 logic cells after
+synthesis, runs 004 and 008) is far above its planned 13,000 and the locked
+ceiling of 26,000, though within the 1.5 times that sign-off's size check
+allows. Detailed routing took 107 minutes for the bank on four threads,
+for reasons not yet found. The RTL is not frozen, since the first
+full pass has not reached every level. The open sign-off items are listed
+in `signoff/pending`. Nothing is signed off.
