@@ -14,6 +14,7 @@
 # failing, and CHECK_BREAK=1 to show scripts/check_floorplan.tcl failing.
 
 FLOW_HOME   ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_CORES  ?= 4
 FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 GATE_BREAK  ?=

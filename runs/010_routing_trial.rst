@@ -101,3 +101,11 @@ mostly on paths to and from the partitions, whose placed views put their
 clock pins up to 284 ps ahead of the top's registers. Detailed routing of
 the bank's first iteration took 24 minutes without the HB cells, so they
 were not the main cause of its slow routing.
+
+Global routing of that top could not remove its overflow in 30 extra
+iterations, dropped the non-default rule of ``clk``, ``cfg_clk`` and two
+eject-buffer clock nets to reduce congestion, and started another round of
+30. It was stopped there, so where the overflow lies was not read. The
+placed views' LEFs block M1 to M6 over the whole partition, as the routed
+ones will, so the top's channels and ring-stop region carry every east-west
+top wire in both cases.
