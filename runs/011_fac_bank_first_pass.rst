@@ -32,6 +32,10 @@ explain it. The cause is not known yet.
 2. Sign-off
 ===========
 
+A second whole run, with the unread fill header bits listed and
+``--record``, ended ``SIGNOFF OPEN fac_bank``: 26 checks passed and only
+slack stays open. Its figures are in ``runs/signoff.csv``.
+
 Every check passed except the ones below. The clock, port-skew, IR and
 utilisation figures are the sign-off command's.
 
@@ -69,6 +73,14 @@ fill header bits that the interface specification leaves zero and the bank
 ignores. They are now listed under ``[[allow]]`` with that reason. DRC and
 LVS found nothing. The kit has no LVS deck, so LVS traced the metal to the
 cells' pins and extracted no device.
+
+The project's scan flush ran on the routed netlist: all four chains (950,
+950, 950 and 948 flops) returned the pattern after exactly their traced
+length.
+
+.. code-block:: text
+
+   SCAN PASS fac_bank: 4 chains, 3798 flops, every one flushed in 1206 shifts
 
 3. Open
 =======
