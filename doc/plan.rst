@@ -233,9 +233,9 @@ DRAM SRAMs         60 ps                      50 ps of input hold at every corne
 
 A partition's mean register arrival is measured on its routed database and
 kept beside its Liberty views. Where a lead is larger than the top's own
-tree allows, a chain of buffers goes in between the clock port and the
-top's register tree. The clock port drives one BUFx12f buffer at its pin,
-and every tree and tap hangs below that buffer.
+tree allows, the pin is tapped from the clock port's buffer and the
+shortfall stays as skew, which the flow reports. The clock port drives one
+BUFx12f buffer at its pin, and every tree and tap hangs below that buffer.
 
 5.6 Crossings and resets
 ------------------------

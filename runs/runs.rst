@@ -35,3 +35,9 @@ WNS with ``scan_en`` held low, as in the functional mode of sign-off, is
 -64.0 ps (TNS -14,313 ps). Run 008 registers the eject bus and holds
 ``scan_en`` at 0 in the flow's functional constraints, so its figure is the
 functional one. Its placed cell count and utilisation were not measured.
+
+The DRAM partition was routed in the same session as run 011, on the
+database of run 010. Its detailed routing left 6,703 violations after the
+first iteration and 1,409 after the second, at about 50 minutes an iteration
+on four threads, and had not converged when the session ended, so it has no
+row of its own yet.
