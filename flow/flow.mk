@@ -16,6 +16,9 @@
 FLOW_HOME   ?= /opt/orfs/flow
 export FLOW_HOME
 FLOW_CORES  ?= 4
+# Threads from the clock tree on, where detailed routing takes most of the
+# time. Both counts are part of each stage's stamp, so a run repeats at them.
+ROUTE_CORES ?= 8
 FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 GATE_BREAK  ?=
 CHECK_BREAK ?=
@@ -36,7 +39,7 @@ DRAM_SDC ?= $(FLOW_ROOT)/constraints/fac_dram.func.sdc
 FLOORPLAN_HOOKS = pins.tcl scan_swap.tcl macro_keepout.tcl pdn.tcl tapcell.tcl
 GPL_HOOKS       = post_global_place.tcl scan_stitch.tcl scan_order.tcl
 PLACE_HOOKS     = place_repair.tcl place_report.tcl
-CTS_HOOKS       = cts_prepare.tcl cts_repair.tcl macro_clock.tcl
+CTS_HOOKS       = cts_prepare.tcl cts_repair.tcl clock_balance.tcl macro_clock.tcl
 
 # ------------------------------------------------------------------------------
 # Stage runner
@@ -82,7 +85,7 @@ $(1)_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                WORK_HOME=$$($(1)_WORK) NUM_CORES=$(FLOW_CORES) \
                "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
                "VERILOG_FILES=$$(abspath $$($(3)))" SDC_FILE=$$(abspath $$($(4)))
-$(1)_BACKEND = $$(subst /$(2)/config.mk,/$(2)/backend.mk,$$($(1)_ORFS))
+$(1)_BACKEND = $$(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(ROUTE_CORES),$$(subst /$(2)/config.mk,/$(2)/backend.mk,$$($(1)_ORFS)))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-gate $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final
 .PHONY: $(1)-views $(1)-check $(1)-image $(1)-clean

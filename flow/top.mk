@@ -41,7 +41,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
            "VERILOG_FILES=$(TOP_RTL)" SDC_FILE=$(TOP_SDC)
 
-TOP_BACKEND = $(subst $(TOP_FLOW)/config.mk,$(TOP_FLOW)/backend.mk,$(TOP_ORFS))
+TOP_BACKEND = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(ROUTE_CORES),$(subst $(TOP_FLOW)/config.mk,$(TOP_FLOW)/backend.mk,$(TOP_ORFS)))
 
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,floorplan.mk pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pdn_dll.tcl bumps.csv) \
                       $(FLOW_ROOT)/flow/scripts/scan_swap.tcl

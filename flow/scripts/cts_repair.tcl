@@ -23,6 +23,20 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------------------
+
+# Early leaf groups are delayed towards a common arrival, and the SDC is
+# read again so that the port delays count from the new mean.
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+source $::env(FLOW_SCRIPTS)/clock_balance.tcl
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
 
@@ -42,6 +56,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells SDFH*]
 
 repair_timing_helper
+
+# A port register's hold and setup share one window: its 200 ps budget
+# counts from the mean, and the derates apply to the reference register's
+# clock path and its own without a common part. Where the first pass kept a
+# hold miss to protect its setup margin, a second pass may spend setup down
+# to zero.
+report_worst_slack -min -digits 1
+repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 
