@@ -6,6 +6,44 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
+# Row cutting
+# ------------------------------------------------------------------------------
+
+# Rows are cut where no standard cell may stand, so that the placers see no
+# room there. A placement blockage would not serve: the global placer counts
+# every blockage into the free area of each fence region, and with the edge
+# keep-outs below it diverged (GPL-0305).
+proc cut_rows { label low_x low_y high_x high_y } {
+  set block [ord::get_db_block]
+  set cut 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box yMax] <= $low_y || [$row_box yMin] >= $high_y ||
+         [$row_box xMax] <= $low_x || [$row_box xMin] >= $high_x } {
+      continue
+    }
+    set site       [$row getSite]
+    set site_width [$site getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set name       [$row getName]
+    set orient     [$row getOrient]
+    set spacing    [$row getSpacing]
+    set west_sites [expr {max(0, ($low_x - $origin_x) / $site_width)}]
+    set east_x     [expr {$origin_x + int(ceil(($high_x - $origin_x) / double($site_width))) * $site_width}]
+    set east_sites [expr {([$row_box xMax] - $east_x) / $site_width}]
+    odb::dbRow_destroy $row
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $spacing
+    }
+    if { $east_sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $spacing
+    }
+    incr cut
+  }
+  utl::info FLW 955 "$label: $cut rows cut"
+}
+
+# ------------------------------------------------------------------------------
 # PHY placement halo
 # ------------------------------------------------------------------------------
 
@@ -13,37 +51,35 @@ set dbu   [$block getDbUnitsPerMicron]
 # here, since the shared tap script applies one halo to every block.
 set halo [expr {round(10.0 * $dbu)}]
 set box  [[$block findInst u_phy] getBBox]
-set keep_low_x  [expr {[$box xMin] - $halo}]
-set keep_high_x [expr {[$box xMax] + $halo}]
-set keep_low_y  [expr {[$box yMin] - $halo}]
-set keep_high_y [expr {[$box yMax] + $halo}]
+cut_rows "PHY halo" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+  [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 
-set cut 0
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if { [$row_box yMax] <= $keep_low_y || [$row_box yMin] >= $keep_high_y ||
-       [$row_box xMax] <= $keep_low_x || [$row_box xMin] >= $keep_high_x } {
-    continue
+# ------------------------------------------------------------------------------
+# Edge channels and the strips under the south banks
+# ------------------------------------------------------------------------------
+
+# The banks block M2 to M6, so the top has no horizontal layer over them: a
+# cell in an edge channel or in the strip under a south bank reaches the
+# rest of the top only through the spine. In the trial on placed views
+# (run 012) the placer spread logic down both edge channels and under the
+# south banks; 214 nets ran from the west edge channel over bank2 to the
+# west channel, and global routing kept its overflow after 30 extra
+# iterations. Outside the ring fences, which regions.tcl made, these strips
+# lose their rows.
+set core [$block getCoreArea]
+foreach side {west east} {
+  set region [$block findRegion ${side}_ring]
+  if { $region eq "NULL" } {
+    utl::error FLW 957 "no ${side}_ring fence for the edge keep-outs"
   }
-  set site       [$row getSite]
-  set site_width [$site getWidth]
-  lassign [$row getOrigin] origin_x origin_y
-  set name       [$row getName]
-  set orient     [$row getOrient]
-  set spacing    [$row getSpacing]
-  set west_sites [expr {($keep_low_x - $origin_x) / $site_width}]
-  set east_x     [expr {$origin_x + int(ceil(($keep_high_x - $origin_x) / double($site_width))) * $site_width}]
-  set east_sites [expr {([$row_box xMax] - $east_x) / $site_width}]
-  odb::dbRow_destroy $row
-  if { $west_sites > 0 } {
-    odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west_sites $spacing
-  }
-  if { $east_sites > 0 } {
-    odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $spacing
-  }
-  incr cut
+  set fence [lindex [$region getBoundaries] 0]
+  cut_rows "$side edge channel, south" [$fence xMin] [$core yMin] [$fence xMax] [$fence yMin]
+  cut_rows "$side edge channel, north" [$fence xMin] [$fence yMax] [$fence xMax] [$core yMax]
 }
-utl::info FLW 955 "PHY halo: $cut rows cut"
+foreach name {u_bank2 u_bank3} {
+  set box [[$block findInst $name] getBBox]
+  cut_rows "under $name" [$box xMin] [$core yMin] [$box xMax] [$box yMin]
+}
 
 # ------------------------------------------------------------------------------
 # Bottom row
