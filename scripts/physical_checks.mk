@@ -2,9 +2,10 @@
 # physical_checks.mk : flat timing, physical targets and flat IR
 # ------------------------------------------------------------------------------
 
-# Each target reads the routed databases by default. FLAT_TIMING_STAGE=place
-# and PHYSICAL_STAGE=place read the placed ones instead, for trials before
-# routing.
+# Each target reads the routed levels by default: flat timing the netlist
+# and the SS and FF parasitics of each level's sign-off run, the others the
+# routed databases. FLAT_TIMING_STAGE=place and PHYSICAL_STAGE=place read the
+# placed databases instead, for trials before routing.
 #
 # To see a check fail once:
 #   FLAT_TIMING_BREAK=spef         leaves the last bank's SPEF out

@@ -25,31 +25,38 @@ fail() {
 # Netlists and parasitics
 # ------------------------------------------------------------------------------
 
-# The place stage reads the views that placed_views.tcl writes from
-# 3_place.odb, with estimated parasitics, for trials before routing.
+# The final stage reads each level's netlist and its extracted SPEF of each
+# corner from that level's sign-off run (build/signoff/LEVEL: layout/final.v
+# and parasitics/SS.spef and FF.spef). The place stage reads the views that
+# placed_views.tcl writes from 3_place.odb, with estimated parasitics, for
+# trials before routing; they serve both corners.
 netlists=""
-spefs=""
+spefs_slow=""
+spefs_fast=""
 missing=0
 for level in $levels; do
   case $stage in
     final)
-      results=$root/build/flow/$level/results/asap7/$level/base
-      netlist=$results/6_final.v
-      spef=$results/6_final.spef ;;
+      signoff=$root/build/signoff/$level
+      netlist=$signoff/layout/final.v
+      slow=$signoff/parasitics/SS.spef
+      fast=$signoff/parasitics/FF.spef ;;
     place)
       netlist=$out/views/$level.v
-      spef=$out/views/$level.spef ;;
+      slow=$out/views/$level.spef
+      fast=$slow ;;
     *)
       fail "unknown stage $stage, expected final or place" ;;
   esac
-  for file in "$netlist" "$spef"; do
+  for file in "$netlist" "$slow" "$fast"; do
     if [ ! -s "$file" ]; then
       echo "FLAT FAIL missing $file"
       missing=1
     fi
   done
   netlists="$netlists $netlist"
-  spefs="$spefs $level $spef"
+  spefs_slow="$spefs_slow $level $slow"
+  spefs_fast="$spefs_fast $level $fast"
 done
 [ $missing -eq 0 ] || fail "inputs missing"
 
@@ -89,11 +96,13 @@ fi
 # corners' clock latencies, and one mode a session, because a session keeps
 # every constraint that it has read.
 session() {
-  local mode=$1 corner=$2 liberty
+  local mode=$1 corner=$2 liberty spefs
   if [ "$corner" = slow ]; then
     liberty="$cells_slow $srams $phy/dram_phy_ss.lib"
+    spefs=$spefs_slow
   else
     liberty="$cells_fast $srams $phy/dram_phy_ff.lib"
+    spefs=$spefs_fast
   fi
   rm -f "$out/$mode.$corner.result"
   FLAT_MODE=$mode FLAT_CORNER=$corner \
