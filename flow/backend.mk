@@ -48,3 +48,7 @@ export TNS_END_PERCENT        = 100
 # ------------------------------------------------------------------------------
 
 export SKIP_REPORT_METRICS    = 1
+
+# A second hold pass after global routing, at zero setup margin.
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_repair.tcl
+export GRT_HOLD_MARGIN        = 8

@@ -120,7 +120,7 @@ $(1)-cts: $(1)-place
 	@grep -E "^CTS:|^(worst slack|tns)" $$($(1)_WORK)/logs/asap7/$(2)/base/4_1_cts.log || true
 
 $(1)-grt: $(1)-cts
-	$$(call run_stage,$$($(1)_WORK),5_grt,4_cts,,$$($(1)_BACKEND) do-5_1_grt)
+	$$(call run_stage,$$($(1)_WORK),5_grt,4_cts,$(FLOW_ROOT)/flow/scripts/grt_repair.tcl,$$($(1)_BACKEND) do-5_1_grt)
 
 $(1)-route: $(1)-grt
 	$$(call run_stage,$$($(1)_WORK),5_route,5_grt,,$$($(1)_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

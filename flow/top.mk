@@ -125,7 +125,7 @@ top-cts: top-place
 	@grep -E "^CTS:|^(worst slack|tns)" $(TOP_WORK)/logs/asap7/fac_top/base/4_1_cts.log || true
 
 top-grt: top-cts
-	$(call run_stage,$(TOP_WORK),5_grt,4_cts,,$(TOP_BACKEND) do-5_1_grt)
+	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(FLOW_ROOT)/flow/scripts/grt_repair.tcl,$(TOP_BACKEND) do-5_1_grt)
 
 top-route: top-grt
 	$(call run_stage,$(TOP_WORK),5_route,5_grt,,$(TOP_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
