@@ -169,3 +169,61 @@ foreach pin $::macro_clock_pins tap_name $taps {
     $mean [lindex $pin 2]]
 }
 estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Delay chains
+# ------------------------------------------------------------------------------
+
+# The tree's nets lie tens of ps apart, so a pin tapped early is brought to
+# its target by a chain of BUFx4 buffers in front of its tap, one round at a
+# time, until the next buffer would pass the target. In the top's trial on
+# placed views (run 013) the taps left the partitions 13 to 82 ps early.
+set chain_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set chain_step [dict create]
+set chains     0
+foreach pin $::macro_clock_pins {
+  dict set chain_step [join [lrange $pin 0 1] /] 20.0
+}
+for {set round 0} {$round < 12} {incr round} {
+  set changed {}
+  foreach pin $::macro_clock_pins tap_name $taps {
+    set name   [join [lrange $pin 0 1] /]
+    set before [pin_arrival $pin]
+    set short  [expr { $mean - [lindex $pin 2] - $before }]
+    if { $short < 10.0 || $short < [dict get $chain_step $name] / 2.0 } {
+      continue
+    }
+    set input  [[$block findInst $tap_name] findITerm A]
+    set parent [$input getNet]
+    set buffer [odb::dbInst_create $block $chain_cell macro_clock_chain_$chains]
+    set net    [odb::dbNet_create $block macro_clock_chain_${chains}_net]
+    $net setSigType CLOCK
+    lassign [[$block findInst $tap_name] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    incr chains
+    lappend changed [list $name $pin $before]
+  }
+  if { ![llength $changed] } {
+    break
+  }
+  global_connect
+  estimate_parasitics -placement
+  foreach entry $changed {
+    lassign $entry name pin before
+    set gained [expr { [pin_arrival $pin] - $before }]
+    if { $gained > 1.0 } {
+      dict set chain_step $name $gained
+    }
+  }
+}
+foreach pin $::macro_clock_pins {
+  set arrival [pin_arrival $pin]
+  puts [format "CTS: %s at %.1f ps after %s chain rounds, %.1f ps ahead of the mean %.1f ps (target %s)" \
+    [join [lrange $pin 0 1] /] $arrival $round [expr { $mean - $arrival }] $mean [lindex $pin 2]]
+}
+puts "CTS: macro clock delay chains hold $chains buffers"
