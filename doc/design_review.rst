@@ -50,10 +50,10 @@ D8    The PHY's current used the top's IR share,   high     A 50 um grid per rai
 D9    The 420 ps ring budgets did not close        medium   Registers beside each ring pin group and a   bench run workload (pass-through 3       pass-through 3: bench of
       between two neighbouring stops.                       three-cycle pass-through.                    cycles); top timing and port path report commit 566109b; timing not
                                                                                                                                                   run
-D10   A 50 ps SRAM clock advance did not cover the medium   An advance of about 100 ps at SS.            signoff hold at FF on the SRAM pins      pass: 92.7 to 111.4 ps
-      SRAM's 50 ps hold at FF.                                                                                                                    ahead at SS, SRAM input
-                                                                                                                                                  hold +34.0 ps at FF
-                                                                                                                                                  (run 011, bank only)
+D10   A 50 ps SRAM clock advance did not cover the medium   An advance of about 100 ps at SS.            signoff hold at FF on the SRAM pins      pass on the bank: 101.6 to
+      SRAM's 50 ps hold at FF.                                                                                                                    104.5 ps ahead at SS,
+                                                                                                                                                  SRAM input hold +36.9 ps
+                                                                                                                                                  at FF (run 014)
 D11   The bank's ring port did not fit 16 um, and  medium   All bank pins on M4, two 32 um port windows, bank floorplan check and top track check pass (run 002; top check)
       mirrored copies put pins off track.                   a bank height that keeps every copy on
                                                             track.
@@ -82,9 +82,9 @@ R2    Configuration writes closer than one         high     A changed flag set b
       handshake (about six cfg_clk cycles) were             repeated transfers of the whole register set writes seen to take effect)              566109b
       lost on the clk side.                                 until the flag stays clear.
 R3    The reset synchroniser's asynchronous        high     Two flip-flops without asynchronous clear    signoff crossings (reset scheme) and     pass on the routed bank
-      assertion reached synchronous reset inputs            after each synchroniser, so the reset        timing of the reset net as a clk path    (run 011); DRAM partition
-      in mid-cycle, so a DFI command register               reaches the logic only on a clock edge.                                               and top not routed yet
-      could load half of a new command.
+      assertion reached synchronous reset inputs            after each synchroniser, so the reset        timing of the reset net as a clk path    (runs 011, 014); DRAM
+      in mid-cycle, so a DFI command register               reaches the logic only on a clock edge.                                               partition and top not
+      could load half of a new command.                                                                                                           run yet
 R4    Two-flit eject buffers stalled the request   medium   Eject buffers of eight flits.                bench run workload figure                pass: 1000, bench of
       buffer in about 1.9% of cycles with random                                                         accumulates_per_kcycle                   commit 566109b
       addresses, below one accumulate per cycle.

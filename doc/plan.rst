@@ -237,7 +237,33 @@ tree allows, the pin is tapped from the clock port's buffer and the
 shortfall stays as skew, which the flow reports. The clock port drives one
 BUFx12f buffer at its pin, and every tree and tap hangs below that buffer.
 
-5.6 Crossings and resets
+The tree builder balances the branches behind the clock gates coarsely: in
+the partitions' first clock-tree runs the registers' arrivals at SS spread
+over about 80 ps (run 012). A partition's port registers count their 200 ps
+from the mean arrival, so an early one missed setup (-23.5 ps in the DRAM
+partition) and a late one hold. After the tree, every group of registers
+that share a leaf driver on ``clk`` and lies more than 10 ps before the
+arrival of the 95th percentile gets delay buffers in front of that driver,
+one round at a time; a driver that also feeds other clock cells first gets a
+BUFx8 between it and its registers. The SDC is then read again, so that the
+port delays count from the new mean, and the macro pins are tapped from it.
+
+5.7 Hold repair and ECO
+-----------------------
+
+A port register's hold and setup share one window: the derates apply to the
+reference register's clock path and to the port register's own without a
+common part, which costs about 10% of the insertion delay, and the hold
+check adds 8 ps of uncertainty. After the tree, repair runs with a setup
+margin of 20 ps and a hold margin of 5 ps, and a second hold pass may then
+spend setup down to zero. The last hold misses, which appear only with
+extracted wires, are meant for an ECO on the routed database: fillers out,
+placed cells locked, hold buffers added and legalised, their nets' wires
+removed and routed again incrementally, fillers back
+(``flow/scripts/eco.tcl``). Its one trial did not converge in detailed
+routing (run 012), so it is not yet part of the flow.
+
+5.8 Crossings and resets
 ------------------------
 
 Crossings between ``cfg_clk`` and ``clk`` are bounded by ``set_max_delay

@@ -25,6 +25,10 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 010   fac_bank  clock tree      +23.2       0            13,721 / \-       \-      10,583      -12.6  \-       \-    849a693
 010   fac_dram  clock tree      -23.5       -69.5        20,415 / \-       \-      12,315      -16.7  \-       \-    849a693
 011   fac_bank  routed, GDS     +26.2       0            13,718 / 14,972   54.5%   10,583      -18.1  0        0     849a693
+012   fac_bank  clock tree      -3.3        -9.5         13,721 / \-       \-      10,583      -7.2   \-       \-    f8ca528
+012   fac_dram  clock tree      -3.1        -7.2         20,415 / \-       \-      12,315      -8.4   \-       \-    f8ca528
+013   fac_top   global route    +85.7       0            39,340 / \-       \-      83,697      \-     16,778   \-    9171c94
+014   fac_bank  routed, GDS     -13.6       -268.4       13,718 / 15,627   55.0%   10,583      -3.2   0        0     20b4b43
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -35,6 +39,11 @@ WNS with ``scan_en`` held low, as in the functional mode of sign-off, is
 -64.0 ps (TNS -14,313 ps). Run 008 registers the eject bus and holds
 ``scan_en`` at 0 in the flow's functional constraints, so its figure is the
 functional one. Its placed cell count and utilisation were not measured.
+
+Run 013 is a trial on the placed partitions' views without a clock tree:
+its WNS is the placement's, and its overflow the number of tracks over
+capacity after 10 extra iterations of global routing. The DRAM partition of
+run 012 is in its record.
 
 The DRAM partition was routed in the same session as run 011, on the
 database of run 010. Its detailed routing left 6,703 violations after the

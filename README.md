@@ -27,11 +27,11 @@ Liberty views are typical only.
 | Accumulates per 1,000 cycles, lines resident | >= 1000 | 1000 | bench `workload` | met |
 | One bank, accumulates per 1,000 cycles | >= 500 | 502 | bench `workload` | met |
 | Ring pass-through, west pin to east pin | <= 4 cycles | 3 | bench `workload` | met |
-| fac_bank setup, extracted, SS and FF | >= 0 | +26.2 ps | 011 | met |
-| fac_bank hold, extracted, FF | >= 0 | -18.1 ps on input-port registers | 011 | open |
-| fac_bank DRC, LVS, antennas | clean | clean | 011 | met |
-| fac_bank static IR drop | <= 0.6% | 0.543% | 011 | met |
-| Bank utilisation | 53% | 54.5% routed | 011 | within 2 points |
+| fac_bank setup, extracted, SS and FF | >= 0 | -13.6 ps on 32 eject_data_q input registers | 014 | open |
+| fac_bank hold, extracted, FF | >= 0 | -3.2 ps on 35 eject_data_q input registers | 014 | open |
+| fac_bank DRC, LVS | clean | clean (the kit has no antenna rules) | 014 | met |
+| fac_bank static IR drop | <= 0.6% | 0.543% | 014 | met |
+| Bank utilisation | 53% | 55.0% routed | 014 | 2.0 points over |
 | DRAM partition utilisation | 54% | 54.1% placed | 003 | met at placement |
 | fac_dram and fac_top, routed | | routing not finished | 010, 011 | open |
 | Top channels | <= 12 um | 11.988 um widest | 007 | met at placement |
@@ -84,7 +84,7 @@ Other targets:
 | `make bank-final`, `dram-final`, `top-final` | a level on to its clock tree, routing, fill, final report and GDS (stages `-cts`, `-grt`, `-route`, `-final`) |
 | `make bank-views`, `dram-views` | a routed partition's Liberty view for SS, TT and FF, one session each, its abstract LEF and its mean clock arrival |
 | `make signoff` | every level to GDS, `signoff run` on each level (`signoff-LEVEL` alone), then the project's own checks |
-| `make flat-timing` | flat timing of the whole design, each partition's netlist and SPEF by instance path, both modes at SS and FF |
+| `make flat-timing` | flat timing of the whole design from each level's sign-off run (netlist, SS and FF SPEF, each partition's by instance path), both modes at SS and FF |
 | `make physical` | partition utilisation, top channel widths and SLVT share on the routed databases |
 | `make flat-ir` | top and worst partition IR drop from the sign-off reports, summed per rail against 3% |
 | `make scan-flush-LEVEL` | every scan chain of a level traced in its netlist and flushed in simulation |
@@ -92,6 +92,10 @@ Other targets:
 | `make bank-check`, `top-check` | the floorplan and track checks on the placed database |
 | `make model` | both Murphi models and their broken-rule variants |
 | `make bench` | the testbench alone |
+
+Stages up to placement run on `FLOW_CORES` (4) threads and the later ones on
+`ROUTE_CORES` (8); both counts are part of each stage's stamp, so a stage
+repeats exactly at the same count.
 
 Each own check has a variable that feeds it a bad input (`FLAT_TIMING_BREAK`,
 `PHYSICAL_BREAK`, `FLAT_IR_BREAK`, `SCAN_FLUSH_BREAK`, `RESET_X_BREAK`),
