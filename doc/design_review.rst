@@ -44,9 +44,10 @@ D6    rst_n alone stopped the DRAM controller      high     After reset: DFI ini
                                                             stated.                                                                               into tRCD
 D7    Two VDDDLL bumps could not sit over the DLL  high     Two dedicated bumps 20 um apart with the VDD top check (VDDDLL only on u_phy, bumps   top check pass at global
       quarter on the 50 um grid.                            and VSS grid cut out around them.            on their own straps); top LVS            placement; LVS not run
-D8    The PHY's current used the top's IR share,   high     A 50 um grid per rail offset by half a       signoff ir at each level; flat IR sum    not run
-      and alternating bumps halved each rail's              pitch, bumps over the PHY core, 2.4% and
-      feed.                                                 0.6% split.
+D8    The PHY's current used the top's IR share,   high     A 50 um grid per rail offset by half a       signoff ir at each level; flat IR sum    bank 0.543%, DRAM 1.055%
+      and alternating bumps halved each rail's              pitch, bumps over the PHY core, 2.4% and                                              (VSS) against 0.6% (runs
+      feed.                                                 0.6% split.                                                                           014, 012); top and flat
+                                                                                                                                                  sum not run
 D9    The 420 ps ring budgets did not close        medium   Registers beside each ring pin group and a   bench run workload (pass-through 3       pass-through 3: bench of
       between two neighbouring stops.                       three-cycle pass-through.                    cycles); top timing and port path report commit 566109b; timing not
                                                                                                                                                   run

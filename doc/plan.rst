@@ -238,15 +238,19 @@ shortfall stays as skew, which the flow reports. The clock port drives one
 BUFx12f buffer at its pin, and every tree and tap hangs below that buffer.
 
 The tree builder balances the branches behind the clock gates coarsely: in
-the partitions' first clock-tree runs the registers' arrivals at SS spread
-over about 80 ps (run 012). A partition's port registers count their 200 ps
+the partitions' clock-tree runs the registers' arrivals at SS spread over
+50 to 60 ps (run 012), and the DRAM partition's free branch came up to
+114 ps before the mean (run 010). A partition's port registers count their 200 ps
 from the mean arrival, so an early one missed setup (-23.5 ps in the DRAM
 partition) and a late one hold. After the tree, every group of registers
 that share a leaf driver on ``clk`` and lies more than 10 ps before the
 arrival of the 95th percentile gets delay buffers in front of that driver,
 one round at a time; a driver that also feeds other clock cells first gets a
-BUFx8 between it and its registers. The SDC is then read again, so that the
-port delays count from the new mean, and the macro pins are tapped from it.
+BUFx8 between it and its registers. This brought the registers within 29 ps
+(bank) and 32 ps (DRAM partition) of each other. The SDC is then read again,
+so that the port delays count from the new mean, and the macro pins are
+tapped from it; a tap that leaves its pin early gets a chain of BUFx4
+buffers in front of it.
 
 5.7 Hold repair and ECO
 -----------------------
@@ -256,7 +260,10 @@ reference register's clock path and to the port register's own without a
 common part, which costs about 10% of the insertion delay, and the hold
 check adds 8 ps of uncertainty. After the tree, repair runs with a setup
 margin of 20 ps and a hold margin of 5 ps, and a second hold pass may then
-spend setup down to zero. The last hold misses, which appear only with
+spend setup down to zero; after global routing a third pass does the same
+with a hold margin of 8 ps. On the bank that took hold from -18.1 to -3.2 ps
+and setup from +26.2 to -13.6 ps on the eject data inputs (run 014), whose
+bits then close their window from both sides. The last hold misses, which appear only with
 extracted wires, are meant for an ECO on the routed database: fillers out,
 placed cells locked, hold buffers added and legalised, their nets' wires
 removed and routed again incrementally, fillers back

@@ -97,8 +97,47 @@ along the west edge (x under 10 um, y 30 to 90 um), on the bank0 port:
 The pins were placed on the routing tracks without regard to the straps;
 they need to keep clear of them.
 
-At the time of this record the routing was still running its later
-iterations, with 68 violations after iteration 21.
+The violations fell to 68 after iteration 21, then to 9, and to 0 after
+iteration 27; the stage took 12,675 s. Finish and GDS took 190 s and the
+three views 153 s; their mean register clock arrival is 300.4 ps (SS),
+222.6 ps (TT) and 178.2 ps (FF).
+
+4. DRAM sign-off
+================
+
+The first whole run failed on every check whose pending row still said
+that the partition had no routed database, as it should. Those rows were
+removed, the 52 fill header outputs that the partition drives low were
+listed under ``[[allow]]`` with the interface specification's reason, the
+real misses were listed in ``signoff/pending``, and the run was repeated.
+
+=============================== ======================== =====================
+Figure                          Value                    Limit
+=============================== ======================== =====================
+Setup, worst corner             +1.0 ps                  0
+Hold, FF                        -8.8 ps, 89 endpoints    0
+Slew, SS                        1.133 ns, 121 pins       0.32 ns
+IR drop, VSS                    1.055% (7.38 mV)         0.6% (share)
+DRC                             44 spacing markers       0
+Mutants (all / control)         23 of 30 / 16 of 20      85% / 70%
+Power, workload (TT)            15.7 mW                  estimate
+Port skew, SS                   26.4 ps                  46.9 ps
+Clock skew                      61.3 ps
+Utilisation                     56.8%                    54% target
+=============================== ======================== =====================
+
+The repeated run ended ``SIGNOFF OPEN fac_dram``: 22 checks passed, and
+mutants, IR, DRC, slack and electrical are open with their rows.
+
+The hold misses are the input-port registers of the miss-record stages,
+which this run repaired without the hold pass of run 014. The slew misses
+come from one INVx1 that drives 59 loads, which the flow's repair did not
+see at global routing. The VSS drop peaks at the SRAM clock tap in the top
+row. The DRC markers sit on the port pins along the west and south edges,
+where detailed routing also lingered. Eleven mutants survive, in the
+counters, the initialisation round trip, the arbiter and the fill buffer;
+the bench needs cases that observe them. The scan flush passed on the
+final netlist (4 chains, 5,774 flops, 1,700 shifts).
 
 4. Hold ECO trial
 =================

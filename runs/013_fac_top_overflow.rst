@@ -116,3 +116,16 @@ tree then stopped at the resizer's buffer limit (RSZ-0060, 9,630 buffers,
 ``u_ring_stop.g_eject[0].u_eject.credit_pulse_q``): the placed views time
 their outputs from an ideal clock, so the top's hold on paths from the
 partitions means nothing until the routed views are in.
+
+The trial's placement is ``runs/fac_top_placed_013.png``.
+
+4. Eject buffer depth
+=====================
+
+The top's own logic (39,340 cells after synthesis) is far above the locked
+ceiling of 26,000, and the eject buffers hold 9,216 of its flip-flops. The
+bench's workload run was repeated on copies of the RTL with a smaller
+``EJECT_DEPTH``: with 4 it read 998 accumulates per 1,000 cycles (limit
+1,000) and failed; with 6 it read 1,000, 502 for one bank and a
+pass-through of 3 cycles, which would save 2,304 flip-flops. The RTL was
+not changed in this run.

@@ -27,6 +27,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 011   fac_bank  routed, GDS     +26.2       0            13,718 / 14,972   54.5%   10,583      -18.1  0        0     849a693
 012   fac_bank  clock tree      -3.3        -9.5         13,721 / \-       \-      10,583      -7.2   \-       \-    f8ca528
 012   fac_dram  clock tree      -3.1        -7.2         20,415 / \-       \-      12,315      -8.4   \-       \-    f8ca528
+012   fac_dram  routed, GDS     +1.0        0            20,413 / 23,860   56.8%   12,315      -8.8   0        44    f8ca528
 013   fac_top   global route    +85.7       0            39,340 / \-       \-      83,697      \-     16,778   \-    9171c94
 014   fac_bank  routed, GDS     -13.6       -268.4       13,718 / 15,627   55.0%   10,583      -3.2   0        0     20b4b43
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
@@ -42,8 +43,7 @@ functional one. Its placed cell count and utilisation were not measured.
 
 Run 013 is a trial on the placed partitions' views without a clock tree:
 its WNS is the placement's, and its overflow the number of tracks over
-capacity after 10 extra iterations of global routing. The DRAM partition of
-run 012 is in its record.
+capacity after 10 extra iterations of global routing.
 
 The DRAM partition was routed in the same session as run 011, on the
 database of run 010. Its detailed routing left 6,703 violations after the

@@ -126,6 +126,23 @@ what   = "constant_output"
 names  = ["dfi_address[9]"]
 reason = "rows take nine of the ten DFI address bits, so the top bit is tied low"
 
+[[allow]]
+what   = "constant_output"
+names  = ["bank0_fill_data[131]", "bank0_fill_data[132]", "bank0_fill_data[133]", "bank0_fill_data[134]",
+          "bank0_fill_data[135]", "bank0_fill_data[136]", "bank0_fill_data[137]", "bank0_fill_data[138]",
+          "bank0_fill_data[139]", "bank0_fill_data[140]", "bank0_fill_data[141]", "bank0_fill_data[142]",
+          "bank0_fill_data[143]", "bank1_fill_data[131]", "bank1_fill_data[132]", "bank1_fill_data[133]",
+          "bank1_fill_data[134]", "bank1_fill_data[135]", "bank1_fill_data[136]", "bank1_fill_data[137]",
+          "bank1_fill_data[138]", "bank1_fill_data[139]", "bank1_fill_data[140]", "bank1_fill_data[141]",
+          "bank1_fill_data[142]", "bank1_fill_data[143]", "bank2_fill_data[131]", "bank2_fill_data[132]",
+          "bank2_fill_data[133]", "bank2_fill_data[134]", "bank2_fill_data[135]", "bank2_fill_data[136]",
+          "bank2_fill_data[137]", "bank2_fill_data[138]", "bank2_fill_data[139]", "bank2_fill_data[140]",
+          "bank2_fill_data[141]", "bank2_fill_data[142]", "bank2_fill_data[143]", "bank3_fill_data[131]",
+          "bank3_fill_data[132]", "bank3_fill_data[133]", "bank3_fill_data[134]", "bank3_fill_data[135]",
+          "bank3_fill_data[136]", "bank3_fill_data[137]", "bank3_fill_data[138]", "bank3_fill_data[139]",
+          "bank3_fill_data[140]", "bank3_fill_data[141]", "bank3_fill_data[142]", "bank3_fill_data[143]"]
+reason = "a fill carries its token in header bits [2:0] and its other header bits are zero (Sweetgale-FAC Interface Specification, section 6.2 Miss records and fills)"
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

@@ -8,19 +8,21 @@ DRAM partition and a hard PHY. It is built hierarchically in ASAP7 at
 1,066.7 MHz (0.9375 ns at SS, 0.63 V, 100 C) with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Placed top level](runs/fac_top_placed.png)
+![Placed top level](runs/fac_top_placed_013.png)
 
-The picture shows the top level placed (run 008): the four bank partitions
-in the corners, the DRAM partition in the middle of the north row, the PHY
-on the south edge and the ring stop's cells between them.
+The picture shows the top level placed in the trial of run 013: the four
+bank partitions in the corners, the DRAM partition in the middle of the north
+row, the PHY on the south edge, the ring stop's cells in the channels, the
+spine and the ring-stop region, and the ring registers (red) in the edge
+channels beside the ring pins.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure measured
-so far, with the run that measured it. Runs are recorded in `runs/`. Only the
-bank partition has been routed and run through the whole sign-off, so nothing
-below is signed off. Figures through the SRAMs are estimates, because their
-Liberty views are typical only.
+so far, with the run that measured it. Runs are recorded in `runs/`. Both
+partitions have been routed and run through the whole sign-off; the top has
+not been routed, and nothing below is signed off. Figures through the SRAMs
+are estimates, because their Liberty views are typical only.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -32,8 +34,14 @@ Liberty views are typical only.
 | fac_bank DRC, LVS | clean | clean (the kit has no antenna rules) | 014 | met |
 | fac_bank static IR drop | <= 0.6% | 0.543% | 014 | met |
 | Bank utilisation | 53% | 55.0% routed | 014 | 2.0 points over |
-| DRAM partition utilisation | 54% | 54.1% placed | 003 | met at placement |
-| fac_dram and fac_top, routed | | routing not finished | 010, 011 | open |
+| fac_dram setup, extracted | >= 0 | +1.0 ps | 012 | met |
+| fac_dram hold, extracted, FF | >= 0 | -8.8 ps on 89 beat_data input registers | 012 | open |
+| fac_dram slew | <= 0.32 ns | 1.133 ns on 121 pins of one INVx1 net | 012 | open |
+| fac_dram DRC, LVS | clean | LVS clean, 44 spacing markers at the edge pins | 012 | open |
+| fac_dram static IR drop | <= 0.6% | 1.055% (VSS) | 012 | open |
+| fac_dram mutants | >= 85% | 76.7% (23 of 30) | 012 | open |
+| DRAM partition utilisation | 54% | 56.8% routed | 012 | 2.8 points over |
+| fac_top, routed | | global routing overflows over the partitions | 013 | open |
 | Top channels | <= 12 um | 11.988 um widest | 007 | met at placement |
 | SLVT share | <= 35% | 9.3% (bank), 9.7% (DRAM), 9.0% (top) | placed | met at placement |
 | Static IR drop per rail, flat | <= 3% | not run, no routed top | | open |
@@ -109,15 +117,21 @@ figures at their goals and a directed bench for every model counterexample,
 mutants in CI, coverage (over 99% of lines and branches at every level), the
 constraints of both modes, placement of every level with setup met at SS
 (runs 002, 003, 008), and the flow stages of every level from the clock
-tree to GDS, run to the end on the bank. The bank partition is routed, clean in DRC and LVS, and passes every
-sign-off check but hold on its input-port registers (run 011).
+tree to GDS. Both partitions are routed to GDS with their timing views and
+have whole sign-off runs (runs 012 and 014): the bank is clean in DRC and
+LVS and passes every check but slack, which misses by -13.6 ps (setup) and
+-3.2 ps (hold) on its eject data input registers.
 
-Open: the DRAM partition's detailed routing, which had not converged when
-the session ended, and with it the top, which is built on the routed
-partitions' views. The top's own logic (about 36,000 logic cells after
-synthesis, runs 004 and 008) is far above its planned 13,000 and the locked
-ceiling of 26,000, though within the 1.5 times that sign-off's size check
-allows. Detailed routing took 107 minutes for the bank on four threads,
-for reasons not yet found. The RTL is not frozen, since the first
-full pass has not reached every level. The open sign-off items are listed
-in `signoff/pending`. Nothing is signed off.
+Open: the DRAM partition's hold on its input registers, one unbuffered
+high-fanout net's slew, its VSS drop at one clock tap, 44 DRC markers at its
+edge pins and eleven mutants that the bench does not catch; the top, whose
+global routing still overflows where the top has no horizontal layer over
+the partitions (north ports over the DRAM partition, the spine beside the
+banks, run 013); and the hold ECO on routed databases, whose one trial did
+not converge in detailed routing (run 012). The top's own logic (about
+36,000 logic cells after synthesis, runs 004 and 008) is far above its
+planned 13,000 and the locked ceiling of 26,000, though within the 1.5
+times that sign-off's size check allows. Detailed routing takes 77 minutes
+for the bank and 211 minutes for the DRAM partition on seven and eight
+threads. The RTL is not frozen, since the top has not been routed. The open
+sign-off items are listed in `signoff/pending`. Nothing is signed off.
