@@ -15,6 +15,15 @@ export CORE_AREA = 0 0 390.906 220.050
 # the ring fences
 export TOP_SPINE_Y = 109.980
 
+# Clock port at the north end of the channel between u_bank0 and u_dram.
+# From the middle of the north edge, global routing took the register
+# tree's trunk around the DRAM partition (230 um for a 100 um drop), and
+# the tree stage, which reads straight wires, put the top's registers about
+# 80 ps early against the partitions' pins (run 019). From the channel,
+# every clock wire to the spine, the south banks and the PHY runs down the
+# channel as the tree stage reads it.
+export TOP_CLOCK_X = 126.000
+
 export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl

@@ -12,23 +12,40 @@
 # (SKIP_INCREMENTAL_REPAIR), and the nets that repair_design would have
 # buffered are left for sign-off's electrical check to judge.
 #
-# Setup is repaired here at every violating endpoint: in run 019 it took
-# the top from -151.8 to -19.9 ps in about ten minutes. Hold is not: with
-# global-routing parasitics 1,499 endpoints missed hold, the worst by
-# 93.3 ps, and repair mended about 25 ps of their 72,500 ps a minute, so it
-# would have taken over an hour and thousands of buffers. The misses are
-# left for sign-off to measure on extracted wires, where their cause (the
-# register tree's branches against each other, or the partitions' taps) can
-# be read.
+# Repair reads new and changed nets as straight wires until they are routed
+# again, and at the top a straight wire can cross a partition that the
+# route goes round. In run 019 one round of setup repair read -19.9 ps, and
+# the same database read -237.1 ps once legalised and routed. Repair
+# therefore runs in rounds, each ending with legalisation, the incremental
+# route and fresh parasitics, and the stage keeps the last.
+
+proc repair_round { round hold } {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp
+  if { $hold } {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+  }
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+  estimate_parasitics -global_routing
+  puts "repair round $round"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp -verbose
-detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+puts "before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup twice, then setup and hold
+repair_round 1 0
+repair_round 2 0
+repair_round 3 1
+
 check_placement -verbose
-estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

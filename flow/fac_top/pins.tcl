@@ -28,18 +28,55 @@ proc port_names { patterns } {
   return $names
 }
 
-# Pins spread evenly over the window, each on a track of its layer
+# Grid shapes that reach the die's edge, by layer: period along the edge,
+# centres within the period, and the half-width of the band that a pin's
+# centre keeps out of (half the shape, the wide-metal spacing, half the pin).
+# They follow pdn.tcl. M4 carries the pads of the M2-to-M5 via stacks on
+# every rail (0.27 um apart), which a pin on the rail's own track shorts; M5
+# and M6 carry the straps (0.120 and 0.288 um wide, 5.4 um apart), and in
+# run 019 M6 pins 0.063 um from a strap still failed spacing.
+array set ::grid_bands {
+  M4 {0.27 {0.0}         0.040}
+  M5 {5.4  {0.300 0.492} 0.120}
+  M6 {5.4  {0.513 0.897} 0.260}
+}
+
+proc on_grid { layer position } {
+  lassign $::grid_bands($layer) period centres half
+  set phase [expr {fmod($position, $period)}]
+  foreach centre $centres {
+    foreach shift [list 0.0 $period [expr {-$period}]] {
+      if { abs($phase - $centre - $shift) < $half } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Pins spread evenly over the window's free tracks: a track is free when it
+# lies outside every grid band of its layer, and two pins keep at least one
+# empty track between them.
 proc place_window { names edge layer low high } {
   set offset $::track_offset($layer)
   set pitch  $::track_pitch($layer)
   set first  [expr {int(ceil(($low - $offset) / $pitch))}]
   set last   [expr {int(floor(($high - $offset) / $pitch))}]
-  set step   [expr {($last - $first + 1) / max(1, [llength $names])}]
-  if { $step < 2 } {
-    utl::error FLW 940 "[llength $names] pins do not fit $low to $high um on $layer at two tracks each"
+  set free   {}
+  set taken  [expr {$first - 2}]
+  for { set track $first } { $track <= $last } { incr track } {
+    if { $track - $taken >= 2 && ![on_grid $layer [expr {$offset + $track * $pitch}]] } {
+      lappend free $track
+      set taken $track
+    }
   }
-  set track $first
+  set count [llength $names]
+  if { [llength $free] < $count } {
+    utl::error FLW 940 "$count pins do not fit $low to $high um on $layer: [llength $free] free tracks"
+  }
+  set index 0
   foreach name $names {
+    set track    [lindex $free [expr {($index * [llength $free]) / max(1, $count)}]]
     set position [expr {$offset + $track * $pitch}]
     switch $edge {
       west  { set location [list 0.0 $position]; set size [list $::pin_depth $::pin_width($layer)] }
@@ -48,7 +85,7 @@ proc place_window { names edge layer low high } {
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
       -force_to_die_boundary -placed_status
-    incr track $step
+    incr index
   }
 }
 
@@ -84,8 +121,13 @@ place_ring [port_names {ring_out_valid ring_out_flit* ring_out_credit*}] east $r
 
 # Over the DRAM partition, 112 um centred on the die, from west to east
 set north_center [expr {$::die_width / 2.0}]
-set north_ports  [port_names {cfg_in_* scan_in* scan_en test_mode clk cfg_clk rst_n cfg_rst_n scan_out* cfg_out_*}]
+set north_ports  [port_names {cfg_in_* scan_in* scan_en test_mode cfg_clk rst_n cfg_rst_n scan_out* cfg_out_*}]
 place_window $north_ports north M5 [expr {$north_center - 56.0}] [expr {$north_center + 56.0}]
+
+# Clock at the west channel's north end
+set clock_x $::env(TOP_CLOCK_X)
+place_window clk north M5 [expr {$clock_x - 0.5}] [expr {$clock_x + 0.5}]
+lappend north_ports clk
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
