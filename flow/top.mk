@@ -150,8 +150,11 @@ top-grt: top-cts
 top-route: top-grt
 	$(call run_stage,$(TOP_WORK),5_route,5_grt,$(TOP_FLOW)/route_layers.tcl,$(TOP_BACKEND) PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The final report's drop analysis stops on the M8 and M9 straps, which the
+# platform gives no resistance (PSM-0021), and would feed the grid over all
+# its straps: sign-off measures the drop from the bumps instead.
 top-final: top-route
-	$(call run_stage,$(TOP_WORK),6_final,5_route,$(wildcard $(FLOW_ROOT)/build/flow/fac_*/results/asap7/fac_*/base/6_final.gds),$(TOP_BACKEND) do-finish && $(TOP_BACKEND) do-gds)
+	$(call run_stage,$(TOP_WORK),6_final,5_route,$(wildcard $(FLOW_ROOT)/build/flow/fac_*/results/asap7/fac_*/base/6_final.gds),$(TOP_BACKEND) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish && $(TOP_BACKEND) do-gds)
 
 # ------------------------------------------------------------------------------
 # Checks and picture
