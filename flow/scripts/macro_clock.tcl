@@ -185,6 +185,10 @@ estimate_parasitics -placement
 # its target by a chain of BUFx4 buffers in front of its tap, one round at a
 # time, until the next buffer would pass the target. In the top's trial on
 # placed views (run 013) the taps left the partitions 13 to 82 ps early.
+# At the top a round's gain also holds what the other taps' changes on a
+# shared net did, and in run 020 steps read so stopped u_bank0 50 ps and
+# u_bank3 70 ps early: there a gain over 40 ps is not taken as the step,
+# and a pin that moves starts again from 20 ps.
 set ::chain_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set ::chain_step [dict create]
 set ::chains     0
@@ -227,7 +231,7 @@ proc chain_rounds { taps mean } {
     foreach entry $changed {
       lassign $entry name pin before
       set gained [expr { [pin_arrival $pin] - $before }]
-      if { $gained > 1.0 } {
+      if { $gained > 1.0 && !($::port_drivers && $gained > 40.0) } {
         dict set chain_step $name $gained
       }
     }
@@ -343,6 +347,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
     if { $::port_drivers } {
       drop_chain $tap_name
+      dict set ::chain_step [join [lrange $pin 0 1] /] 20.0
       incr moved
     }
     set input [[chain_head $tap_name] findITerm A]
