@@ -14,10 +14,12 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M8
 # east edges and the banks, beside their pins. In run 019 the only overflow
 # left at the stock derating of a quarter (15 gcells) lay in the west strip
 # beside u_bank2, for nets that turn into the channel there, while the
-# layers were used to 11 to 42% over the die. The derating is 0.15.
-# A region adjustment of 0 over the strips instead gave every layer about
-# ten times its resources (set_global_routing_region_adjustment), so it is
-# not used.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# layers were used to 11 to 42% over the die, and 0.15 routed. In run 020
+# the west strip overflowed again at 0.15, by one or two tracks a gcell on
+# M3 and M5 (282 gcells after 20 extra iterations), so the derating is
+# 0.10. A region adjustment of 0 over the strips instead gave every layer
+# about ten times its resources (set_global_routing_region_adjustment), so
+# it is not used.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 set_global_routing_layer_adjustment M8 1.0
 

@@ -27,7 +27,7 @@ proc repair_round { round hold } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
   }
   detailed_placement
-  global_route -end_incremental \
+  global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
   estimate_parasitics -global_routing
   puts "repair round $round"
