@@ -155,10 +155,12 @@ TOP_ROUTE_ITERATIONS ?= 24
 # In run 020 the west ring strip kept about 2,000 gcells over capacity at
 # a derating of 0.15 and of 0.10, most of it on M6, so global routing keeps
 # its overflow there and detailed routing resolves it (run 019's detailed
-# routing went from 39,269 violations to 62).
-TOP_GRT_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# routing went from 39,269 violations to 62). The stock stage's last
+# incremental route stops on overflow, so the top runs its own stage
+# (global_route.tcl), whose run target passes no exit status: the database
+# it writes last is the test.
 top-grt: top-cts
-	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(FLOW_ROOT)/flow/scripts/grt_repair.tcl $(TOP_FLOW)/grt_layers.tcl $(TOP_FLOW)/grt_repair.tcl,$(TOP_BACKEND) PRE_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_layers.tcl "GLOBAL_ROUTE_ARGS=$(TOP_GRT_ARGS)" SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_repair.tcl do-5_1_grt)
+	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(addprefix $(TOP_FLOW)/,global_route.tcl grt_layers.tcl grt_repair.tcl),rm -f $(TOP_RESULTS)/5_1_grt.odb && $(TOP_BACKEND) TOP_FLOW=$(TOP_FLOW) run RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_RESULTS)/5_1_grt.odb)
 
 top-route: top-grt
 	$(call run_stage,$(TOP_WORK),5_route,5_grt,$(TOP_FLOW)/route_layers.tcl,$(TOP_BACKEND) PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -8,8 +8,8 @@
 # legaliser's default reach (100 rows) from any row, and the stage stopped
 # (DPL-0036). A legaliser call with a reach of 120 um after repair_design
 # did not help: the failing legalisation reported the default reach, so it
-# came from within repair_design. The top therefore skips the stock repair
-# (SKIP_INCREMENTAL_REPAIR), and the nets that repair_design would have
+# came from within repair_design. The top's stage (global_route.tcl)
+# therefore leaves repair_design out, and the nets that it would have
 # buffered are left for sign-off's electrical check to judge.
 #
 # Repair reads new and changed nets as straight wires until they are routed

@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------------------
+# global_route.tcl : the top's global routing and repair stage
+# ------------------------------------------------------------------------------
+
+# The stock stage ends with an incremental route for power recovery that
+# stops on any overflow, and the west ring strip keeps some (run 020), so
+# the top runs its own stage. It writes the same results.
+utl::set_metrics_stage "globalroute__{}"
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables grt
+load_design 4_cts.odb 4_cts.sdc
+
+# Routing
+source $::env(TOP_FLOW)/grt_layers.tcl
+pin_access
+global_route -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+
+# Repair
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(TOP_FLOW)/grt_repair.tcl
+
+# Results
+write_guides $::env(RESULTS_DIR)/route.guide
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
