@@ -152,10 +152,13 @@ top-cts: top-place
 # iterations are bounded, since the DRAM partition's routing spent 22 of 27
 # on a few edge pins (run 012); what is left is for sign-off to list.
 TOP_ROUTE_ITERATIONS ?= 24
-# In run 020 the west ring strip kept about 2,000 gcells over capacity at
-# a derating of 0.15 and of 0.10, most of it on M6, so global routing keeps
-# its overflow there and detailed routing resolves it (run 019's detailed
-# routing went from 39,269 violations to 62). The stock stage's last
+# In run 020 global routing kept about 2,000 gcells over capacity at a
+# derating of 0.15 and of 0.10: M6 beside the DFI pins of the PHY and of
+# the DRAM partition (x 180 to 189 um, y 40 to 48 and 115), where about 280
+# nets change layer for pins on every M7 track, and M4 and M5 in the west
+# ring strip. Run 019's detailed routing left none of its last 62
+# violations in either place, so global routing keeps its overflow and
+# detailed routing resolves it. The stock stage's last
 # incremental route stops on overflow, so the top runs its own stage
 # (global_route.tcl), whose run target passes no exit status: the database
 # it writes last is the test.

@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------------------
 
 # The stock stage ends with an incremental route for power recovery that
-# stops on any overflow, and the west ring strip keeps some (run 020), so
-# the top runs its own stage. It writes the same results.
+# stops on any overflow, and the top keeps some beside the DFI pins and in
+# the west ring strip (run 020), so the top runs its own stage. It writes
+# the same results.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
