@@ -16,7 +16,8 @@
                  "+test=reset_clk",
                  "+test=dram_timing",
                  "+test=refresh",
-                 "+test=dram_start"],
+                 "+test=dram_start",
+                 "+test=miss_burst"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

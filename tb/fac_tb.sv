@@ -2254,6 +2254,56 @@ module fac_tb;
     sweep(60000);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // miss_burst: every bank's misses released together after rst_n alone
+  // ---------------------------------------------------------------------------
+
+  // The tags of one bank's lines differ in the bits that each beat of a miss
+  // record carries (header bits [15:11] and [20:16]), and every line holds a
+  // value in DRAM, so a record built from parts of two would fetch a line that
+  // was never written and the sweep would read it wrong.
+  task automatic run_miss_burst();
+    int burst [$];
+    int evictors [$];
+
+    watchdog_cycles = 60000;
+    for (int index = 0; index < INGRESS_DEPTH; index++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        burst.push_back(line_at(bank, 16 + index, 33 * (index + 1)));
+      end
+    end
+
+    // Two misses in each set write its line back. The read of the second
+    // waits for that write, so its response marks the line as in DRAM.
+    foreach (burst[i]) begin
+      accumulate(burst[i], 8'hff, random_lanes());
+    end
+    quiesce(40000);
+    foreach (burst[i]) begin
+      evictors.push_back(same_set_line(burst[i], -1));
+      evictors.push_back(same_set_line(burst[i], -1));
+    end
+    foreach (evictors[i]) begin
+      accumulate(evictors[i], 8'hff, random_lanes());
+    end
+    for (int i = 1; i < evictors.size(); i += 2) begin
+      read_clear(evictors[i]);
+    end
+    quiesce(40000);
+    foreach (burst[i]) begin
+      model.keep(burst[i]);
+    end
+
+    // The misses reach the banks before DRAM ready, and every bank sends its
+    // records as fast as its miss credits allow once it is.
+    pulse_rst_n(20);
+    foreach (burst[i]) begin
+      accumulate(burst[i], 8'hff, random_lanes());
+    end
+    quiesce(40000);
+    sweep(60000);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -2291,6 +2341,7 @@ module fac_tb;
       "dram_timing": run_dram_timing();
       "refresh":    run_refresh();
       "dram_start": run_dram_start();
+      "miss_burst": run_miss_burst();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     quiesce(40000);
