@@ -40,10 +40,13 @@ puts "before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup twice, then setup and hold
-repair_round 1 0
-repair_round 2 0
-repair_round 3 1
+# Setup in every round, and hold in the last. In run 020 the top read
+# -368.1 ps at 865 endpoints before repair, and the first round had not
+# passed its first ten moves after eight minutes, so the run that made the
+# first routed top went on without repair (TOP_GRT_REPAIR_ROUNDS = 0).
+for {set round 1} {$round <= $::env(TOP_GRT_REPAIR_ROUNDS)} {incr round} {
+  repair_round $round [expr {$round == $::env(TOP_GRT_REPAIR_ROUNDS)}]
+}
 
 check_placement -verbose
 report_worst_slack -max -digits 1
