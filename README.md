@@ -44,7 +44,7 @@ estimates, because their Liberty views are typical only.
 | fac_dram DRC, LVS | clean | LVS clean, 52 spacing markers at the edge pins | 018, 98f6679 | open |
 | fac_dram static IR drop | <= 0.6% | 1.391% (VSS), 0.712% (VDD), at the clock buffers in the top row | 018, 98f6679 | open |
 | fac_dram gate simulation | every run passes | passes, after the PHY model's arming was mended | 018, 98f6679 | met |
-| fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 018, 98f6679 | met, four survivors listed below |
+| fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check, 8b54725 | met, three survivors listed below |
 | DRAM partition utilisation | 54% | 54.1% placed, 57.0% routed | 018, 720d04a | met at placement |
 | fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI at 0f57615 | met |
 | fac_top, routed | GDS and a whole sign-off | global routing with no overflow; detailed routing had not finished: 39,269 violations after its first iteration and 62 after its eighth; setup -237.1 ps and hold -105.2 ps at global routing | 019, 41beca5 | open |
@@ -186,14 +186,27 @@ Open, each with its figure in the table above and its row in
 
 Listed misses and weaknesses:
 
-- Four DRAM mutants survive in the sign-off draw of run 018 (28 of 30 and
-  18 of 20 are caught, above the bars of 26 and 14). None of them changes
-  a port of the partition in any test the bench has: the fill port 2 clock
-  gate's enable held on in reset (`fac_dram_fill.sv:105`), fill buffer
-  SRAM address bit 3 stuck at 1 (`fac_sram_64x256.sv:14`), the arbiter's
-  initial miss credits with bit 0 inverted (`fac_dram_arbiter.sv:91`), and
-  the read slot list written in every cycle (`fac_dram_read.sv:66`). Each
-  needs a test that observes it; none is written.
+- Three DRAM mutants survive in the sign-off draw (28 of 30 and 19 of 20
+  caught by the mutants check at commit 8b54725, above the bars of 26 and
+  14). The bench run `miss_burst` (every bank's misses released together
+  after `rst_n` alone, to lines whose tags differ in both beats of a miss
+  record) catches the fourth of run 018, the arbiter's initial miss credits
+  with bit 0 inverted. The three left change no port of the top in any
+  test that the bench can run, by the reasoning below, which no proof
+  backs:
+  - the fill port 2 clock gate's enable held on in reset
+    (`fac_dram_fill.sv:105`): the extra loads change the fill data only in
+    cycles where its valid is low, and the bank keeps that data only while
+    valid is high;
+  - fill buffer SRAM address bit 3 stuck at 1 (`fac_sram_64x256.sv:14`):
+    each entry is read back in the cycle after its write, writes are at
+    least two cycles apart, and both use the same stuck address;
+  - the read slot list written in every cycle (`fac_dram_read.sv:66`): the
+    extra writes hit the slot at the write pointer, which is in use only
+    with all 32 reads outstanding, and at most about six ever are.
+  The first could be observed only at the partition's own ports, by a
+  bench of its own; sign-off's bench check admits no reference into the
+  design's hierarchy.
 - The DRAM partition's gate simulation failed in run 018 from one random
   start (seed 2) in every test, because the PHY model armed its DFI checks
   on a single idle cycle that came by chance before the synchronised reset
