@@ -245,9 +245,13 @@ pin is tapped from the port buffer instead. In the top each such pin gets a
 BUFx12f driver of its own beside the port buffer, so that each long wire to
 a block has one load, and the south banks' wires, which run about 260 um
 from the north edge, get a repeater at the north corners of the ring-stop
-region's rows, since the channels beside the partitions have none. The six
-block pins then end within 16 ps of their leads at placement parasitics
-(run 019). A delay chain in front of the register tree, the other way to
+region's rows, since the channels beside the partitions have none. The
+clock port stands at the north end of the channel between ``u_bank0`` and
+``u_dram`` (x 125.5 um), so that every wire to the spine, the south banks
+and the PHY runs down that channel, as the tree stage reads it: from the
+middle of the north edge, global routing took the register tree's trunk
+round the DRAM partition (run 019). The six block pins end within 10 ps of
+their leads at placement parasitics (run 020). A delay chain in front of the register tree, the other way to
 reach a large lead, sped the tree up by 75.6 ps at its first stage, since it
 took the tree's load off the port buffer, and is not used.
 

@@ -1,5 +1,9 @@
-include = "signoff/fac_top.limits.toml"
-design  = "designs/fac_top.json"
+include  = "signoff/fac_top.limits.toml"
+design   = "designs/fac_top.json"
+
+# The whole die with both partitions' layouts merged in: tools get three
+# times their usual time
+patience = 3
 
 [vars]
 results = "build/flow/fac_top/results/asap7/fac_top/base"
