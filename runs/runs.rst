@@ -38,6 +38,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 018   fac_bank  ECO, GDS        +2.6        0            13,718 / 15,620   55.0%   10,583      -0.9   0        0     82ac5aa
 018   fac_dram  ECO, GDS        +1.2        0            20,413 / 24,118   57.0%   12,315      -4.2   0        52    82ac5aa
 019   fac_top   global route    -237.1      -36,111      34,675 / \-       \-      \-          -105.2 0        \-    41beca5
+020   fac_top   global route    -368.1      -124,166     34,675 / \-       \-      \-          -30.1  2,145    \-    da8d4ed
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -51,7 +52,8 @@ functional one. Its placed cell count and utilisation were not measured.
 
 Runs 018 are listed twice: routed, and after the timing ECO stage by Vt
 swaps, which changes no wire. Run 019's figures are those of its
-global-routing database; its detailed routing did not finish.
+global-routing database; its detailed routing did not finish. Run 020's
+global-route row is before any repair at that stage, which it left out.
 
 Run 013 is a trial on the placed partitions' views without a clock tree:
 its WNS is the placement's, and its overflow the number of tracks over

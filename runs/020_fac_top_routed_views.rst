@@ -1,0 +1,118 @@
+==================================================
+020 fac_top: on the routed views, to GDS
+==================================================
+
+The top was built again from its floorplan on the routed views of run 018
+(``TOP_PARTITION_VIEWS=routed``, the default), with three changes that run
+019 called for: edge pins clear of the grid, the clock port moved, and
+repair at global routing in rounds. The RTL is that of the freeze (commit
+9e07803).
+
+1. Pins
+=======
+
+Run 019's detailed routing ended with 62 violations, every one a short or
+spacing fault between a ring port pin and VSS. The router's report put them
+where a pin's track runs into the pad of an M2-to-M5 via stack on a rail
+(M4, at x 0.25 to 0.35 um) or beside an M6 strap (a pin 0.063 um from a
+0.288 um strap still failed). ``pins.tcl`` now leaves out every track whose
+centre lies in a band round those shapes (0.040 um each side of a rail on
+M4, 0.120 um round the M5 straps, 0.260 um round the M6 straps' centres)
+and spreads each side's pins over the free tracks of the same 36 um.
+A probe on the new floorplan found no signal pin within 0.1 um of a strap
+on M5 or M6, and none on a rail's track on M4.
+
+2. Clock port
+=============
+
+A probe of run 019's global-routing database read its worst setup path
+(-309.1 ps on a rerouted copy) through a register tree whose trunk,
+from a delay buffer beside the clock port at the middle of the north edge
+(194.3, 214.1 um) to the tree's root in the spine (195.5, 113.7 um), was
+routed east along the north strip, down the channel at x 259 um and back
+along the spine: about 230 um for a drop of 100 um. The tree stage reads
+that wire as a straight line, so the top's registers came about 80 ps later
+against the partitions' pins than it had measured. The clock port now
+stands at the north end of the channel between ``u_bank0`` and ``u_dram``
+(x 125.5 um, ``TOP_CLOCK_X``), from where the wires to the spine, the
+south banks and the PHY run down the channel.
+
+3. Clock tree
+=============
+
+Placement read +58.2 ps. The tree stage ran three times:
+
+================ ========== ================= ================= =================
+Pin              Target     First tree        Chain fix         HB delay cells
+================ ========== ================= ================= =================
+``u_phy``        110 ps     113.2 (3 early)   113.2 (3 early)   113.2 (3 early)
+``u_dram``       304.7 ps   300.0 (5 late)    300.0 (5 late)    300.0 (5 late)
+``u_bank0``      279.6 ps   329.9 (50 early)  278.8 (1 late)    278.8 (1 late)
+``u_bank1``      279.6 ps   284.2 (5 early)   284.2 (5 early)   284.2 (5 early)
+``u_bank2``      279.6 ps   288.2 (9 early)   288.2 (9 early)   288.2 (9 early)
+``u_bank3``      279.6 ps   350.1 (70 early)  269.9 (10 late)   269.9 (10 late)
+Hold buffers                4,922             5,337             73
+Setup, hold                 +16.3, -4.7 ps    +16.3, -2.7 ps    -17.5, -2.7 ps
+================ ========== ================= ================= =================
+
+Each figure is the pin's lead on the registers' mean arrival at SS
+(604.9 ps) with placement parasitics.
+
+- First tree: the delay chains stopped with ``u_bank0`` 50 ps and
+  ``u_bank3`` 70 ps early. A chain's step is measured as the pin's gain in
+  a round, and in a round where another tap moved on the same net that gain
+  read over 100 ps, so the next buffer looked as if it would overshoot.
+- Chain fix (``macro_clock.tcl``): at the top, a gain over 40 ps is not
+  taken as a step, and a pin that moves to the port buffer's net starts
+  again from 20 ps. Every pin then ends within 10 ps of its target.
+- Hold: repair found 1,798 endpoints. The last buffers of its chains fed
+  the ring stop's eject registers and scan inputs most often, and in the
+  west strip the ring inputs, whose 0 ps minimum input delay counts from a
+  register at the mean arrival. With BUFx2 the
+  inputs took chains of about five buffers each, 1,479 buffers in the
+  11 um west strip alone. With the HB delay cells allowed from the tree on
+  (``TOP_BACKEND_DONT_USE``), repair used 73 cells; setup went from +16.3
+  to -17.5 ps.
+
+4. Global routing
+=================
+
+With the BUFx2 hold chains, global routing ended 1,997 gcells over
+capacity at a derating of 0.15, first over ``u_bank2`` beside the west
+strip (x 10 to 40 um, y 50 to 100 um). With the HB cells the overflow
+after 20 extra iterations lay in the west strip itself (x 0 to 20 um,
+y 90 to 110 um, 217 of 282 gcells vertical), and the final report still
+read 1,999 (M6 1,698). A derating of 0.10 gave 2,145 (M6 1,854, at most 12
+over in one gcell). A probe's guides put that M6 demand beside the DFI
+pins of the PHY and of the DRAM partition (x 180 to 189 um, y 40 to 48 and
+115 um), where about 280 nets change layer for pins on every M7 track;
+run 019's detailed routing had left none of its last violations there.
+
+The stock stage then stopped on its power-recovery route (GRT-0116), so
+the top runs its own stage (``global_route.tcl``) with the overflow
+allowed. Before repair it read setup -368.1 ps at 865 endpoints (worst at
+``u_ring_west.ring_in_credit[0]``) and hold -30.1 ps. The first repair
+round had not passed its first ten moves after eight minutes, so this run
+went on without repair (``TOP_GRT_REPAIR_ROUNDS=0``).
+
+A probe on the stage's database, routed globally again, read -368.1 ps with
+global-routing parasitics and -6.9 ps with placement ones. The worst paths
+run between the west ring strip and the ring-stop region: the ring's
+``stop_flit`` registers (50 of the worst 60 endpoints), the transit buffer's
+clock gate enables and ``u_ring_west.ring_in_credit[0]``. On the worst, two
+buffers 111 and 117 um apart in a straight line, between the west strip
+and the west channel (y 99 to 101 um, just south of the spine), drive
+52.8 and 56.2 fF, about twice that length of wire, and the nets take 289
+ps each; the second arrives with an 870 ps slew. The register tree's trunk
+from ``delaybuf_7_clk`` (131.3, 114.2 um) to its root (195.6, 112.6 um)
+along the spine also carries 54.4 fF for 64 um. The spine between
+``u_bank0`` and ``u_bank2`` is where global routing overflowed at its west
+end, and the repair at global routing that would buffer such nets was left
+out.
+
+======================== ============== ==============
+Parasitics               Setup (SS)     Hold
+======================== ============== ==============
+Placement                -6.9 ps        \-
+Global routing           -368.1 ps      -30.1 ps
+======================== ============== ==============
