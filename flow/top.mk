@@ -41,15 +41,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
            "VERILOG_FILES=$(TOP_RTL)" SDC_FILE=$(TOP_SDC)
 
-# From the tree on, hold repair may use the HB delay cells, which the
-# platform bars with the other xp cells. The ring inputs need about 100 ps
-# of hold delay at FF, and in run 020 chains of BUFx2 for them put 1,479
-# hold buffers in the 11 um west ring strip, where global routing then
-# overflowed (1,997 gcells).
-TOP_BACKEND_DONT_USE = *x1p*_ASAP7* *xp33*_ASAP7* *xp25*_ASAP7* *xp2_ASAP7* *xp5_ASAP7* *xp75*_ASAP7* \
-                       AOI31xp67* OAI31xp67* INVxp67* NAND2xp67* NOR2xp67* SDF* ICG* DFFHQx4*
-
-TOP_BACKEND = $(subst DONT_USE_CELLS=$(FLOW_DONT_USE),DONT_USE_CELLS=$(TOP_BACKEND_DONT_USE),$(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(ROUTE_CORES),$(subst $(TOP_FLOW)/config.mk,$(TOP_FLOW)/backend.mk,$(TOP_ORFS))))
+TOP_BACKEND = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(ROUTE_CORES),$(subst $(TOP_FLOW)/config.mk,$(TOP_FLOW)/backend.mk,$(TOP_ORFS)))
 
 TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,floorplan.mk pins.tcl macros.tcl regions.tcl tapcell.tcl pdn.tcl pdn_dll.tcl bumps.csv) \
                       $(FLOW_ROOT)/flow/scripts/scan_swap.tcl

@@ -51,7 +51,7 @@ Pin              Target     First tree        Chain fix         HB delay cells
 ``u_bank1``      279.6 ps   284.2 (5 early)   284.2 (5 early)   284.2 (5 early)
 ``u_bank2``      279.6 ps   288.2 (9 early)   288.2 (9 early)   288.2 (9 early)
 ``u_bank3``      279.6 ps   350.1 (70 early)  269.9 (10 late)   269.9 (10 late)
-Hold buffers                4,922             5,337             73
+Hold cells                  4,922             5,337             3,412
 Setup, hold                 +16.3, -4.7 ps    +16.3, -2.7 ps    -17.5, -2.7 ps
 ================ ========== ================= ================= =================
 
@@ -70,9 +70,12 @@ Each figure is the pin's lead on the registers' mean arrival at SS
   west strip the ring inputs, whose 0 ps minimum input delay counts from a
   register at the mean arrival. With BUFx2 the
   inputs took chains of about five buffers each, 1,479 buffers in the
-  11 um west strip alone. With the HB delay cells allowed from the tree on
-  (``TOP_BACKEND_DONT_USE``), repair used 73 cells; setup went from +16.3
-  to -17.5 ps.
+  11 um west strip alone. The third tree allowed the HB delay cells from
+  the tree on. Repair's report counted 73 insertions, but the database
+  holds 3,412 hold cells (3,409 HB4xp67, 348 um2, against 389 um2 for the
+  5,337 BUFx2), 567 of them in the west strip, and setup went from +16.3
+  to -17.5 ps. Global routing overflowed as much as before (section 4), so
+  the HB cells are barred again after this run.
 
 4. Global routing
 =================
