@@ -2168,11 +2168,37 @@ module fac_tb;
     end
   endtask
 
+  // Each line is written back to DRAM by two misses in its set. The read of
+  // the second waits for that write, so its response marks the line as in
+  // DRAM.
+  task automatic write_back(input int lines [$]);
+    int evictors [$];
+
+    foreach (lines[i]) begin
+      accumulate(lines[i], 8'hff, random_lanes());
+    end
+    quiesce(40000);
+    foreach (lines[i]) begin
+      evictors.push_back(same_set_line(lines[i], -1));
+      evictors.push_back(same_set_line(lines[i], -1));
+    end
+    foreach (evictors[i]) begin
+      accumulate(evictors[i], 8'hff, random_lanes());
+    end
+    for (int i = 1; i < evictors.size(); i += 2) begin
+      read_clear(evictors[i]);
+    end
+    quiesce(40000);
+    foreach (lines[i]) begin
+      model.keep(lines[i]);
+    end
+  endtask
+
   task automatic run_dram_start();
     int     fresh_pair [$];
     int     kept_pair [$];
     int     kept_load [$];
-    int     evictors [$];
+    int     kept [$];
     int     from;
     longint power_up;
     longint after_reset;
@@ -2196,36 +2222,11 @@ module fac_tb;
         kept_load.push_back(fresh_line((bank * 8 + i) % DRAM_BANKS, bank));
       end
     end
-    foreach (kept_pair[i]) begin
-      accumulate(kept_pair[i], 8'hff, random_lanes());
-    end
+    kept = kept_pair;
     foreach (kept_load[i]) begin
-      accumulate(kept_load[i], 8'hff, random_lanes());
+      kept.push_back(kept_load[i]);
     end
-    quiesce(40000);
-    foreach (kept_pair[i]) begin
-      evictors.push_back(same_set_line(kept_pair[i], -1));
-      evictors.push_back(same_set_line(kept_pair[i], -1));
-    end
-    foreach (kept_load[i]) begin
-      evictors.push_back(same_set_line(kept_load[i], -1));
-      evictors.push_back(same_set_line(kept_load[i], -1));
-    end
-    foreach (evictors[i]) begin
-      accumulate(evictors[i], 8'hff, random_lanes());
-    end
-
-    // The second evictor's fill follows the write-back of its victim.
-    for (int i = 1; i < evictors.size(); i += 2) begin
-      read_clear(evictors[i]);
-    end
-    quiesce(40000);
-    foreach (kept_pair[i]) begin
-      model.keep(kept_pair[i]);
-    end
-    foreach (kept_load[i]) begin
-      model.keep(kept_load[i]);
-    end
+    write_back(kept);
 
     // The PHY still holds dfi_init_complete after rst_n alone. The partition
     // takes it on the fourth cycle of its request instead of the eighteenth
@@ -2264,7 +2265,6 @@ module fac_tb;
   // was never written and the sweep would read it wrong.
   task automatic run_miss_burst();
     int burst [$];
-    int evictors [$];
 
     watchdog_cycles = 60000;
     for (int index = 0; index < INGRESS_DEPTH; index++) begin
@@ -2273,26 +2273,7 @@ module fac_tb;
       end
     end
 
-    // Two misses in each set write its line back. The read of the second
-    // waits for that write, so its response marks the line as in DRAM.
-    foreach (burst[i]) begin
-      accumulate(burst[i], 8'hff, random_lanes());
-    end
-    quiesce(40000);
-    foreach (burst[i]) begin
-      evictors.push_back(same_set_line(burst[i], -1));
-      evictors.push_back(same_set_line(burst[i], -1));
-    end
-    foreach (evictors[i]) begin
-      accumulate(evictors[i], 8'hff, random_lanes());
-    end
-    for (int i = 1; i < evictors.size(); i += 2) begin
-      read_clear(evictors[i]);
-    end
-    quiesce(40000);
-    foreach (burst[i]) begin
-      model.keep(burst[i]);
-    end
+    write_back(burst);
 
     // The misses reach the banks before DRAM ready, and every bank sends its
     // records as fast as its miss credits allow once it is.
