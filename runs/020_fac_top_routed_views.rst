@@ -1,12 +1,15 @@
-==================================================
-020 fac_top: on the routed views, to GDS
-==================================================
+=====================================================
+020 fac_top: on the routed views, routing not finished
+=====================================================
 
 The top was built again from its floorplan on the routed views of run 018
-(``TOP_PARTITION_VIEWS=routed``, the default), with three changes that run
-019 called for: edge pins clear of the grid, the clock port moved, and
-repair at global routing in rounds. The RTL is that of the freeze (commit
-9e07803).
+(``TOP_PARTITION_VIEWS=routed``, the default), with two changes that run
+019 called for: edge pins clear of the grid and the clock port moved. The
+RTL is that of the freeze (commit 9e07803). A first pass with the new pins
+alone, the clock port still at the middle of the north edge, placed at
++12.3 ps, and its tree left ``u_bank0`` and ``u_bank2`` 22 and 24 ps late, with setup
+-8.8 ps and hold -15.7 ps; it was stopped at global routing once the
+trunk's detour below had been read.
 
 1. Pins
 =======
@@ -31,8 +34,9 @@ from a delay buffer beside the clock port at the middle of the north edge
 (194.3, 214.1 um) to the tree's root in the spine (195.5, 113.7 um), was
 routed east along the north strip, down the channel at x 259 um and back
 along the spine: about 230 um for a drop of 100 um. The tree stage reads
-that wire as a straight line, so the top's registers came about 80 ps later
-against the partitions' pins than it had measured. The clock port now
+that wire as a straight line, so the top's registers came later against
+the partitions' pins than it had measured, by about 80 ps on an estimate
+from the wire's length (not measured). The clock port now
 stands at the north end of the channel between ``u_bank0`` and ``u_dram``
 (x 125.5 um, ``TOP_CLOCK_X``), from where the wires to the spine, the
 south banks and the PHY run down the channel.
@@ -119,3 +123,65 @@ Parasitics               Setup (SS)     Hold
 Placement                -6.9 ps        \-
 Global routing           -368.1 ps      -30.1 ps
 ======================== ============== ==============
+
+5. Detailed routing
+===================
+
+Detailed routing (24 iterations at most, eight threads) started from that
+database and its overflow:
+
+========== =========== =======================================
+Iteration  Violations  Note
+========== =========== =======================================
+0          39,330      40 minutes (run 019: 39,269)
+1          8,622
+2          7,617
+3          1,703       run 019: 514
+4          1,094
+5          919         870 of them in the west ring strip
+6          875
+7          692
+8          681
+9          677         stopped
+========== =========== =======================================
+
+After iteration 5 the edge pins are clean of the shorts and spacing faults
+of run 019 (17 markers lie within 0.5 um of the west or east edge, against
+all 70 there), and 870 of the 919 markers lie in the west ring strip
+(x under 20 um, y 80 to 130 um), most of them within x 0 to 12 um and
+y 100 to 108 um beside the spine: end-of-line keep-outs, shorts, spacing
+and cut spacing on M2 to M5. The global-routing database shows why: between
+y 92 and 112 um the strip's cells cover about 41 um2 of every 12 x 4 um
+band (about 95% of its 11 um of rows), and above y 116 um almost nothing.
+The ring registers' fence (y 92 to 128 um) bounds global placement only;
+the registers, their input buffers and the hold cells settle in its lower
+20 um.
+
+From iteration 7 on the count stayed level (692, 681, 677), so the route
+was stopped after iteration 9, 2 hours 30 minutes after it began.
+
+6. Not run
+==========
+
+The route was stopped, so the top has no routed database, GDS, final
+netlist or sign-off report from this run, and its whole sign-off, flat timing on extracted parasitics, the flat IR sum, the
+routed physical check and the scan flush of its final netlist were not
+run. The physical check on the placed databases passed (widest channel
+11.988 um, SLVT 8.0% of the die's logic cells, 5.0% of the top's).
+
+7. Next
+=======
+
+The west strip's cells need the whole height of the registers' fence and
+the strip beside it, not its lower half. Already at placement the cells
+cover 42.5 um2 of the 12 x 4 um band at y 92 to 96 um, the fence's south
+edge, and under 1 um2 of the band at y 124 to 128 um. A trial that padded
+each ring register by four sites (``set_placement_padding -instances``
+before global placement) gave the same cell area in every 4 um band of the
+strip to 0.1 um2, which suggests that the global placer does not read
+instance padding, and was not kept. A second lever, reasoned but not
+tried: the ring inputs carry 420 ps of input delay at most, so the west
+ring registers could take their clock some 60 to 80 ps before the mean,
+which shortens their inputs' hold delay (fewer cells in the strip) and
+lengthens the budget of their paths into the ring-stop region, the worst
+at global routing.

@@ -39,6 +39,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 018   fac_dram  ECO, GDS        +1.2        0            20,413 / 24,118   57.0%   12,315      -4.2   0        52    82ac5aa
 019   fac_top   global route    -237.1      -36,111      34,675 / \-       \-      \-          -105.2 0        \-    41beca5
 020   fac_top   global route    -368.1      -124,166     34,675 / \-       \-      \-          -30.1  2,145    \-    da8d4ed
+020   fac_top   route, stopped  \-          \-           34,675 / \-       \-      \-          \-     \-       677   da8d4ed
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -53,7 +54,9 @@ functional one. Its placed cell count and utilisation were not measured.
 Runs 018 are listed twice: routed, and after the timing ECO stage by Vt
 swaps, which changes no wire. Run 019's figures are those of its
 global-routing database; its detailed routing did not finish. Run 020's
-global-route row is before any repair at that stage, which it left out.
+global-route row is before any repair at that stage, which it left out,
+and its detailed routing was stopped after ten iterations with 677
+violations, the router's own count.
 
 Run 013 is a trial on the placed partitions' views without a clock tree:
 its WNS is the placement's, and its overflow the number of tracks over

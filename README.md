@@ -8,9 +8,9 @@ DRAM partition and a hard PHY. It is built hierarchically in ASAP7 at
 1,066.7 MHz (0.9375 ns at SS, 0.63 V, 100 C) with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Placed top level](runs/fac_top_placed_019.png)
+![Placed top level](runs/fac_top_placed_020.png)
 
-The picture shows the top level placed in run 019: the four bank
+The picture shows the top level placed in run 020: the four bank
 partitions in the corners, the DRAM partition in the middle of the north
 row, the PHY on the south edge, the ring stop's cells in the ring-stop
 region around the PHY and in the north strip, and the ring registers (red)
@@ -22,8 +22,8 @@ The table gives each target of the specification against the figure measured
 so far, with the run that measured it and the commit it ran at. Runs are
 recorded in `runs/`, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each partition. Both partitions have a routed GDS and
-a whole sign-off run; the top has not finished detailed routing, and nothing
-is signed off. Figures through the SRAMs are
+a whole sign-off run; the top has not finished detailed routing (run 020),
+and nothing is signed off. Figures through the SRAMs are
 estimates, because their Liberty views are typical only.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -47,10 +47,10 @@ estimates, because their Liberty views are typical only.
 | fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check, 8b54725 | met, three survivors listed below |
 | DRAM partition utilisation | 54% | 54.1% placed, 57.0% routed | 018, 720d04a | met at placement |
 | fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI at 0f57615 | met |
-| fac_top, routed | GDS and a whole sign-off | global routing with no overflow; detailed routing had not finished: 39,269 violations after its first iteration and 62 after its eighth; setup -237.1 ps and hold -105.2 ps at global routing | 019, 41beca5 | open |
-| Top block-pin clock leads | partition's mean arrival, PHY 110 ps | within 16 ps of each target at placement parasitics | 019, bdea7ec | met at the tree |
+| fac_top, routed | GDS and a whole sign-off | not routed: global routing kept 2,145 gcells over capacity and read setup -368.1 ps and hold -30.1 ps without repair; detailed routing read 39,330 violations after its first iteration and 677 after its tenth, level since its eighth (692, 681, 677), when it was stopped; after iteration 5, 870 of 919 lay in the west ring strip | 020, da8d4ed | open |
+| Top block-pin clock leads | partition's mean arrival, PHY 110 ps | within 10 ps of each target at placement parasitics | 020, da8d4ed | met at the tree |
 | Top channels | <= 12 um | 11.988 um widest | 019, placed | met at placement |
-| SLVT share | <= 35% | 9.3% (bank), 9.6% (DRAM), 4.8% (top), 7.9% (die) | 018 and 019, placed | met at placement |
+| SLVT share | <= 35% | 9.3% (bank), 9.6% (DRAM), 5.0% (top), 8.0% (die) | 018 and 020, placed | met at placement |
 | Static IR drop per rail, flat | <= 3% | not run: no sign-off report of the top | | open |
 | Flat timing, all levels, extracted | no violation | not run: no routed top; at placement with ideal clocks, func setup +20.5 ps (SS), hold -11.0 ps (FF, before any hold repair) | 018 and 019, placed | open |
 | Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops; DRAM 4 chains, 5,774 flops, on their final netlists | 018 | met for the partitions |
@@ -115,6 +115,7 @@ Other targets:
 | `make bank-final`, `dram-final`, `top-final` | a level on to its clock tree, routing, fill, final report and GDS (stages `-cts`, `-grt`, `-route`, `-final`, and for a partition the timing ECO `-eco` before `-final`) |
 | `make bank-views`, `dram-views` | a routed partition's Liberty view for SS, TT and FF, one session each, its abstract LEF and its mean clock arrival |
 | `make TOP_PARTITION_VIEWS=grt top-final` | the top on views written from the partitions' global-routing databases, so that it builds while they route; sign-off reads the routed views |
+| `make TOP_GRT_REPAIR_ROUNDS=0 top-final` | the top without repair at global routing (three rounds by default), as in run 020 |
 | `make signoff` | every level to GDS, `signoff run` on each level (`signoff-LEVEL` alone), then the project's own checks |
 | `make flat-timing` | flat timing of the whole design from each level's sign-off run (netlist, SS and FF SPEF, each partition's by instance path), both modes at SS and FF |
 | `make physical` | partition utilisation, top channel widths and SLVT share on the routed databases |
@@ -144,8 +145,9 @@ routed to GDS on the frozen RTL and have whole sign-off runs: the bank (run
 018) passes every check but hold on four registers and IR, and the DRAM
 partition (run 018) every check but hold, slew, IR and DRC; setup is met
 on both after the ECO stage.
-The top is placed, has its clock tree and is routed globally with no
-overflow (run 019); its detailed routing had not converged when the run was
+The top was built again on the routed partitions' views (run 020). It is
+placed, has its clock tree and is routed globally, but global routing keeps
+overflow and its detailed routing had not converged when the run was
 stopped, so it has no GDS and no sign-off report yet.
 
 Open, each with its figure in the table above and its row in
@@ -169,20 +171,24 @@ Open, each with its figure in the table above and its row in
 - 52 DRC spacing markers (M4.S.2, M5.S.2) at the DRAM partition's edge pins,
   which stand on tracks beside the grid's straps and rails; the pins need
   to keep clear of the straps.
-- The top's detailed routing, which read 39,269 violations after its
-  first iteration, 7,074 after its third and 62 after its eighth, and was
-  stopped there (run 019). After iteration 5 they lay at the ring port
-  pins on the west and east edges, each a short or spacing to VSS: the
-  pins stand on tracks beside the grid's rails and straps.
-  It started from a global-routing database whose own report read setup
-  -237.1 ps and hold -105.2 ps, after the hook's setup repair had reached
-  -19.9 ps and its legalisation had moved one cell 31.1 um. Until it routes,
-  the top's sign-off, flat timing on extracted parasitics, the flat IR sum,
-  the routed physical check and the top's scan flush on its final netlist
-  are not run.
-- The top's hold after global routing: its repair there measured 1,499
-  endpoints missing hold with global-routing parasitics, and was stopped
-  as too slow (run 019).
+- The top's routing (run 020). Its edge pins now keep clear of the grid's
+  rails and straps, and the shorts there of run 019 are gone, but the west
+  ring strip is packed to about 95% of its rows between y 92 and 112 um,
+  beside the spine, while the upper part of the registers' fence stays
+  nearly empty. Global routing kept 2,145 gcells over capacity there and
+  beside the DFI pins of the PHY and the DRAM partition, and detailed
+  routing read 39,330 violations after its first iteration and 677 after its tenth, level since its eighth (692, 681, 677),
+  870 of 919 after iteration 5 in that strip; the route was stopped once
+  the count had levelled. Spreading the strip's cells over the whole fence is
+  the next step; it has not been tried.
+- The top's timing at global routing, -368.1 ps setup and -30.1 ps hold
+  with no repair there: the worst paths run between the west strip and the
+  ring-stop region on wires about twice their straight length, and the
+  first repair round made no ten moves in eight minutes (run 020). With
+  placement parasitics the same database reads -6.9 ps.
+- Until the top routes, its sign-off, flat timing on extracted parasitics,
+  the flat IR sum, the routed physical check and the top's scan flush on
+  its final netlist are not run.
 
 Listed misses and weaknesses:
 
@@ -212,17 +218,19 @@ Listed misses and weaknesses:
   on a single idle cycle that came by chance before the synchronised reset
   had acted. The model now arms after four idle cycles in a row, and all
   twelve runs pass; the failure is recorded in run 018.
-- The top was built on partition views written from the partitions'
-  global-routing databases (`TOP_PARTITION_VIEWS=grt`), so that it could
-  route while they did. Their mean clock arrivals read 11.6 ps (bank) and
-  19.3 ps (DRAM partition) later than the routed views that sign-off
-  reads, so the top's block-pin leads are that much too long.
 - The top's repair after global routing leaves out `repair_design`, whose
-  own legalisation fails on long-wire buffers over the partitions, and
-  hold repair, which would have taken over an hour (run 019).
+  own legalisation fails on long-wire buffers over the partitions (run
+  019). Its own rounds of setup repair, each legalised and routed before
+  the next, have not yet finished a round (run 020).
+- The top's ring inputs need about 100 ps of hold delay at FF, since their
+  0 ps minimum input delay counts from a register at the mean clock
+  arrival: the tree stage put in 5,337 BUFx2 hold buffers, 1,479 of them
+  in the west strip (run 020). The HB delay cells, tried once, gave as many
+  cells by area and 33.8 ps less setup, and are barred again.
 - The top's own logic (34,675 cells after synthesis, run 019) is above the
   planned 13,000 and the locked ceiling of 26,000, within the 1.5 times that
   sign-off's size check allows.
 
 Detailed routing took 46 minutes for the bank on six threads and 112 for
-the DRAM partition on eight (run 018). Nothing is signed off.
+the DRAM partition on eight (run 018); the top's first iteration took 40
+minutes on eight (run 020). Nothing is signed off.
