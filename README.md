@@ -172,15 +172,17 @@ Open, each with its figure in the table above and its row in
   which stand on tracks beside the grid's straps and rails; the pins need
   to keep clear of the straps.
 - The top's routing (run 020). Its edge pins now keep clear of the grid's
-  rails and straps, and the shorts there of run 019 are gone, but the west
-  ring strip is packed to about 95% of its rows between y 92 and 112 um,
-  beside the spine, while the upper part of the registers' fence stays
-  nearly empty. Global routing kept 2,145 gcells over capacity there and
-  beside the DFI pins of the PHY and the DRAM partition, and detailed
-  routing read 39,330 violations after its first iteration and 677 after its tenth, level since its eighth (692, 681, 677),
-  870 of 919 after iteration 5 in that strip; the route was stopped once
-  the count had levelled. Spreading the strip's cells over the whole fence is
-  the next step; it has not been tried.
+  rails and straps (17 markers near the edges after iteration 5 of
+  detailed routing, against all 70 of run 019), but the west ring strip
+  is packed to about 95% of its rows between y 92 and 112 um, beside the
+  spine, while the upper part of the registers' fence stays nearly empty.
+  Global routing kept 2,145 gcells over capacity there and beside the DFI
+  pins of the PHY and the DRAM partition. Detailed routing read 39,330
+  violations after its first iteration, 919 after its sixth (870 of them
+  in that strip) and 677 after its tenth, level since its eighth, and was
+  stopped. Spreading the strip's cells over the whole fence is the next
+  step; padding the ring registers before global placement changed
+  nothing.
 - The top's timing at global routing, -368.1 ps setup and -30.1 ps hold
   with no repair there: the worst paths run between the west strip and the
   ring-stop region on wires about twice their straight length, and the
