@@ -32,12 +32,15 @@ export PIN_PLAN = {bank0_*}   west   0     96.96 \
 
 # pdn.tcl runs again once the grid is built: a strap pair feeds every rail
 # end that has none within 1.5 um, 0.5 um inside the die edge at the most,
-# and the pins then keep 48 nm (the 40 nm M4 and M5 end spacing and a
-# margin) from every grid shape on their layer.
+# and the pins then keep 96 nm from every grid shape on their layer, along
+# their track for 1 um inward as well: in run 022, with 48 nm at the pin
+# alone, wires leaving south pins ran up 60 nm beside strap ends and left
+# 25 spacing faults after detailed routing.
 export POST_PDN_TCL       = $(FLOW_SCRIPTS)/pdn.tcl
 export PDN_END_REACH      = 1.5
 export PDN_END_EDGE       = 0.5
-export PIN_GRID_CLEARANCE = 0.048
+export PIN_GRID_CLEARANCE = 0.096
+export PIN_GRID_REACH     = 1.0
 
 # ------------------------------------------------------------------------------
 # Targets held by scripts/check_floorplan.tcl

@@ -11,6 +11,13 @@
 # strap, or the pad of a strap's via stack) moves to the nearest free track,
 # in the order of the plan. In run 018 such pins left 36 M4.S.2 and 16 M5.S.2
 # markers on the DRAM partition's west and south edges.
+#
+# PIN_GRID_REACH (um, 0 if unset) extends the tested shape of a north or
+# south pin inward along its track, so that the track stays clear of grid shapes for
+# that distance as well: the wire that leaves the pin runs on the same
+# track. In run 022 the DRAM partition's detailed routing ended with 25 M5
+# spacing and M4 end-of-line faults where such wires ran up beside the end
+# of an M5 strap about 60 nm from it, past the end of a pin that was clear.
 
 set block [ord::get_db_block]
 set ::die [$block getDieArea]
@@ -51,6 +58,10 @@ foreach net [$block getNets] {
   }
 }
 set ::grid_clearance [expr { round($::env(PIN_GRID_CLEARANCE) * $::dbu) }]
+set ::grid_reach 0
+if { [info exists ::env(PIN_GRID_REACH)] } {
+  set ::grid_reach [expr { round($::env(PIN_GRID_REACH) * $::dbu) }]
+}
 set ::pins_moved 0
 
 proc on_grid { layer box } {
@@ -188,12 +199,18 @@ proc place_span { names edge low high } {
   }
 }
 
-# Box in dbu of a pin centred at along um on an edge.
+# Box in dbu of a pin centred at along um on an edge, for a north or south
+# pin with PIN_GRID_REACH of its track inward from the pin's inner end. East
+# and west pins are not extended: the rails' via pads 0.5 um inside the
+# edge would block every M4 track.
 proc pin_box { edge along size } {
   lassign $size dx dy
   set centre [expr { round($along * $::dbu) }]
   set half_x [expr { round($dx * $::dbu / 2) }]
   set half_y [expr { round($dy * $::dbu / 2) }]
+  if { $edge == "north" || $edge == "south" } {
+    set half_y [expr { $half_y + ($::grid_reach + 1) / 2 }]
+  }
   switch $edge {
     east  { return [list [expr {[$::die xMax] - 2 * $half_x}] [expr {$centre - $half_y}] [$::die xMax] [expr {$centre + $half_y}]] }
     west  { return [list [$::die xMin] [expr {$centre - $half_y}] [expr {[$::die xMin] + 2 * $half_x}] [expr {$centre + $half_y}]] }
