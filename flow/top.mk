@@ -159,7 +159,7 @@ TOP_ROUTE_ITERATIONS ?= 12
 # Repair at global routing is left out (0 rounds) until the top's long wires
 # are mended: in run 020 the first round had not passed ten moves after
 # eight minutes.
-TOP_GRT_REPAIR_ROUNDS ?= 0
+TOP_GRT_REPAIR_ROUNDS ?= 1
 top-grt: top-cts
 	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(addprefix $(TOP_FLOW)/,global_route.tcl grt_layers.tcl clock_retune.tcl grt_repair.tcl),rm -f $(TOP_RESULTS)/5_1_grt.odb && $(TOP_BACKEND) TOP_FLOW=$(TOP_FLOW) TOP_GRT_REPAIR_ROUNDS=$(TOP_GRT_REPAIR_ROUNDS) run RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_RESULTS)/5_1_grt.odb)
 

@@ -23,7 +23,6 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(TOP_FLOW)/clock_retune.tcl
 
 # Worst paths before repair
 estimate_parasitics -global_routing
@@ -37,6 +36,16 @@ report_checks -path_delay min -corner fast -group_path_count 2000 -endpoint_path
   -format end -digits 1 > $::env(REPORTS_DIR)/5_grt_hold_ends.rpt
 
 source $::env(TOP_FLOW)/grt_repair.tcl
+
+# The block pins' clock taps are retuned on the repaired routes; repair
+# ahead of the retune, since after its incremental routes repair_design
+# stopped on EST-0104 (run 024).
+source $::env(TOP_FLOW)/clock_retune.tcl
+estimate_parasitics -global_routing
+puts "after the clock retune"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 # Results
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -8,9 +8,8 @@
 # legaliser's default reach (100 rows) from any row, and the stage stopped
 # (DPL-0036). A legaliser call with a reach of 120 um after repair_design
 # did not help: the failing legalisation reported the default reach, so it
-# came from within repair_design. The top's stage (global_route.tcl)
-# therefore leaves repair_design out, and the nets that it would have
-# buffered are left for sign-off's electrical check to judge.
+# came from within repair_design, whose own legalisation keeps the default
+# reach; the round below legalises once more with a wide reach.
 #
 # Repair reads new and changed nets as straight wires until they are routed
 # again, and at the top a straight wire can cross a partition that the
@@ -19,14 +18,26 @@
 # therefore runs in rounds, each ending with legalisation, the incremental
 # route and fresh parasitics, and the stage keeps the last.
 
+# repair_design runs first in each round, as in the stock stage: in run 024
+# the long wires of the reset and ring paths reached 689 ps of slew on
+# their global routes, and a session without it left them so. It stopped
+# on EST-0104 (inconsistent parasitics state) when it followed the clock
+# retune's incremental routes, and ran when it came first, so the stage
+# (global_route.tcl) repairs before the retune. The resizer routes the nets
+# it changes itself; the incremental route after it takes the nets that
+# legalisation moves. The legaliser may move a buffer up to 1,500 sites
+# and 400 rows, so that one placed over a partition reaches a row (run
+# 019, DPL-0036).
 proc repair_round { round hold } {
-  global_route -start_incremental
+  estimate_parasitics -global_routing
+  repair_design_helper
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
     -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp
   if { $hold } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
   }
-  detailed_placement
+  global_route -start_incremental
+  detailed_placement -max_displacement {1500 400}
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
   estimate_parasitics -global_routing
@@ -42,8 +53,8 @@ report_worst_slack -min -digits 1
 
 # Setup in every round, and hold in the last. In run 020 the top read
 # -368.1 ps at 865 endpoints before repair, and the first round had not
-# passed its first ten moves after eight minutes, so the run that made the
-# first routed top went on without repair (TOP_GRT_REPAIR_ROUNDS = 0).
+# passed its first ten moves after eight minutes, so runs 020, 021 and 024
+# went on without repair. One round is the default since run 025.
 for {set round 1} {$round <= $::env(TOP_GRT_REPAIR_ROUNDS)} {incr round} {
   repair_round $round [expr {$round == $::env(TOP_GRT_REPAIR_ROUNDS)}]
 }
