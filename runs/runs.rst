@@ -46,6 +46,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 023   fac_top   global route    -513.5      -68,012      34,675 / \-       \-      \-          -193.7 0        \-    6bd2ad1
 024   fac_bank  routed, GDS     +13.6       0            13,718 / 15,054   54.6%   10,583      +5.8   0        0     86e8860
 024   fac_top   global route    -488.3      -28,051      34,675 / \-       \-      \-          -11.9  0        \-    2c28a08
+025   fac_top   global route    -7.6        -7.6         34,681 / \-       \-      \-          +3.3   0        \-    4e0462c
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -83,4 +84,7 @@ placement C, with the eject buffers fenced, stopped global routing with
 12,013 gcells over after five extra iterations. Run 024's bank row is
 from its whole sign-off run, which passed. Its top row is
 before repair at global routing, on views from the partitions'
-global-routing databases, after the block pins were retuned.
+global-routing databases, after the block pins were retuned. Run 025's
+top row is after one round of repair and the retune at global routing, on
+the same kind of views; its DRAM partition's routing was stopped before
+its end.

@@ -42,17 +42,17 @@ are estimates, because their Liberty views are typical only.
 | fac_dram setup, extracted, SS | >= 0 | +1.2 ps after the ECO stage (-1.0 ps before it) | 018, ECO at 82ac5aa | met |
 | fac_dram hold, extracted, FF | >= 0 | -4.2 ps on 26 beat_data input registers after the ECO stage (-7.6 ps on 85 before it) | 018, ECO at 82ac5aa | open |
 | fac_dram slew | <= 0.32 ns | 1.095 ns on 79 pins of one net from test_mode | 018, 98f6679 | open |
-| fac_dram DRC, LVS | clean | LVS clean, 52 spacing markers at the edge pins | 018, 98f6679 | open |
+| fac_dram DRC, LVS | clean | LVS clean, 52 spacing markers at the edge pins (run 018); with pins kept clear along their track, detailed routing read 11 violations at its seventh iteration when it was stopped (run 022: 25) | 018, 98f6679; 025, 27a919b | open |
 | fac_dram static IR drop | <= 0.6% | 1.391% (VSS), 0.712% (VDD), at the clock buffers in the top row | 018, 98f6679 | open |
 | fac_dram gate simulation | every run passes | passes, after the PHY model's arming was mended | 018, 98f6679 | met |
 | fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check, 8b54725 | met, three survivors listed below |
 | DRAM partition utilisation | 54% | 54.1% placed, 57.0% routed | 018, 720d04a | met at placement |
 | fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI at 0f57615 | met |
-| fac_top global routing | no overflow | 0 gcells over capacity (817,483 um of wire); setup -488.3 ps and hold -11.9 ps before repair, which does not yet run there | 024, 2c28a08 | met (overflow), timing open |
+| fac_top global routing | no overflow | 0 gcells over capacity (818,063 um of wire); after one round of repair and the clock retune, setup -7.6 ps on one endpoint and hold +3.3 ps (before repair -366.1 and -24.8 ps), on the partitions' global-routing views | 025, 4e0462c | met (overflow), setup 7.6 ps short |
 | fac_top, routed | GDS and a whole sign-off | routed to GDS with 16 violations left by detailed routing (M6 shorts at the west edge of u_bank2 and at u_dram); whole sign-off run, not signed off | 021, c857703 | met, sign-off open |
 | fac_top setup, extracted, SS | >= 0 | -419 ps on 599 endpoints, west ring registers to the ring stop; no repair at global routing | 021, c857703 | open |
 | fac_top hold, extracted, FF | >= 0 | -102.4 ps on 800 endpoints, ring-stop eject registers into the banks' eject ports | 021, c857703 | open |
-| fac_top slew and capacitance | <= 0.32 ns | 1.169 ns, 947 pins over at SS; 7 pins over their capacitance limit | 021, c857703 | open |
+| fac_top slew and capacitance | <= 0.32 ns | 1.169 ns, 947 pins over at SS; 7 pins over their capacitance limit (run 021); repair_design now runs at global routing and found 286 slew and 8 capacitance violations there (run 025), not yet measured by sign-off | 021, c857703; 025, 4e0462c | open |
 | fac_top port skew at SS | <= 46.9 ps | 54.4 ps, west ring registers early (TT and FF pass) | 021, c857703 | open |
 | fac_top DRC, LVS | clean | 10 M4.S.2 markers at the DRAM partition's west pins; LVS one short (VDD, VSS and two nets) | 021, c857703 | open |
 | fac_top static IR drop | <= 2.4% | 15.4% (VDD), 16.0% (VSS) and 3.5% (VDDDLL) at the PHY's supply nodes; 5.6% and 6.3% elsewhere, north of the PHY | 021, c857703 | open |
@@ -125,7 +125,7 @@ Other targets:
 | `make bank-final`, `dram-final`, `top-final` | a level on to its clock tree, routing, fill, final report and GDS (stages `-cts`, `-grt`, `-route`, `-final`, and for a partition the timing ECO `-eco` before `-final`) |
 | `make bank-views`, `dram-views` | a routed partition's Liberty view for SS, TT and FF, one session each, its abstract LEF and its mean clock arrival |
 | `make TOP_PARTITION_VIEWS=grt top-final` | the top on views written from the partitions' global-routing databases, so that it builds while they route; sign-off reads the routed views |
-| `make TOP_GRT_REPAIR_ROUNDS=3 top-final` | the top with three rounds of repair at global routing (none by default, as in runs 020, 021 and 024) |
+| `make TOP_GRT_REPAIR_ROUNDS=3 top-final` | the top with three rounds of repair at global routing (one by default since run 025; none in runs 020, 021 and 024) |
 | `make signoff` | every level to GDS, `signoff run` on each level (`signoff-LEVEL` alone), then the project's own checks |
 | `make flat-timing` | flat timing of the whole design from each level's sign-off run (netlist, SS and FF SPEF, each partition's by instance path), both modes at SS and FF |
 | `make physical` | partition utilisation, top channel widths and SLVT share on the routed databases |
