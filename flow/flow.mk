@@ -142,7 +142,7 @@ $(1)-grt: $(1)-cts
 	$$(call run_stage,$$($(1)_WORK),5_grt,4_cts,$(FLOW_ROOT)/flow/scripts/grt_repair.tcl,$$($(1)_BACKEND) do-5_1_grt)
 
 $(1)-route: $(1)-grt
-	$$(call run_stage,$$($(1)_WORK),5_route,5_grt,,$$($(1)_BACKEND) $$(if $$($(1)_ROUTE_ITERATIONS),DETAILED_ROUTE_END_ITERATION=$$($(1)_ROUTE_ITERATIONS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call run_stage,$$($(1)_WORK),5_route,5_grt,,$$($(1)_BACKEND)$$(if $$($(1)_ROUTE_ITERATIONS), DETAILED_ROUTE_END_ITERATION=$$($(1)_ROUTE_ITERATIONS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO on extracted wires, from 5_3_fillcell.odb into 5_route.odb,
 # which the final report and GDS read (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
