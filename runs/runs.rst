@@ -47,6 +47,10 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 024   fac_bank  routed, GDS     +13.6       0            13,718 / 15,054   54.6%   10,583      +5.8   0        0     86e8860
 024   fac_top   global route    -488.3      -28,051      34,675 / \-       \-      \-          -11.9  0        \-    2c28a08
 025   fac_top   global route    -7.6        -7.6         34,681 / \-       \-      \-          +3.3   0        \-    4e0462c
+026   fac_bank  routed, GDS     +13.6       0            13,718 / 15,054   54.6%   10,583      +5.8   0        0     3dfe18b
+026   fac_dram  routed, GDS     +5.8        0            20,413 / 23,361   56.1%   12,315      +2.1   0        0     3dfe18b
+026   fac_top   global route    -7.6        -7.6         34,675 / \-       \-      \-          +3.3   0        \-    3dfe18b
+026   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     3dfe18b
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -88,3 +92,9 @@ global-routing databases, after the block pins were retuned. Run 025's
 top row is after one round of repair and the retune at global routing, on
 the same kind of views; its DRAM partition's routing was stopped before
 its end.
+
+Run 026's rows are from the whole sign-off run of each level. The DRAM
+partition's DRC figure is the deck's; its detailed routing ended with 11
+violations, 8 of them markers of the sign-off's routing check. The top was
+built on the partitions' global-routing views and signed off on their
+routed views.

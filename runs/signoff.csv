@@ -18,32 +18,32 @@ fac_bank,wire_length_um,127220
 fac_dram,bench_accumulates_per_kcycle,1000
 fac_dram,bench_bank_accumulates_per_kcycle,502
 fac_dram,bench_pass_through_cycles,3
-fac_dram,cell_area_um2,3824.33
+fac_dram,cell_area_um2,3711.6
 fac_dram,core_area_um2,12242.3
 fac_dram,die_area_um2,12314.7
-fac_dram,excepted_endpoints,1968
-fac_dram,exceptions,12
-fac_dram,hold_slack_ns,-0.004204
+fac_dram,excepted_endpoints,8
+fac_dram,exceptions,8
+fac_dram,hold_slack_ns,0.002072
 fac_dram,max_delays_ns,0.9375
 fac_dram,period_ns,0.9375
-fac_dram,power_mw,15.7595
-fac_dram,setup_slack_ns,0.001202
+fac_dram,power_mw,15.7855
+fac_dram,setup_slack_ns,0.005768
 fac_dram,synth_cells,20413
 fac_dram,timed_endpoints,25640
-fac_dram,wire_length_um,237216
+fac_dram,wire_length_um,240286
 fac_top,bench_accumulates_per_kcycle,1000
 fac_top,bench_bank_accumulates_per_kcycle,502
 fac_top,bench_pass_through_cycles,3
-fac_top,cell_area_um2,8713.46
+fac_top,cell_area_um2,8595.32
 fac_top,core_area_um2,86018.9
 fac_top,die_area_um2,86018.9
-fac_top,excepted_endpoints,910
-fac_top,exceptions,22
-fac_top,hold_slack_ns,-0.102358
+fac_top,excepted_endpoints,726
+fac_top,exceptions,20
+fac_top,hold_slack_ns,-0.008625
 fac_top,max_delays_ns,0.9375
 fac_top,period_ns,0.9375
-fac_top,power_mw,215.874
-fac_top,setup_slack_ns,-0.419004
+fac_top,power_mw,171.398
+fac_top,setup_slack_ns,-0.083857
 fac_top,synth_cells,34675
 fac_top,timed_endpoints,68380
-fac_top,wire_length_um,756975
+fac_top,wire_length_um,721826
