@@ -64,7 +64,7 @@ are estimates, because their Liberty views are typical only.
 | Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops (again on run 024's netlist, with its new scan-input buffers); DRAM 4 chains, 5,774 flops; whole design 24 chains, 36,819 flops in 5,435 shifts, on their final netlists | 018, 021 and 024 | met |
 | No control output unknown after reset | none unknown | none, in six four-state runs (RTL and synthesised netlist of every level) | 018 and 019 netlists | met |
 | DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD | 026, 3dfe18b | met |
-| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK FAIL: six bare M9 supply pins over the DLL quarter (cut in the flow since, not rebuilt) and the timing model's output hold off by up to 18 ps | 021 database, 178bdb5 | open |
+| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK FAIL: the abstract passes (pins, obstructions, supply pins on their metal) and the model's input arcs agree within 0.01 ps, but its output arcs differ from the design by up to 22.7 ps (hold on scan_out[22] at SS), 323 of 333 beyond 5 ps at SS | 026, 3dfe18b | open |
 
 ## RTL freeze
 
@@ -190,10 +190,9 @@ Open, each with its figure in the table above and its row in
 - The top was built on the partitions' global-routing views
   (`TOP_PARTITION_VIEWS=grt`); a build with the default routed views starts
   the top again from synthesis, which no run has done since run 021.
-- The hand-off read-back (`make handoff-check`) failed in run 021 on six
-  bare M9 pins over the DLL quarter, cut in the flow since, and on the
-  timing model's output hold, which differed from the design by up to
-  18 ps.
+- The hand-off read-back (`make handoff-check`, run 026): the abstract
+  passes, and the timing model's output arcs differ from the design by up
+  to 22.7 ps, while its input arcs agree within 0.01 ps.
 
 Listed misses and weaknesses:
 
