@@ -150,7 +150,17 @@ bump of run 023. The check still puts the PHY's 45 mW on one node at the
 centre of its supply pins, so the drop there is the PHY's own M8 stripes
 and the top's M9 between that node and the bumps 18 to 32 um away.
 
-4. Not run
+4. Pending rows
+===============
+
+The rows of ``signoff/pending`` were rewritten from these runs, and the
+rows for faults that no longer occur were removed. The failing checks were
+run again with ``--only`` against the new rows: the DRAM partition's
+routing and electrical read OPEN and its slack and IR PASS, and the top's
+slack, clocks, electrical and levels read OPEN. The top's IR row was not
+read again.
+
+5. Not run
 ==========
 
 The top was built on the partitions' global-routing views, not the routed
