@@ -36,11 +36,18 @@ ECO_SETUP_MARGIN ?= -6
 ECO_HOLD_MARGIN  ?= 6
 ECO_VT_ONLY      ?= 1
 
-# The DRAM partition's detailed routing stays at 11 violations from its
-# fifth iteration on, at 11 to 15 minutes an iteration on one busy thread
-# (run 026), so it stops after six and the violations are left to the
-# check.
+# The DRAM partition's detailed routing stops after six iterations, and
+# anything left is reported by the check. Without the hook below it stood
+# at 11 violations from the fifth iteration on, at 11 to 15 minutes an
+# iteration (run 026). With it, the last of these iterations ends clean.
 dram_ROUTE_ITERATIONS ?= 6
+
+# Before detailed routing, the DRAM partition repairs slow nets, splits its
+# scan-enable nets by location, routes the queue's clock roots with the
+# default rule and moves one crowded register. The edits are made in memory
+# on the global-routing database, so 5_1_grt.odb and the views written from
+# it stay as they are.
+dram_ROUTE_HOOK ?= $(FLOW_ROOT)/flow/scripts/route_prepare.tcl
 
 # The platform overwrites DONT_USE_CELLS from a design config, so the list
 # is given on the command line. DFFHQx4 has no scan twin.
@@ -142,7 +149,7 @@ $(1)-grt: $(1)-cts
 	$$(call run_stage,$$($(1)_WORK),5_grt,4_cts,$(FLOW_ROOT)/flow/scripts/grt_repair.tcl,$$($(1)_BACKEND) do-5_1_grt)
 
 $(1)-route: $(1)-grt
-	$$(call run_stage,$$($(1)_WORK),5_route,5_grt,,$$($(1)_BACKEND)$$(if $$($(1)_ROUTE_ITERATIONS), DETAILED_ROUTE_END_ITERATION=$$($(1)_ROUTE_ITERATIONS)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call run_stage,$$($(1)_WORK),5_route,5_grt,$$($(1)_ROUTE_HOOK),$$($(1)_BACKEND)$$(if $$($(1)_ROUTE_ITERATIONS), DETAILED_ROUTE_END_ITERATION=$$($(1)_ROUTE_ITERATIONS))$$(if $$($(1)_ROUTE_HOOK), PRE_DETAIL_ROUTE_TCL=$$($(1)_ROUTE_HOOK)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing ECO on extracted wires, from 5_3_fillcell.odb into 5_route.odb,
 # which the final report and GDS read (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).

@@ -18,19 +18,19 @@ fac_bank,wire_length_um,127220
 fac_dram,bench_accumulates_per_kcycle,1000
 fac_dram,bench_bank_accumulates_per_kcycle,502
 fac_dram,bench_pass_through_cycles,3
-fac_dram,cell_area_um2,3711.6
+fac_dram,cell_area_um2,3720.71
 fac_dram,core_area_um2,12242.3
 fac_dram,die_area_um2,12314.7
 fac_dram,excepted_endpoints,8
 fac_dram,exceptions,8
-fac_dram,hold_slack_ns,0.002072
+fac_dram,hold_slack_ns,0.003087
 fac_dram,max_delays_ns,0.9375
 fac_dram,period_ns,0.9375
-fac_dram,power_mw,15.7855
-fac_dram,setup_slack_ns,0.005768
+fac_dram,power_mw,15.7868
+fac_dram,setup_slack_ns,0.008965
 fac_dram,synth_cells,20413
 fac_dram,timed_endpoints,25640
-fac_dram,wire_length_um,240286
+fac_dram,wire_length_um,240227
 fac_top,bench_accumulates_per_kcycle,1000
 fac_top,bench_bank_accumulates_per_kcycle,502
 fac_top,bench_pass_through_cycles,3
