@@ -87,6 +87,23 @@ for list in "$cells_slow" "$cells_fast" "$srams"; do
   done
 done
 
+# Clock gates held open
+# The platform's ICG cells pass no rising clock edge in OpenSTA once SE is
+# held at 1, so every session reads copies of the cell Liberty in which
+# icg_liberty.py has removed the condition that does it.
+# FLAT_TIMING_BREAK=liberty keeps the platform's own files.
+if [ "${FLAT_TIMING_BREAK:-}" = liberty ]; then
+  echo "FLAT break: the platform's own cell Liberty, whose clock gates pass no rising edge under scan_en"
+else
+  rm -rf "$out/liberty"
+  mkdir -p "$out/liberty"
+  log=$out/liberty/icg_liberty.log
+  cells_slow=$(python3 "$root/scripts/flat_timing/icg_liberty.py" "$out/liberty" $cells_slow 2>> "$log") ||
+    fail "slow cell Liberty not copied: $(tail -1 "$log")"
+  cells_fast=$(python3 "$root/scripts/flat_timing/icg_liberty.py" "$out/liberty" $cells_fast 2>> "$log") ||
+    fail "fast cell Liberty not copied: $(tail -1 "$log")"
+fi
+
 # ------------------------------------------------------------------------------
 # Sessions
 # ------------------------------------------------------------------------------

@@ -191,12 +191,56 @@ foreach command $path_exceptions {
   proc ::$command { args } "flat_exception $command \[file tail \$::env(FLAT_SDC)\] \$args"
 }
 
+# Top's own registers
+# all_registers leaves out the partitions' registers and the PHY while the
+# top's SDC is read, so that at_mean_arrival counts the top's port delays from
+# the top's own registers, as in its sign-off, where those are macros. Over
+# the whole flat design the mean lay 29 ps earlier at SS in run 026.
+# FLAT_TIMING_BREAK=reference keeps them in.
+set macro_instances [concat {*}[dict values $partitions] \
+  [lmap cell [get_cells -quiet -filter "ref_name == dram_phy"] {get_full_name $cell}]]
+
+proc macro_owner { object } {
+  set owner [lindex [split [get_full_name $object] /] 0]
+  return [expr {[lsearch -exact $::macro_instances $owner] >= 0 ? $owner : ""}]
+}
+
+rename ::sta::all_registers ::sta::all_flat_registers
+if { $break_input == "reference" } {
+  interp alias {} ::sta::all_registers {} ::sta::all_flat_registers
+  puts "FLAT break: the partitions' registers and the PHY stay in the top's mean clock arrival"
+} else {
+  proc ::sta::all_registers { args } {
+    return [lmap object [::sta::all_flat_registers {*}$args] {
+      if { [macro_owner $object] != "" } continue
+      set object
+    }]
+  }
+}
+
 sta::redirect_string_begin
 set status [catch {read_sdc $::env(FLAT_SDC)} result]
 set sdc_messages [sta::redirect_string_end]
 puts $sdc_messages
+
+rename ::sta::all_registers {}
+rename ::sta::all_flat_registers ::sta::all_registers
+
 if { $status != 0 } {
   finish "FLAT $mode $corner" [list "$::env(FLAT_SDC) stops: $result"]
+}
+
+# Port delay references
+set references {}
+if { [array exists ::clock_arrival::chosen] } {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock label
+    lappend references [list $clock $label]
+    set owner [macro_owner $::clock_arrival::chosen($key)]
+    if { $owner != "" } {
+      lappend faults "[file tail $::env(FLAT_SDC)] counts $clock port delays from $label, a register of $owner"
+    }
+  }
 }
 
 # Partition exceptions
@@ -380,6 +424,45 @@ if { $hold_slack < 0 } {
 }
 
 # ------------------------------------------------------------------------------
+# Unconstrained endpoints
+# ------------------------------------------------------------------------------
+
+# Every output port and every pin with a setup or recovery check needs a
+# setup path. The other endpoints are cell outputs that drive nothing and
+# gate inputs whose arcs a constant on the same cell disables, and they have
+# nothing to check. check_setup is not enough here, because it counts a
+# register behind a clock gate that passes only falling edges as clocked.
+set unconstrained  {}
+set idle_outputs   0
+set blocked_inputs {}
+foreach pin [sta::endpoints] {
+  if { [slack_text [get_property $pin slack_max]] != "none" } {
+    continue
+  }
+  set checked [get_property $pin is_port]
+  if { !$checked } {
+    foreach edge [concat {*}[get_timing_edges -of_objects [get_cells -of_objects $pin]]] {
+      if { [$edge to_pin] == $pin && [regexp {setup|recovery} [$edge role]] } {
+        set checked 1
+        break
+      }
+    }
+  }
+  if { $checked } {
+    lappend unconstrained [get_full_name $pin]
+  } elseif { [get_property $pin direction] == "output" } {
+    incr idle_outputs
+  } else {
+    lappend blocked_inputs [get_full_name $pin]
+  }
+}
+set unconstrained  [lsort $unconstrained]
+set blocked_inputs [lsort $blocked_inputs]
+if { [llength $unconstrained] > 0 } {
+  lappend faults "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
+}
+
+# ------------------------------------------------------------------------------
 # DFI paths between the DRAM partition and the PHY
 # ------------------------------------------------------------------------------
 
@@ -430,6 +513,10 @@ puts $stream "Netlists:  $::env(FLAT_NETLISTS)"
 puts $stream "SPEF:      $::env(FLAT_SPEFS)"
 puts $stream "SDC:       $::env(FLAT_SDC)"
 puts $stream ""
+puts $stream "Port delays of the top count from: [llength $references] reference pins"
+foreach reference $references {
+  puts $stream [format "  %-8s %s" {*}$reference]
+}
 puts $stream "SPEF reads without a message: $spefs_read of $spefs_total"
 foreach fault $spef_faults {
   puts $stream "  $fault"
@@ -440,6 +527,14 @@ foreach name [lrange $unannotated 0 49] {
 }
 puts $stream "Drivers with no load, which carry no parasitics: [llength $dangling]"
 foreach name $dangling {
+  puts $stream "  $name"
+}
+puts $stream "Output ports and checked pins without a setup path: [llength $unconstrained]"
+foreach name [lrange $unconstrained 0 49] {
+  puts $stream "  $name"
+}
+puts $stream "Endpoints without a check: $idle_outputs cell outputs that drive nothing, [llength $blocked_inputs] inputs that a constant blocks"
+foreach name $blocked_inputs {
   puts $stream "  $name"
 }
 puts $stream "SDC exceptions dropped by OpenSTA for want of a start or end point: [llength $dropped]"
@@ -470,7 +565,7 @@ report_checks -through $phy_outputs -through $dram_pins -path_delay min_max \
 # Verdict
 # ------------------------------------------------------------------------------
 
-finish [format "FLAT %-5s %-4s  setup %8s ps  hold %8s ps  DFI setup %8s ps  hold %8s ps  unannotated %d (%d no load)  SPEF %d/%d" \
+finish [format "FLAT %-5s %-4s  setup %8s ps  hold %8s ps  DFI setup %8s ps  hold %8s ps  unannotated %d (%d no load)  SPEF %d/%d  unconstrained %d" \
   $mode $corner [slack_text $setup_slack] [slack_text $hold_slack] \
   [slack_text [dict get $dfi_worst setup]] [slack_text [dict get $dfi_worst hold]] \
-  [llength $unannotated] [llength $dangling] $spefs_read $spefs_total] $faults
+  [llength $unannotated] [llength $dangling] $spefs_read $spefs_total [llength $unconstrained]] $faults
