@@ -57,7 +57,7 @@ signoff-%:
 
 own-checks:
 	@status=0; \
-	for check in flat-timing physical flat-ir scan-flush reset-x dll-supply; do \
+	for check in flat-timing budgets-check physical flat-ir scan-flush reset-x dll-supply; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -11,6 +11,8 @@
 # To see the hand-off readback fail once:
 #   HANDOFF_CHECK_BREAK=abstract  a LEF copy with ring_in_valid moved 1 um
 #   HANDOFF_CHECK_BREAK=model     a slow model copy with one setup arc 50 ps up
+#   HANDOFF_CHECK_BREAK=driver    a slow model written with the SDC's driving cells
+#   HANDOFF_CHECK_BREAK=early     the slow model read for early paths as well
 
 ifndef FLOW_ROOT
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)

@@ -83,15 +83,19 @@ session() {
   env "$@" HANDOFF_ODB="$top_odb" HANDOFF_OUT="$work" \
     timeout "$session_seconds" openroad -no_init -no_splash -threads "$cores" -exit "$script" \
     > "$work/$name.log" 2>&1 || fail "session $name ended with status $?, see $work/$name.log"
-  echo "HANDOFF $name: $(grep -h 'FLW-102[0-3]' "$work/$name.log" | sed 's/^\[INFO FLW-[0-9]*\] //' | tr '\n' ' ')"
+  echo "HANDOFF $name: $(grep -h 'FLW-102[0-9]' "$work/$name.log" | sed 's/^\[INFO FLW-[0-9]*\] //' | tr '\n' ' ')"
 }
 
-# One corner a session for the models; the slow one also writes the LEF.
+# One model a session, late and early at each corner. The early one takes
+# its checks from the late one, so it runs second. The slow late one also
+# writes the LEF.
 for corner in slow typ fast; do
-  session "model_$corner" "$root/scripts/handoff/model.tcl" \
-    HANDOFF_CORNER=$corner HANDOFF_LIBERTY="$(liberty $corner)" \
-    HANDOFF_SDC="$root/constraints/fac_top.func.sdc" \
-    HANDOFF_SPEF="$top_signoff/parasitics/${spef[$corner]}.spef"
+  for early in 0 1; do
+    session "model_$corner$([ $early = 1 ] && echo _early)" "$root/scripts/handoff/model.tcl" \
+      HANDOFF_CORNER=$corner HANDOFF_EARLY=$early HANDOFF_LIBERTY="$(liberty $corner)" \
+      HANDOFF_SDC="$root/constraints/fac_top.func.sdc" \
+      HANDOFF_SPEF="$top_signoff/parasitics/${spef[$corner]}.spef"
+  done
 done
 
 # One mode a session, because a session keeps every constraint it has read
@@ -129,6 +133,8 @@ record fac_top.lef "write_abstract_lef -bloat_occupied_layers, scripts/handoff/m
 for corner in slow typ fast; do
   cp "$work/fac_top_$corner.lib" "$out/views/fac_top_$corner.lib"
   record "fac_top_$corner.lib" "write_timing_model, scripts/handoff/model.tcl on 6_final.odb, build/signoff/fac_top/parasitics/${spef[$corner]}.spef, constraints/fac_top.func.sdc without set_driving_cell; mean clk arrival $(cat "$work/fac_top_$corner.clock") ps"
+  cp "$work/fac_top_${corner}_early.lib" "$out/views/fac_top_${corner}_early.lib"
+  record "fac_top_${corner}_early.lib" "the same with the cells' capacitance ranges closed to their low end, for early paths; mean clk arrival $(cat "$work/fac_top_${corner}_early.clock") ps"
 done
 
 for mode in func shift; do

@@ -23,11 +23,20 @@ fail() {
 
 for file in "$results/6_final.odb" "$views/fac_top.lef" "$work/fac_top.model.sdc" \
             "$views/fac_top_slow.lib" "$views/fac_top_typ.lib" "$views/fac_top_fast.lib" \
+            "$views/fac_top_slow_early.lib" "$views/fac_top_typ_early.lib" "$views/fac_top_fast_early.lib" \
             "$signoff/parasitics/SS.spef" "$signoff/parasitics/TT.spef" "$signoff/parasitics/FF.spef"; do
   [ -s "$file" ] || fail "missing $file (run make handoff first)"
 done
 rm -rf "$out"
 mkdir -p "$out"
+
+orfs_work="$out/orfs"
+source "$root/scripts/handoff/corners.sh"
+
+liberty() {
+  echo "${cells[$1]} $root/build/flow/fac_bank/results/asap7/fac_bank/base/fac_bank_$1.lib" \
+       "$root/build/flow/fac_dram/results/asap7/fac_dram/base/fac_dram_$1.lib $root/macros/dram_phy/dram_phy_${phy[$1]}.lib"
+}
 
 # ------------------------------------------------------------------------------
 # Bad inputs
@@ -35,8 +44,14 @@ mkdir -p "$out"
 
 # abstract: one signal pin moved 1 um along its edge in a copy of the LEF.
 # model: one input's setup arc raised by 50 ps in a copy of the slow model.
+# driver: a slow model written with the SDC's driving cell on every input.
+# early: the slow late model read for early paths too.
 lef=$views/fac_top.lef
-declare -A model=([slow]=$views/fac_top_slow.lib [typ]=$views/fac_top_typ.lib [fast]=$views/fac_top_fast.lib)
+declare -A model early
+for corner in slow typ fast; do
+  model[$corner]=$views/fac_top_$corner.lib
+  early[$corner]=$views/fac_top_${corner}_early.lib
+done
 case $break_input in
   "") ;;
   abstract)
@@ -66,7 +81,17 @@ raised = "%s%.5f" % (match.group(1), float(match.group(2)) + 50)
 open(sys.argv[2], "w").write(text[:match.start()] + raised + text[match.end():])
 EOF
     ;;
-  *) fail "unknown HANDOFF_CHECK_BREAK $break_input, expected abstract or model" ;;
+  driver)
+    mkdir -p "$out/driver"
+    HANDOFF_DRIVER=keep HANDOFF_CORNER=slow HANDOFF_OUT=$out/driver HANDOFF_ODB=$results/6_final.odb \
+    HANDOFF_LIBERTY="$(liberty slow)" HANDOFF_SDC=$root/constraints/fac_top.func.sdc \
+    HANDOFF_SPEF=$signoff/parasitics/SS.spef \
+      timeout "$session_seconds" openroad -no_init -no_splash -threads "$cores" -exit \
+      "$root/scripts/handoff/model.tcl" > "$out/driver/model.log" 2>&1 || fail "cannot write the model with its driver"
+    model[slow]=$out/driver/fac_top_slow.lib
+    ;;
+  early) early[slow]=${model[slow]} ;;
+  *) fail "unknown HANDOFF_CHECK_BREAK $break_input, expected abstract, model, driver or early" ;;
 esac
 
 # ------------------------------------------------------------------------------
@@ -88,35 +113,30 @@ fi
 # Timing models
 # ------------------------------------------------------------------------------
 
-orfs_work="$out/orfs"
-source "$root/scripts/handoff/corners.sh"
-
 # The design side writes the wrapper and the port constraints that the model
-# side then reads, one corner a session on each side.
+# side then reads, one corner a session on each side. The model side reads
+# the early model for early paths.
 for corner in slow typ fast; do
   mkdir -p "$out/$corner"
-  bank=$root/build/flow/fac_bank/results/asap7/fac_bank/base/fac_bank_$corner.lib
-  dram=$root/build/flow/fac_dram/results/asap7/fac_dram/base/fac_dram_$corner.lib
-  liberty="${cells[$corner]} $bank $dram $root/macros/dram_phy/dram_phy_${phy[$corner]}.lib"
-  for file in $liberty; do
+  for file in $(liberty $corner); do
     [ -s "$file" ] || fail "missing Liberty $file"
   done
 
   HANDOFF_SIDE=design HANDOFF_CORNER=$corner HANDOFF_OUT=$out/$corner HANDOFF_ODB=$results/6_final.odb \
-  HANDOFF_LIBERTY="$liberty" HANDOFF_SDC=$work/fac_top.model.sdc \
+  HANDOFF_LIBERTY="$(liberty $corner)" HANDOFF_SDC=$work/fac_top.model.sdc \
   HANDOFF_SPEF=$signoff/parasitics/${spef[$corner]}.spef \
     timeout "$session_seconds" openroad -no_init -no_splash -threads "$cores" -exit \
     "$root/scripts/handoff/port_timing.tcl" > "$out/$corner/design.log" 2>&1 ||
     { echo "PORTS $corner FAIL design session ended with status $?, see $out/$corner/design.log"; verdict=FAIL; continue; }
 
   HANDOFF_SIDE=model HANDOFF_CORNER=$corner HANDOFF_OUT=$out/$corner HANDOFF_LIBERTY="${model[$corner]}" \
-  HANDOFF_WRAPPER=$out/$corner/wrapper.v HANDOFF_SDC=$out/$corner/ports.sdc \
+  HANDOFF_EARLY_LIBERTY="${early[$corner]}" HANDOFF_WRAPPER=$out/$corner/wrapper.v HANDOFF_SDC=$out/$corner/ports.sdc \
     timeout "$session_seconds" sta -no_init -no_splash -threads "$cores" -exit \
     "$root/scripts/handoff/port_timing.tcl" > "$out/$corner/model.log" 2>&1 ||
     { echo "PORTS $corner FAIL model session ended with status $?, see $out/$corner/model.log"; verdict=FAIL; continue; }
 
-  tclsh "$root/scripts/handoff/compare_ports.tcl" $corner \
-    "$out/$corner/design.ports" "$out/$corner/model.ports" "$tolerance" || verdict=FAIL
+  tclsh "$root/scripts/handoff/compare_ports.tcl" $corner "$out/$corner/design.ports" "$out/$corner/model.ports" \
+    "$tolerance" "$out/$corner/design.loaded.ports" "$out/$corner/model.loaded.ports" || verdict=FAIL
 done
 
 echo "HANDOFF CHECK $verdict"

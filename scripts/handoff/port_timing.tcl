@@ -11,15 +11,15 @@ set corner $::env(HANDOFF_CORNER)
 set output $::env(HANDOFF_OUT)
 
 suppress_msg 1212
-foreach liberty $::env(HANDOFF_LIBERTY) {
-  read_liberty $liberty
-}
 
 # ------------------------------------------------------------------------------
 # Design or model
 # ------------------------------------------------------------------------------
 
 if { $side eq "design" } {
+  foreach liberty $::env(HANDOFF_LIBERTY) {
+    read_liberty $liberty
+  }
   read_db $::env(HANDOFF_ODB)
 
   # Port delays from the ideal clock edge: before the tree the SDC's
@@ -27,7 +27,6 @@ if { $side eq "design" } {
   # its clock pin.
   set ::clock_tree_built 0
   read_sdc $::env(HANDOFF_SDC)
-  read_spef $::env(HANDOFF_SPEF)
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
 
@@ -35,7 +34,8 @@ if { $side eq "design" } {
   # model carries none and the design is timed without them too.
   unset_timing_derate
 
-  # Port constraints for the model side, one command a line
+  # Port constraints for the model side, one command a line, with the
+  # output loads apart
   write_sdc -no_timestamp $output/design.sdc
   set stream [open $output/design.sdc]
   set lines  [split [read $stream] "\n"]
@@ -50,12 +50,21 @@ if { $side eq "design" } {
     }
   }
   set stream [open $output/ports.sdc w]
+  set loads  [open $output/loads.sdc w]
   foreach command $commands {
-    if { $command ne "" && ![regexp {get_pins|get_cells|get_nets|get_lib_cells|set_timing_derate} $command] } {
-      puts $stream $command
+    if { $command eq "" || [regexp {get_pins|get_cells|get_nets|get_lib_cells|set_timing_derate} $command] } {
+      continue
     }
+    puts [expr {[string match "set_load *" $command] ? $loads : $stream}] $command
   }
   close $stream
+  close $loads
+
+  # The model is written with the output loads set aside, so the ports are
+  # first timed without them. The SPEF follows the loads, because a load set
+  # after a SPEF is timed wrongly until the SPEF is read again.
+  set_load 0 [all_outputs]
+  read_spef $::env(HANDOFF_SPEF)
 
   # Wrapper around the model, ports as the routed top's
   set buses [dict create]
@@ -89,6 +98,8 @@ if { $side eq "design" } {
   puts $stream "endmodule"
   close $stream
 } else {
+  read_liberty -max $::env(HANDOFF_LIBERTY)
+  read_liberty -min $::env(HANDOFF_EARLY_LIBERTY)
   read_verilog $::env(HANDOFF_WRAPPER)
   link_design fac_top_wrapper
   read_sdc $::env(HANDOFF_SDC)
@@ -105,23 +116,37 @@ proc slack_text { value } {
   return [format %.2f $value]
 }
 
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
+proc write_ports { path } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
   }
-}
-set stream [open $output/$side.ports w]
-set count 0
-foreach port [concat [all_inputs] [all_outputs]] {
-  set name [get_full_name $port]
-  if { [lsearch -exact $clock_ports $name] >= 0 } {
-    continue
+  set stream [open $path w]
+  set count 0
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if { [lsearch -exact $clock_ports $name] >= 0 } {
+      continue
+    }
+    set setup [slack_text [get_property $port slack_max]]
+    set hold  [slack_text [get_property $port slack_min]]
+    puts $stream "$name [get_property $port direction] $setup $hold"
+    incr count
   }
-  set setup [slack_text [get_property $port slack_max]]
-  set hold  [slack_text [get_property $port slack_min]]
-  puts $stream "$name [get_property $port direction] $setup $hold"
-  incr count
+  close $stream
+  puts "PORT TIMING $::side $::corner: $count ports written to $path"
 }
-close $stream
-puts "PORT TIMING $side $corner: $count ports written to $output/$side.ports"
+
+write_ports $output/$side.ports
+
+# ------------------------------------------------------------------------------
+# Slack at each port with the output loads
+# ------------------------------------------------------------------------------
+
+read_sdc $output/loads.sdc
+if { $side eq "design" } {
+  read_spef $::env(HANDOFF_SPEF)
+}
+write_ports $output/$side.loaded.ports
