@@ -73,31 +73,8 @@ for level in $levels; do
   spefs_fast="$spefs_fast $level $inputs/$level/parasitics/FF.spef"
 done
 
-orfs_setting() {
-  ${MAKE:-make} -s --no-print-directory -C "$flow_home" \
-    DESIGN_CONFIG="$root/flow/$1/config.mk" WORK_HOME="$out/orfs" "print-$2" |
-    sed -n "s/^$2: //p"
-}
-
-cells_slow=$(orfs_setting fac_top WC_NLDM_LIB_FILES)
-cells_fast=$(orfs_setting fac_top BC_NLDM_LIB_FILES)
-srams="$(orfs_setting fac_bank ADDITIONAL_LIBS) $(orfs_setting fac_dram ADDITIONAL_LIBS)"
-phy=$root/macros/dram_phy
-for list in "$cells_slow" "$cells_fast" "$srams"; do
-  [ -n "${list// /}" ] || fail "no Liberty list from $flow_home"
-  for file in $list; do
-    [ -s "$file" ] || fail "missing Liberty $file"
-  done
-done
-
-# The clock gates' copies of flat timing, so that shift mode times the
-# registers behind them
-mkdir -p "$out/liberty"
-log=$out/liberty/icg_liberty.log
-cells_slow=$(python3 "$root/scripts/flat_timing/icg_liberty.py" "$out/liberty" $cells_slow 2>> "$log") ||
-  fail "slow cell Liberty not copied: $(tail -1 "$log")"
-cells_fast=$(python3 "$root/scripts/flat_timing/icg_liberty.py" "$out/liberty" $cells_fast 2>> "$log") ||
-  fail "fast cell Liberty not copied: $(tail -1 "$log")"
+unset FLAT_TIMING_BREAK
+source "$root/scripts/flat_timing/liberty.sh"
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -106,13 +83,8 @@ cells_fast=$(python3 "$root/scripts/flat_timing/icg_liberty.py" "$out/liberty" $
 # One mode and corner a session, as in flat timing
 session() {
   local mode=$1 corner=$2 liberty spefs
-  if [ "$corner" = slow ]; then
-    liberty="$cells_slow $srams $phy/dram_phy_ss.lib"
-    spefs=$spefs_slow
-  else
-    liberty="$cells_fast $srams $phy/dram_phy_ff.lib"
-    spefs=$spefs_fast
-  fi
+  liberty=$(corner_liberty $corner)
+  spefs=$([ "$corner" = slow ] && echo "$spefs_slow" || echo "$spefs_fast")
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_IDEAL_CLOCKS=0 FLAT_TIMING_BREAK= \
   FLAT_LIBERTY="$liberty" FLAT_NETLISTS="$netlists" FLAT_SPEFS="$spefs" \
   FLAT_PARTITIONS="fac_bank fac_dram" FLAT_SDC=$root/constraints/fac_top.$mode.sdc \
@@ -126,17 +98,8 @@ session() {
   echo $? > "$out/$mode.$corner.status"
 }
 
-command -v sta > /dev/null || fail "sta is not on PATH"
 start=$(date +%s)
-for corner in slow fast; do
-  for mode in func shift; do
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
-      wait -n
-    done
-    session $mode $corner &
-  done
-done
-wait
+run_sessions
 
 # ------------------------------------------------------------------------------
 # Verdict

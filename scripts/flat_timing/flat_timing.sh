@@ -67,42 +67,7 @@ done
 # Liberty of each corner
 # ------------------------------------------------------------------------------
 
-# The cell lists come from the platform as the flow configures it, and the
-# SRAM views from the partitions' own settings. The SRAMs have typical views
-# only, which serve both corners.
-orfs_setting() {
-  ${MAKE:-make} -s --no-print-directory -C "$flow_home" \
-    DESIGN_CONFIG="$root/flow/$1/config.mk" WORK_HOME="$out/orfs" "print-$2" |
-    sed -n "s/^$2: //p"
-}
-
-cells_slow=$(orfs_setting fac_top WC_NLDM_LIB_FILES)
-cells_fast=$(orfs_setting fac_top BC_NLDM_LIB_FILES)
-srams="$(orfs_setting fac_bank ADDITIONAL_LIBS) $(orfs_setting fac_dram ADDITIONAL_LIBS)"
-phy=$root/macros/dram_phy
-for list in "$cells_slow" "$cells_fast" "$srams"; do
-  [ -n "${list// /}" ] || fail "no Liberty list from $flow_home"
-  for file in $list; do
-    [ -s "$file" ] || fail "missing Liberty $file"
-  done
-done
-
-# Clock gates held open
-# The platform's ICG cells pass no rising clock edge in OpenSTA once SE is
-# held at 1, so every session reads copies of the cell Liberty in which
-# icg_liberty.py has removed the condition that does it.
-# FLAT_TIMING_BREAK=liberty keeps the platform's own files.
-if [ "${FLAT_TIMING_BREAK:-}" = liberty ]; then
-  echo "FLAT break: the platform's own cell Liberty, whose clock gates pass no rising edge under scan_en"
-else
-  rm -rf "$out/liberty"
-  mkdir -p "$out/liberty"
-  log=$out/liberty/icg_liberty.log
-  cells_slow=$(python3 "$root/scripts/flat_timing/icg_liberty.py" "$out/liberty" $cells_slow 2>> "$log") ||
-    fail "slow cell Liberty not copied: $(tail -1 "$log")"
-  cells_fast=$(python3 "$root/scripts/flat_timing/icg_liberty.py" "$out/liberty" $cells_fast 2>> "$log") ||
-    fail "fast cell Liberty not copied: $(tail -1 "$log")"
-fi
+source "$root/scripts/flat_timing/liberty.sh"
 
 # ------------------------------------------------------------------------------
 # Sessions
@@ -117,13 +82,8 @@ fi
 # every constraint that it has read.
 session() {
   local mode=$1 corner=$2 liberty spefs
-  if [ "$corner" = slow ]; then
-    liberty="$cells_slow $srams $phy/dram_phy_ss.lib"
-    spefs=$spefs_slow
-  else
-    liberty="$cells_fast $srams $phy/dram_phy_ff.lib"
-    spefs=$spefs_fast
-  fi
+  liberty=$(corner_liberty $corner)
+  spefs=$([ "$corner" = slow ] && echo "$spefs_slow" || echo "$spefs_fast")
   rm -f "$out/$mode.$corner.result"
   FLAT_MODE=$mode FLAT_CORNER=$corner \
   FLAT_LIBERTY="$liberty" FLAT_NETLISTS="$netlists" FLAT_SPEFS="$spefs" \
@@ -138,17 +98,8 @@ session() {
   echo $? > "$out/$mode.$corner.status"
 }
 
-command -v sta > /dev/null || fail "sta is not on PATH"
 start=$(date +%s)
-for corner in slow fast; do
-  for mode in func shift; do
-    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
-      wait -n
-    done
-    session $mode $corner &
-  done
-done
-wait
+run_sessions
 
 # ------------------------------------------------------------------------------
 # Verdict
