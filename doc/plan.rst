@@ -543,6 +543,18 @@ Bumps of both rails stand over the PHY's core part, which draws 45 mW in
 straps, with block pins on M6, and the SRAMs' M4 supply pins are crossed by
 M5 straps.
 
+The PHY's core supply pins are four 1.6 um M8 stripes per rail, and its
+current counts from their centre (x = 182.97 um). The grid's M9 straps cross
+them 1.2 to 7 um from there with no bump above, so in run 026 the current ran
+along the stripes and the drop reached 7% at the PHY. Each rail therefore
+has an M9 landing over the stripes' centre with a via stack on every stripe
+of its net that it crosses, laid after routing since M8 and M9 carry no
+signal (``flow/fac_top/phy_supply.csv``). The ``VSS`` landing lies under the
+pad of the grid's bump at (190, 37). ``VDD`` gets a bump of the PHY's own at
+(183, 8), 19 um from the grid's ``VDD`` bump at (165, 12) and 30 um from the
+nearest ``VSS`` bump, and the grid's ``VDD`` strap at x = 185 um is cut back
+beside both landings to keep the wide-metal spacing of 1 um.
+
 ``VDDDLL`` comes from two dedicated bumps over the PHY's DLL quarter, 20 um
 apart and off the regular pattern, straight down to the PHY's ``VDDDLL`` pins
 on M8. The ``VDD`` and ``VSS`` grid is cut out on M8 and M9 over the quarter

@@ -52,7 +52,7 @@ TOP_CTS_HOOKS       = $(FLOW_ROOT)/flow/backend.mk $(TOP_FLOW)/backend.mk \
                       $(addprefix $(FLOW_ROOT)/flow/scripts/,$(CTS_HOOKS)) \
                       $(addprefix $(TOP_ABSTRACT)/,fac_bank_fast.lib fac_dram_fast.lib fac_bank.clock fac_dram.clock)
 
-.PHONY: top-abstract top-synth top-floorplan top-gpl top-gate top-place top-cts top-grt top-route top-final
+.PHONY: top-abstract top-synth top-floorplan top-gpl top-gate top-place top-cts top-grt top-route top-eco top-final
 .PHONY: top-check top-image top-routed-image top-clean
 
 # ------------------------------------------------------------------------------
@@ -166,11 +166,37 @@ top-grt: top-cts
 top-route: top-grt
 	$(call run_stage,$(TOP_WORK),5_route,5_grt,$(TOP_FLOW)/route_layers.tcl,$(TOP_BACKEND) PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# The top's ECO stage lands M9 on the PHY's supply pins (phy_supply.tcl).
+# M8 and M9 carry no signal, so no wire changes. TOP_ECO_REPAIR=1 runs the
+# timing ECO as well: it moves early register groups to the mean and mends
+# slow clock and port edges (eco_top.tcl), then repairs slew and timing with
+# new cells and routes them incrementally. In run 027 that route ended with
+# 14 violations and unrouted nets after 40 iterations (2 h on eight
+# threads), so it is not part of the build.
+TOP_ECO_REPAIR           ?= 0
+TOP_ECO_ROUTE_ITERATIONS ?= 40
+TOP_ECO_SETUP_MARGIN     ?= 10
+TOP_ECO_HOLD_MARGIN      ?= 6
+TOP_ECO_SUPPLY = $(addprefix $(TOP_FLOW)/,supply_stage.tcl phy_supply.tcl phy_supply.csv)
+TOP_ECO_HOOKS  = PHY_SUPPLY=$(TOP_FLOW)/phy_supply.csv \
+                 PRE_ECO_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_layers.tcl \
+                 PRE_ECO_REPAIR_TCL=$(TOP_FLOW)/eco_top.tcl \
+                 PRE_ECO_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl
+ifeq ($(TOP_ECO_REPAIR),1)
+top-eco: top-route
+	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(FLOW_ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SUPPLY) $(addprefix $(TOP_FLOW)/,eco_top.tcl grt_layers.tcl route_layers.tcl),$(TOP_BACKEND) $(TOP_ECO_HOOKS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_VT_ONLY=0 ECO_SKIP_VT=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS))
+	@grep -E "^ECO:" $(TOP_WORK)/logs/asap7/fac_top/base/5_4_eco.log || true
+else
+top-eco: top-route
+	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(TOP_ECO_SUPPLY),$(TOP_BACKEND) PHY_SUPPLY=$(TOP_FLOW)/phy_supply.csv run RUN_SCRIPT=$(TOP_FLOW)/supply_stage.tcl RUN_LOG_NAME_STEM=5_4_supply)
+	@grep -E "^PHY supply:" $(TOP_WORK)/logs/asap7/fac_top/base/5_4_supply.log || true
+endif
+
 # The final report's drop analysis stops on the M8 and M9 straps, which the
 # platform gives no resistance (PSM-0021), and would feed the grid over all
 # its straps: sign-off measures the drop from the bumps instead.
-top-final: top-route
-	$(call run_stage,$(TOP_WORK),6_final,5_route,$(wildcard $(FLOW_ROOT)/build/flow/fac_*/results/asap7/fac_*/base/6_final.gds),$(TOP_BACKEND) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish && $(TOP_BACKEND) do-gds)
+top-final: top-eco
+	$(call run_stage,$(TOP_WORK),6_final,5_eco,$(wildcard $(FLOW_ROOT)/build/flow/fac_*/results/asap7/fac_*/base/6_final.gds),$(TOP_BACKEND) PWR_NETS_VOLTAGES= GND_NETS_VOLTAGES= do-finish && $(TOP_BACKEND) do-gds)
 
 # ------------------------------------------------------------------------------
 # Checks and picture

@@ -219,8 +219,15 @@ proc fit_window { endpoint setup_margin hold_margin } {
   return 0
 }
 
+# ECO_SKIP_VT leaves the fit out where the misses are wider than any Vt
+# step, as at the top.
 set endpoints {}
-foreach {side margin} [list max $setup_margin min $hold_margin] {
+if { [info exists ::env(ECO_SKIP_VT)] && $::env(ECO_SKIP_VT) } {
+  set fit_sides {}
+} else {
+  set fit_sides [list max $setup_margin min $hold_margin]
+}
+foreach {side margin} $fit_sides {
   foreach path_end [find_timing_paths -path_delay $side -slack_max $margin \
                       -group_path_count 100000 -endpoint_path_count 1] {
     set name [get_full_name [$path_end pin]]
@@ -292,8 +299,11 @@ foreach net [$block getNets] {
 }
 
 # The global router destroys the wires of every net that it finds changed,
-# Vt swaps included, which is why the swaps above came first.
+# Vt swaps included, which is why the swaps above came first. A level's
+# own layer settings and clock changes come in by the PRE_ECO_* hooks.
+source_step_tcl PRE ECO_GLOBAL_ROUTE
 global_route -start_incremental
+source_step_tcl PRE ECO_REPAIR
 
 # The resizer has no estimate for the nets that it creates or changes here
 # (EST-0027), so they count as unloaded until the wires are extracted again.
@@ -386,18 +396,34 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 # pin with no access point) on a net that the ECO did not touch, where a
 # new cell's neighbour lost its access. That net's wires are destroyed as
 # well, and the route is run again.
+source_step_tcl PRE ECO_DETAIL_ROUTE
 for {set attempt 1} {1} {incr attempt} {
   if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1 } message] } {
     break
   }
-  set pins [regexp -all -inline {(?:No access point for|Term) (\S+/\S+)} $message]
+  # The error names only its code, so the pins are read from the log.
+  flush stdout
+  after 2000
+  set log_text ""
+  set log_name $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if { [file exists $log_name] } {
+    set stream [open $log_name]
+    set log_text [read $stream]
+    close $stream
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline {(?:No access point for|Term|Pin) (\S+/\S+)} \
+                         [join [lsearch -all -inline [split $log_text "\n"] {*DRT-1231*}] "\n"]] {
+    lappend pins $pin
+  }
+  set pins [lsort -unique $pins]
   if { $attempt > 3 || ![llength $pins] } {
     error "ECO: detailed routing stopped: $message"
   }
   # A pin connected again marks its net for the incremental global route,
   # which gives it new guides.
   global_route -start_incremental
-  foreach {match pin} $pins {
+  foreach pin $pins {
     set iterm [$block findITerm $pin]
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       error "ECO: detailed routing stopped on $pin, which has no net: $message"
@@ -414,9 +440,14 @@ for {set attempt 1} {1} {incr attempt} {
   global_route -end_incremental
 }
 
+# ECO_KEEP_VIOLATIONS keeps a database with markers left for sign-off to
+# list, as the top's route stage does.
 set violations [drt::detailed_route_num_drvs]
 if { $violations > 0 } {
-  error "ECO: detailed routing left $violations violations, see 5_4_eco_drc.rpt"
+  if { ![info exists ::env(ECO_KEEP_VIOLATIONS)] || !$::env(ECO_KEEP_VIOLATIONS) } {
+    error "ECO: detailed routing left $violations violations, see 5_4_eco_drc.rpt"
+  }
+  puts "ECO: detailed routing left $violations violations, see 5_4_eco_drc.rpt"
 }
 if { ![design_is_routed] } {
   error "ECO: unrouted nets after detailed routing"
