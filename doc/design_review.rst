@@ -120,9 +120,9 @@ L1    The DRAM partition's SDC took the hold check high     The exception is rem
       could split a setting, or move init_state on                                                                                                run 021's results)
       without dfi_init_start and stop the
       start-up.
-L2    The PHY's 45 mW counts from the centre of    high     An M9 landing per rail over the stripes'     signoff ir of the top; make flat-ir      see run 027
-      its four M8 stripes per rail, which the               centre, with a via stack on each stripe of
-      grid's straps met 1.2 to 7 um away with no            its net, under a bump's pad: VSS under the
+L2    The PHY's 45 mW counts from the centre of    high     An M9 landing per rail over the stripes'     signoff ir of the top; make flat-ir      pass: top 1.87% VDD and
+      its four M8 stripes per rail, which the               centre, with a via stack on each stripe of                                            2.29% VSS, flat 2.83% per
+      grid's straps met 1.2 to 7 um away with no            its net, under a bump's pad: VSS under the                                            rail (run 027)
       bump above. The current ran along the                 grid's bump at (190, 37), VDD under a bump
       PHY's 1.6 um stripes, and the top's drop              of the PHY's own at (183, 8), 19 um from
       reached 6.68% (VDD) and 7.01% (VSS) in run            the nearest VDD bump and 30 um from the

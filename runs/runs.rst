@@ -51,6 +51,9 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 026   fac_dram  routed, GDS     +5.8        0            20,413 / 23,361   56.1%   12,315      +2.1   0        0     3dfe18b
 026   fac_top   global route    -7.6        -7.6         34,675 / \-       \-      \-          +3.3   0        \-    3dfe18b
 026   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     3dfe18b
+027   fac_bank  routed, GDS     +13.6       0            13,718 / 15,054   54.6%   10,583      +5.8   0        0     bd024d0
+027   fac_dram  routed, GDS     +9.0        0            20,413 / 23,423   56.2%   12,315      +3.1   0        0     98c3ab0
+027   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     bd024d0
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -98,3 +101,9 @@ partition's DRC figure is the deck's; its detailed routing ended with 11
 violations, 8 of them markers of the sign-off's routing check. The top was
 built on the partitions' global-routing views and signed off on their
 routed views.
+
+Run 027's rows are from the whole sign-off run of each level. The DRAM
+partition was routed again with its hook before detailed routing and is
+signed off. The top is run 026's routing with the PHY supply landings of
+its ECO stage; its timing ECO with new cells did not route clean and left
+no database.

@@ -42,7 +42,7 @@ fac_top,exceptions,20
 fac_top,hold_slack_ns,-0.008625
 fac_top,max_delays_ns,0.9375
 fac_top,period_ns,0.9375
-fac_top,power_mw,171.398
+fac_top,power_mw,171.399
 fac_top,setup_slack_ns,-0.083857
 fac_top,synth_cells,34675
 fac_top,timed_endpoints,68380

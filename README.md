@@ -22,8 +22,8 @@ The table gives each target of the specification against the figure measured
 so far, with the run that measured it and the commit it ran at. Runs are
 recorded in `runs/`, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each level. Every level has a routed GDS and a whole
-sign-off run from run 026. The bank partition is signed off (runs 024 and
-026); the DRAM partition and the top are not. Figures through the SRAMs
+sign-off run from run 027. Both partitions are signed off (the bank in runs
+024, 026 and 027, the DRAM partition in run 027); the top is not. Figures through the SRAMs
 are estimates, because their Liberty views are typical only.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -39,32 +39,34 @@ are estimates, because their Liberty views are typical only.
 | fac_bank mutants, all and control | >= 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 018, 720d04a | met |
 | fac_bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (again on the rebuild of run 026) | 024, 86e8860; 026, 3dfe18b | met |
 | Bank utilisation | 53% | 53.0% placed, 54.6% routed (within the check's 2 points) | 024, 86e8860 | met |
-| fac_dram setup, extracted, SS | >= 0 | +5.8 ps | 026, 3dfe18b | met |
-| fac_dram hold, extracted, FF | >= 0 | +2.1 ps, after 181 Vt swaps of the ECO stage (run 018: -4.2 ps on 26 beat_data registers) | 026, 3dfe18b | met |
-| fac_dram slew | <= 0.32 ns | 0.394 ns on 71 pins, the SE pins that one BUFx24 drives over a routed scan-enable net (run 018: 1.095 ns on the test_mode net, now repaired) | 026, 3dfe18b | open |
-| fac_dram DRC, LVS | clean | DRC clean in the judged rules (run 018: 52 markers), LVS clean; detailed routing stopped after six iterations with 11 violations, of which the routing check counts 8 markers (clock-gate nets, VSS via pads, one M2 pin) | 026, 3dfe18b | open (routing) |
-| fac_dram static IR drop | <= 0.6% | 0.309% (run 018: 1.391%) | 026, 3dfe18b | met |
+| fac_dram setup, extracted, SS | >= 0 | +9.0 ps | 027, 98c3ab0 | met |
+| fac_dram hold, extracted, FF | >= 0 | +3.1 ps, with no Vt swap left to the ECO stage (run 026: +2.1 ps after 181 swaps; run 018: -4.2 ps) | 027, 98c3ab0 | met |
+| fac_dram slew | <= 0.32 ns | 0.302 ns worst, none over, with the scan-enable nets split by location before routing (run 026: 0.394 ns on 71 pins) | 027, 98c3ab0 | met |
+| fac_dram DRC, LVS, routing | clean | DRC clean in the judged rules, LVS clean, routing clean in six iterations of detailed routing (run 026: 8 markers) | 027, 98c3ab0 | met |
+| fac_dram static IR drop | <= 0.6% | 0.309% (run 018: 1.391%) | 027, 98c3ab0 | met |
+| fac_dram whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | 027, 98c3ab0 | met |
 | fac_dram gate simulation | every run passes | passes, after the PHY model's arming was mended | 018, 98f6679 | met |
 | fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check, 8b54725 | met, three survivors listed below |
-| DRAM partition utilisation | 54% | 54.1% placed, 56.1% routed (outside the check's 2 points) | 026, 3dfe18b | met at placement |
+| DRAM partition utilisation | 54% | 54.1% placed, 56.2% routed (outside the check's 2 points) | 027, 98c3ab0 | met at placement |
 | fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI at 0f57615 | met |
 | fac_top global routing | no overflow | 0 gcells over capacity (818,063 um of wire); after one round of repair and the clock retune, setup -7.6 ps on one endpoint and hold +3.3 ps (before repair -366.1 and -24.8 ps), on the partitions' global-routing views | 025, 4e0462c | met (overflow), setup 7.6 ps short |
-| fac_top, routed | GDS and a whole sign-off | routed clean in eight iterations of detailed routing (run 021: 16 violations); whole sign-off run, not signed off; built on the partitions' global-routing views, signed off on their routed views | 026, 3dfe18b | met, sign-off open |
-| fac_top setup, extracted, SS | >= 0 | -83.9 ps on 87 endpoints, inside the ring stop's eject buffer, with the capture clock 81.3 ps early (run 021: -419 ps) | 026, 3dfe18b | open |
-| fac_top hold, extracted, FF | >= 0 | -8.6 ps on 16 endpoints, shift paths of the forward FIFO (run 021: -102.4 ps) | 026, 3dfe18b | open |
-| fac_top slew and capacitance | <= 0.32 ns | 0.740 ns, 523 pins over at SS; no pin over its capacitance limit (run 021: 1.169 ns, 947 pins, 7 over capacitance) | 026, 3dfe18b | open |
-| fac_top port skew at SS | <= 46.9 ps | 82.0 ps (58.8 ps at TT), west ring registers early; clock slew 449 ps on one forward-FIFO register placed 151 um from its balance buffer | 026, 3dfe18b | open |
-| fac_top DRC, LVS | clean | DRC clean in the judged rules on 184 of 920 windows, LVS clean (run 021: 10 markers and one short) | 026, 3dfe18b | met |
-| fac_top static IR drop | <= 2.4% | 6.68% (VDD), 7.01% (VSS) at the PHY's supply nodes, where the check puts its 45 mW; VDDDLL within its limit (run 021: 15.4%, 16.0% and 3.5%) | 026, 3dfe18b | open |
+| fac_top, routed | GDS and a whole sign-off | routed clean (run 026's routing, with M9 supply landings laid after it); whole sign-off SIGNOFF OPEN, every failure on a pending row; built on the partitions' global-routing views, signed off on their routed views | 027, bd024d0 | met, sign-off open |
+| fac_top setup, extracted, SS | >= 0 | -83.9 ps on 87 endpoints, inside the ring stop's eject buffer, with the capture clock 81.3 ps early (run 021: -419 ps) | 027, bd024d0 | open |
+| fac_top hold, extracted, FF | >= 0 | -8.6 ps on 16 endpoints, shift paths of the forward FIFO (run 021: -102.4 ps) | 027, bd024d0 | open |
+| fac_top slew and capacitance | <= 0.32 ns | 0.739 ns, 523 pins over at SS; no pin over its capacitance limit (run 021: 1.169 ns, 947 pins, 7 over capacitance) | 027, bd024d0 | open |
+| fac_top port skew at SS | <= 46.9 ps | 82.0 ps (58.8 ps at TT), west ring registers early; clock slew 449 ps on one forward-FIFO register placed 151 um from its balance buffer | 027, bd024d0 | open |
+| fac_top DRC, LVS | clean | DRC clean in the judged rules, LVS clean (run 021: 10 markers and one short) | 027, bd024d0 | met |
+| fac_top static IR drop | <= 2.4% | 1.87% (VDD), 2.29% (VSS), VDDDLL 0.10%, with M9 landings over the PHY's supply pins and a VDD bump of the PHY's own (run 026: 6.68% and 7.01% at the PHY) | 027, bd024d0 | met |
 | Top block-pin clock leads | partition's mean arrival, PHY 110 ps | within 15.6 ps of each lead on global routes after the retune (run 024); in run 021's routed top they were 161 to 278 ps late at SS, because the mean was read while the taps loaded the port buffer | 024, 2c28a08 | met at global routing |
 | Top channels | <= 12 um | 11.988 um widest | 021, routed | met |
 | SLVT share | <= 35% | 9.0% (bank), 9.8% (DRAM), 4.7% (top), 7.8% (die) | 026, 3dfe18b, routed databases | met |
-| Static IR drop per rail, flat | <= 3% | 7.55% per rail (top 7.01% at the PHY plus bank 0.54%) | 026, 3dfe18b | open |
-| Flat timing, all levels, extracted | no violation | func setup -83.9 ps and hold -27.5 ps at SS (scan_in[22] into an eject buffer register), hold -18.0 ps at FF; DFI setup met at both corners (+394.8 and +445.2 ps), DFI hold -2.3 ps at FF into the PHY; shift passes at SS and misses hold by 5.2 ps at FF | 026, 3dfe18b | open |
+| Static IR drop per rail, flat | <= 3% | 2.832% per rail (top 2.289% plus bank 0.543%; run 026: 7.55%) | 027, bd024d0 | met |
+| Flat timing, all levels, extracted | no violation | func setup -83.9 ps at SS (the top's eject buffer path), hold -8.6 ps at FF in both modes (the top's forward FIFO, as in its own sign-off); DFI setup met at both corners (+396.2 and +445.1 ps), DFI hold -2.4 ps at FF into the PHY; no unconstrained endpoint; the top's port delays count from its own registers (run 026 read -27.5 ps at SS from a partition register's reference) | 027, bd024d0 | open |
 | Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops (again on run 024's netlist, with its new scan-input buffers); DRAM 4 chains, 5,774 flops; whole design 24 chains, 36,819 flops in 5,435 shifts, on their final netlists | 018, 021 and 024 | met |
 | No control output unknown after reset | none unknown | none, in six four-state runs (RTL and synthesised netlist of every level) | 018 and 019 netlists | met |
-| DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD | 026, 3dfe18b | met |
-| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK FAIL: the abstract passes (pins, obstructions, supply pins on their metal) and the model's input arcs agree within 0.01 ps, but its output arcs differ from the design by up to 22.7 ps (hold on scan_out[22] at SS), 323 of 333 beyond 5 ps at SS | 026, 3dfe18b | open |
+| DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD | 027, bd024d0 | met |
+| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK PASS: abstract passes, every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner (before the early models: output hold up to 22.7 ps off) | 026, 29573d0 | met |
+| Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 21 optimistic, worst the DFI outputs' minimum (60 ps against -32.0 ps at FF) and the DFI inputs' maximum (290 ps against 344.7 ps at SS) | 027, bd024d0 | open |
 
 ## RTL freeze
 
@@ -122,7 +124,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make bank-place`, `dram-place`, `top-place` | a level through detailed placement, each stage redone only when its inputs change |
-| `make bank-final`, `dram-final`, `top-final` | a level on to its clock tree, routing, fill, final report and GDS (stages `-cts`, `-grt`, `-route`, `-final`, and for a partition the timing ECO `-eco` before `-final`) |
+| `make bank-final`, `dram-final`, `top-final` | a level on to its clock tree, routing, fill, final report and GDS (stages `-cts`, `-grt`, `-route`, `-eco`, `-final`); a partition's ECO fits Vt only, the top's lands M9 on the PHY's supply pins, moves early register groups to the mean clock arrival and repairs with new cells and an incremental route |
 | `make bank-views`, `dram-views` | a routed partition's Liberty view for SS, TT and FF, one session each, its abstract LEF and its mean clock arrival |
 | `make TOP_PARTITION_VIEWS=grt top-final` | the top on views written from the partitions' global-routing databases, so that it builds while they route; sign-off reads the routed views |
 | `make TOP_GRT_REPAIR_ROUNDS=3 top-final` | the top with three rounds of repair at global routing (one by default since run 025; none in runs 020, 021 and 024) |
@@ -136,6 +138,7 @@ Other targets:
 | `make model` | both Murphi models and their broken-rule variants |
 | `make bench` | the testbench alone |
 | `make budgets` | the partitions' port budgets from the routed top, into `constraints/budgets/` and the plan's table |
+| `make budgets-check` | every partition port group's budget against the flat run's worst path through it, both modes at SS and FF |
 | `make dll-supply` | VDDDLL traced in the routed top and its LVS netlist to its bumps and the PHY only |
 | `make handoff`, `handoff-check` | the hand-off views of the top in `build/handoff/` with their manifest, and their read-back against the routed top |
 
@@ -145,7 +148,8 @@ repeats exactly at the same count.
 
 Each own check has a variable that feeds it a bad input (`FLAT_TIMING_BREAK`,
 `PHYSICAL_BREAK`, `FLAT_IR_BREAK`, `SCAN_FLUSH_BREAK`, `RESET_X_BREAK`,
-`BUDGETS_BREAK`, `DLL_SUPPLY_BREAK`, `HANDOFF_CHECK_BREAK`), described in
+`BUDGETS_BREAK`, `BUDGETS_CHECK_BREAK`, `DLL_SUPPLY_BREAK`,
+`HANDOFF_CHECK_BREAK`), described in
 `scripts/physical_checks.mk`, `scripts/sim_checks.mk`, `scripts/budgets.mk`
 and `scripts/handoff.mk`.
 
@@ -156,11 +160,14 @@ models, the RTL of every level at full size and its freeze, the testbench
 with its three figures at their goals and a directed bench for every model
 counterexample, coverage and mutants in CI, the constraints of both modes,
 the partitions' port budgets derived from the routed top (`make budgets`),
-and the flow stages of every level from synthesis to GDS. In run 026 every
-level was built from an empty folder through the stamps and had a whole
-sign-off run. The bank partition passes. The DRAM partition now meets
-setup, hold, IR drop and DRC, and the top routes clean with DRC and LVS
-clean and the DLL supply tied only to its bumps.
+and the flow stages of every level from synthesis to GDS. Both partitions
+are signed off: the bank (runs 024, 026 and 027) and the DRAM partition
+(run 027), whose scan-enable nets are now split and whose crowded clock
+roots are cleared before detailed routing. The top routes clean with DRC
+and LVS clean, the DLL supply tied only to its bumps, and its static IR
+drop within its share since the M9 landings over the PHY's supply pins
+(run 027). The hand-off views read back within 0.01 ps on every judged
+port (run 026).
 
 Open, each with its figure in the table above and its row in
 `signoff/pending`:
@@ -170,29 +177,28 @@ Open, each with its figure in the table above and its row in
   81 ps before their launching registers, and the port skew (82.0 ps at
   SS) is led by the west ring registers. One balance buffer drives a
   forward-FIFO register placed 151 um away in the west edge channel
-  (449 ps of clock slew and a pulse-width miss). No ECO stage has run on
-  the top.
+  (449 ps of clock slew and a pulse-width miss). A timing ECO on the routed
+  top (`TOP_ECO_REPAIR=1`) moved the early register groups to the mean on
+  extracted wires and closed setup and hold on its own estimates, but its
+  incremental route of 801 new cells stood at 14 violations with unrouted
+  nets after 40 iterations (run 027), so it is not part of the build. The
+  tree stage balances with placement parasitics; the groups far from the
+  tree's centre come out early once routed, and that is where the fix
+  belongs.
 - The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
-  port and at wire buffers that the repair at global routing inserted.
-- The top's static IR drop at the PHY (6.68% and 7.01% against 2.4%).
-  The check puts the PHY's 45 mW on one node at the centre of its supply
-  pins, and the current crosses the PHY's own M8 stripes and the top's M9
-  to bumps 18 to 32 um away. The flat sum is 7.55% per rail.
-- Flat timing adds hold misses at the boundaries (-27.5 ps at SS from
-  `scan_in[22]`, -18.0 ps at FF) and a DFI hold miss of 2.3 ps at FF into
-  the PHY.
-- The DRAM partition: 11 router violations where its detailed routing
-  stalls (clock-gate nets at (94, 29 um), VSS via pads at y 27.83 um, one
-  M2 pin), slew on one scan-enable net of 100 loads, and a routed
-  utilisation of 56.1%, outside the physical check's band. Rerouting the
-  named nets alone on a routed database brought 141 new M1 and M2 spacing
-  faults on the bank (run 026), so the fixes belong before routing.
+  port, which the floorplan's port buffers skip under case analysis, and
+  at wire buffers that the repair at global routing inserted.
+- Flat timing: hold -8.6 ps at FF on the top's forward-FIFO shift paths, as
+  in the top's own sign-off, and DFI hold about 2.5 ps short at FF into the
+  PHY. The flat run now counts the top's port delays from the top's own
+  registers and times the registers behind clock gates in shift mode.
+- The budgets check: 21 partition budgets are looser than the flat run
+  measures, the worst the DFI outputs' minimum and inputs' maximum.
+- The DRAM partition's routed utilisation, 56.2%, outside the physical
+  check's band of 54% plus or minus two points.
 - The top was built on the partitions' global-routing views
   (`TOP_PARTITION_VIEWS=grt`); a build with the default routed views starts
   the top again from synthesis, which no run has done since run 021.
-- The hand-off read-back (`make handoff-check`, run 026): the abstract
-  passes, and the timing model's output arcs differ from the design by up
-  to 22.7 ps, while its input arcs agree within 0.01 ps.
 
 Listed misses and weaknesses:
 
@@ -223,9 +229,14 @@ Listed misses and weaknesses:
   had acted. The model now arms after four idle cycles in a row, and all
   twelve runs pass; the failure is recorded in run 018.
 - The DRAM partition's routing stage stops after six iterations
-  (`dram_ROUTE_ITERATIONS`), with the 11 violations above left to the
-  check, since from the fifth iteration on each took 11 to 15 minutes and
-  removed none (run 026).
+  (`dram_ROUTE_ITERATIONS`), and in run 027 it came clean only at the last
+  of them (5, 5, 0 over iterations four to six).
+- The hand-off model scales each output arc by the last buffer's table and
+  leaves out the wire behind it, so with the SDC's 4 fF loads 7 to 9 scan
+  outputs differ from the design by up to 17.3 ps; the check judges the
+  arcs at no load, where the model is measured (run 026).
+- The top's PHY supply bump at (183, 8) stands 19 um from the grid's VDD
+  bump at (165, 12), off the 50 um pattern, as the DLL's bumps do.
 - The top's ring inputs need hold delay at FF, since their 0 ps minimum
   input delay counts from a register at the mean clock arrival. With the
   west ring registers kept off the balancing step, the tree stage put 897
@@ -237,6 +248,6 @@ Listed misses and weaknesses:
   sign-off's size check allows.
 
 Detailed routing took 44 minutes for the bank on four threads (run 024),
-107 for the DRAM partition's six iterations and 128 for the top, each on
-eight threads side by side (run 026). Only the bank partition is signed
-off.
+37 for the DRAM partition's six iterations (run 027) and 128 for the top
+(run 026), each on eight threads. Both partitions are signed off; the top
+is not.
