@@ -226,5 +226,17 @@ ps at SS).
 top's own hold miss at FF (-8.6 ps) and on DFI hold at FF (-2.4 ps from
 ``u_dram/u_evict.dfi_wrdata[103]`` into ``u_phy``); it finds no
 unconstrained endpoint. ``make budgets-check`` fails on 21 budgets. The
-hand-off views were not written again from run 027; the top's routing and
-timing are those of run 026, on which the check passed.
+hand-off check, run again on run 027 (``make handoff`` and
+``handoff-check``, 9.5 min on eight threads), fails on the abstract:
+
+.. code-block:: text
+
+   ABSTRACT   supply pin off metal: VDD M9 x 184.200 to 185.800, 36.0 of 220.1 um long bare
+   ABSTRACT supply pin shapes off their own metal in the routed top: 1  FAIL
+   PORTS slow output hold   333 ports, worst model - design   +0.01 ps ... PASS
+
+``phy_supply.tcl`` cuts the grid's VDD strap at x = 185 um back beside both
+landings but leaves the top's M9 block pin on that strap at its full
+length. The sign-off's checks passed on this database (LVS, DRC and grid),
+and every judged port of the timing models agrees within 0.01 ps. The pin
+must be cut with the strap; that and a new sign-off run were not done.

@@ -65,7 +65,7 @@ are estimates, because their Liberty views are typical only.
 | Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops (again on run 024's netlist, with its new scan-input buffers); DRAM 4 chains, 5,774 flops; whole design 24 chains, 36,819 flops in 5,435 shifts, on their final netlists | 018, 021 and 024 | met |
 | No control output unknown after reset | none unknown | none, in six four-state runs (RTL and synthesised netlist of every level) | 018 and 019 netlists | met |
 | DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD | 027, bd024d0 | met |
-| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK PASS: abstract passes, every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner (before the early models: output hold up to 22.7 ps off) | 026, 29573d0 | met |
+| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK FAIL: every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner (run 026 before the early models: 22.7 ps off), but the abstract's VDD pin on M9 at x 184.2 to 185.8 um still runs the die's full height where the PHY supply landing cut its strap back, 36 um of pin with no metal under it | 027, aae2fb8 | open |
 | Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 21 optimistic, worst the DFI outputs' minimum (60 ps against -32.0 ps at FF) and the DFI inputs' maximum (290 ps against 344.7 ps at SS) | 027, bd024d0 | open |
 
 ## RTL freeze
@@ -166,8 +166,8 @@ are signed off: the bank (runs 024, 026 and 027) and the DRAM partition
 roots are cleared before detailed routing. The top routes clean with DRC
 and LVS clean, the DLL supply tied only to its bumps, and its static IR
 drop within its share since the M9 landings over the PHY's supply pins
-(run 027). The hand-off views read back within 0.01 ps on every judged
-port (run 026).
+(run 027). The hand-off timing models read back within 0.01 ps on every
+judged port (run 027).
 
 Open, each with its figure in the table above and its row in
 `signoff/pending`:
@@ -235,6 +235,10 @@ Listed misses and weaknesses:
   leaves out the wire behind it, so with the SDC's 4 fF loads 7 to 9 scan
   outputs differ from the design by up to 17.3 ps; the check judges the
   arcs at no load, where the model is measured (run 026).
+- The PHY supply landing cuts the grid's VDD strap at x = 185 um back but
+  leaves the top's M9 block pin on that strap at its full length, so 36 um
+  of the pin has no metal under it (hand-off check, run 027). The pin must
+  be cut with the strap, and the top signed off again; neither was done.
 - The top's PHY supply bump at (183, 8) stands 19 um from the grid's VDD
   bump at (165, 12), off the 50 um pattern, as the DLL's bumps do.
 - The top's ring inputs need hold delay at FF, since their 0 ps minimum
