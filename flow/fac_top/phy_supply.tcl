@@ -8,7 +8,9 @@
 # 026). Each landing of phy_supply.csv is an M9 strap over the pins' centre
 # with a via stack on every pin of its net that it crosses, under a bump's
 # pad. Straps of the grid closer than the wide-metal spacing of 1 um are cut
-# back, with their vias to M8. M8 and M9 carry no signal, so this is done on
+# back, with their vias to M8, and so are the block pins drawn on them, so
+# that the abstract shows no pin without metal. Each landing gets a block pin
+# of its own under its bump. M8 and M9 carry no signal, so this is done on
 # the routed database.
 
 set block       [ord::get_db_block]
@@ -23,6 +25,30 @@ if { $landing_via eq "NULL" || $phy eq "NULL" } {
 
 proc um { value } {
   return [expr { round($value * 1000) }]
+}
+
+# The parts of the span low..high that stay outside y_min..y_max and its
+# clearance.
+proc kept_parts { low high y_min y_max clearance } {
+  set keep {}
+  if { $low < $y_min - $clearance } {
+    lappend keep [list $low [expr { $y_min - $clearance }]]
+  }
+  if { $high > $y_max + $clearance } {
+    lappend keep [list [expr { $y_max + $clearance }] $high]
+  }
+  return $keep
+}
+
+proc near_landing { box x_low x_high y_min y_max clearance } {
+  return [expr { [$box xMax] > $x_low - $clearance && [$box xMin] < $x_high + $clearance
+                 && [$box yMax] > $y_min - $clearance && [$box yMin] < $y_max + $clearance }]
+}
+
+proc add_pin { bterm layer left bottom right top status } {
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer $left $bottom $right $top
+  $pin setPlacementStatus $status
 }
 
 set stream [open $::env(PHY_SUPPLY)]
@@ -46,12 +72,12 @@ foreach row $rows {
 
   # Grid straps within the spacing
   set cut 0
+  set pins_cut 0
   foreach other_name {VDD VSS VDDDLL} {
     set other [$block findNet $other_name]
     foreach wire [$other getSWires] {
       foreach box [$wire getWires] {
-        if { [$box xMax] <= $x_low - $clearance || [$box xMin] >= $x_high + $clearance
-             || [$box yMax] <= $y_min - $clearance || [$box yMin] >= $y_max + $clearance } {
+        if { ![near_landing $box $x_low $x_high $y_min $y_max $clearance] } {
           continue
         }
         if { [$box isVia] } {
@@ -64,13 +90,7 @@ foreach row $rows {
         if { [$box getTechLayer] ne $m9 } {
           continue
         }
-        set keep {}
-        if { [$box yMin] < $y_min - $clearance } {
-          lappend keep [list [$box yMin] [expr { $y_min - $clearance }]]
-        }
-        if { [$box yMax] > $y_max + $clearance } {
-          lappend keep [list [expr { $y_max + $clearance }] [$box yMax]]
-        }
+        set keep [kept_parts [$box yMin] [$box yMax] $y_min $y_max $clearance]
         set left  [$box xMin]
         set right [$box xMax]
         set shape [$box getWireShapeType]
@@ -81,10 +101,41 @@ foreach row $rows {
         incr cut
       }
     }
+
+    # Block pins on the cut straps
+    set bterm [$block findBTerm $other_name]
+    if { $bterm eq "NULL" } {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      set near {}
+      foreach box [$pin getBoxes] {
+        if { [$box getTechLayer] eq $m9 && [near_landing $box $x_low $x_high $y_min $y_max $clearance] } {
+          lappend near $box
+        }
+      }
+      if { $near eq {} } {
+        continue
+      }
+      if { [llength [$pin getBoxes]] != 1 } {
+        utl::error FLW 1031 "PHY supply: $other_name pin of several shapes at the $net_name landing"
+      }
+      set box [lindex $near 0]
+      set left   [$box xMin]
+      set right  [$box xMax]
+      set status [$pin getPlacementStatus]
+      set keep   [kept_parts [$box yMin] [$box yMax] $y_min $y_max $clearance]
+      odb::dbBPin_destroy $pin
+      foreach part $keep {
+        add_pin $bterm $m9 $left [lindex $part 0] $right [lindex $part 1] $status
+      }
+      incr pins_cut
+    }
   }
 
   # Landing and its vias
   odb::dbSBox_create $swire $m9 $x_low $y_min $x_high $y_max STRIPE
+  add_pin [$block findBTerm $net_name] $m9 $x_low $y_min $x_high $y_max FIRM
   set vias 0
   foreach iterm [$phy getITerms] {
     if { [$iterm getNet] ne $net } {
@@ -104,5 +155,5 @@ foreach row $rows {
       incr vias
     }
   }
-  puts "PHY supply: $net_name landing at $x um, $y_low to $y_high um, $vias vias, $cut straps cut back"
+  puts "PHY supply: $net_name landing at $x um, $y_low to $y_high um, $vias vias, $cut straps and $pins_cut pins cut back"
 }
