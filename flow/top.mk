@@ -178,13 +178,23 @@ TOP_ECO_ROUTE_ITERATIONS ?= 40
 TOP_ECO_SETUP_MARGIN     ?= 10
 TOP_ECO_HOLD_MARGIN      ?= 6
 TOP_ECO_SUPPLY = $(addprefix $(TOP_FLOW)/,supply_stage.tcl phy_supply.tcl phy_supply.csv)
+# The ECO times the partitions by the views of their routed databases, as
+# sign-off does: on the global-routing views the DFI hold into the PHY read
+# +19.4 ps at FF where the flat run read -2.4 ps (run 027).
+TOP_ECO_SLOW_VIEWS = $(foreach level,fac_bank fac_dram,$(FLOW_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/$(level)_slow.lib) \
+                     $(FLOW_ROOT)/macros/dram_phy/dram_phy_ss.lib
+TOP_ECO_FAST_VIEWS = $(foreach level,fac_bank fac_dram,$(FLOW_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/$(level)_fast.lib) \
+                     $(FLOW_ROOT)/macros/dram_phy/dram_phy_ff.lib
 TOP_ECO_HOOKS  = PHY_SUPPLY=$(TOP_FLOW)/phy_supply.csv \
                  PRE_ECO_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_layers.tcl \
                  PRE_ECO_REPAIR_TCL=$(TOP_FLOW)/eco_top.tcl \
-                 PRE_ECO_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl
+                 PRE_ECO_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl \
+                 TOP_ECO_PORT_REGISTERS="u_ring_west.* u_ring_east.*" \
+                 "SLOW_MACRO_LIBS=$(TOP_ECO_SLOW_VIEWS)" "FAST_MACRO_LIBS=$(TOP_ECO_FAST_VIEWS)" \
+                 ECO_NEW_CELL_PADDING=1 ECO_EDGE_KEEPOUT=2
 ifeq ($(TOP_ECO_REPAIR),1)
 top-eco: top-route
-	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(FLOW_ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SUPPLY) $(addprefix $(TOP_FLOW)/,eco_top.tcl grt_layers.tcl route_layers.tcl),$(TOP_BACKEND) $(TOP_ECO_HOOKS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_VT_ONLY=0 ECO_SKIP_VT=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS))
+	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(FLOW_ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SUPPLY) $(addprefix $(TOP_FLOW)/,eco_top.tcl grt_layers.tcl route_layers.tcl) $(TOP_ECO_SLOW_VIEWS) $(TOP_ECO_FAST_VIEWS),$(TOP_BACKEND) $(TOP_ECO_HOOKS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_VT_ONLY=0 ECO_SKIP_VT=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS))
 	@grep -E "^ECO:" $(TOP_WORK)/logs/asap7/fac_top/base/5_4_eco.log || true
 else
 top-eco: top-route

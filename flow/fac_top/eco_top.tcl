@@ -1,27 +1,37 @@
 # ------------------------------------------------------------------------------
-# eco_top.tcl : clock groups and port drivers on extracted wires
+# eco_top.tcl : clock groups, slow clock wires and port drivers on extracted wires
 # ------------------------------------------------------------------------------
 
-# The tree stage balances the register groups of clk with placement
-# parasitics. Routed and extracted, the groups at the far ends of the die
-# came out up to 88 ps before the mean at SS (run 026): the eject buffers'
-# data registers in the west channel, whose capture clock then cost 84 ps
-# of setup, and the west ring registers, 82 ps early against a port skew
-# limit of 46.9 ps. Here each early group gets BUFx4 stages between its
-# driver and its registers, one a round, until the next would overshoot,
-# and a register clock net whose far pins see a slow edge gets a stronger
-# driver. Runs in eco.tcl with the extracted parasitics loaded; the nets
-# that it creates have none until the next extraction, so each round reads
-# a few ps short.
+# The tree stage balances the register groups of clk with placement and
+# global-routing parasitics, and the two differ from the extracted wires by
+# -28 to +51 ps per group at SS (run 027, the same database read both ways):
+# the long clock nets of the tree's upper levels extract up to 46% more
+# capacitance than their global routes estimate, and others less, so no
+# scaling of the estimate mends it. On the routed top the groups that came
+# out early capture the eject buffers' and the ring stop's output data
+# (setup -83.9 ps at SS) and hold the west ring's port registers (port skew
+# 82.0 ps). Here each group of registers on one clock driver whose data
+# inputs miss setup, or which is a port group before the window, gets BUFx4
+# stages in front of its registers, one a round, while the hold slack of
+# its data inputs at FF and the setup slack of its outputs leave room for
+# the stage. Registers on a long clock wire get a driver beside them, and
+# the input ports whose loads see a slow edge a buffer at the pin. Runs in
+# eco.tcl with the extracted parasitics loaded: the nets that it creates
+# have none until the next extraction, so each round reads a few ps short.
 
 source [file join [file dirname [info script]] phy_supply.tcl]
 
 set block          [ord::get_db_block]
 set delay_cell     BUFx4_ASAP7_75t_L
-set eco_tolerance  12.0
-set eco_rounds     5
-set eco_slew_limit 75.0
-set eco_upsize     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set eco_tolerance  8.0
+set eco_rounds     6
+set setup_margin   $::env(ECO_SETUP_MARGIN)
+set hold_margin    $::env(ECO_HOLD_MARGIN)
+# Port registers, and how far before the mean of all registers they may
+# take the clock at SS (the limit is 46.9 ps on the sign-off's scale, which
+# reads about 7% below this session's derated arrivals).
+set port_patterns  $::env(TOP_ECO_PORT_REGISTERS)
+set port_lead      25.0
 
 # ------------------------------------------------------------------------------
 # Groups
@@ -52,6 +62,44 @@ proc group_mean { pins } {
   return [expr { $sum / [llength $pins] }]
 }
 
+proc group_mean_early { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property $pin arrival_min_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Worst setup and hold slack of the group's data inputs, and worst setup
+# slack of its outputs.
+proc group_slacks { pins } {
+  set setup 1e9
+  set hold  1e9
+  set out   1e9
+  foreach pin $pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    foreach data [get_pins -quiet $cell/D] {
+      set setup [expr { min($setup, [get_property $data slack_max]) }]
+      set hold  [expr { min($hold, [get_property $data slack_min]) }]
+    }
+    foreach output [get_pins -quiet [list $cell/Q $cell/QN]] {
+      set out [expr { min($out, [get_property $output slack_max]) }]
+    }
+  }
+  return [list $setup $hold $out]
+}
+
+proc is_port_group { pins patterns } {
+  foreach pin $pins {
+    foreach pattern $patterns {
+      if { [string match $pattern [get_full_name $pin]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc registers_mean { groups } {
   set sum 0.0
   set count 0
@@ -65,58 +113,126 @@ proc registers_mean { groups } {
 }
 
 # ------------------------------------------------------------------------------
-# Slow edges
+# Long clock wires
 # ------------------------------------------------------------------------------
 
-# A buffer that drives a long wire to a few registers is moved up one size
-# per step of eco_upsize, so the clock pins keep their slew and pulse width.
-set resized {}
+# Where a register's clock pin sees an edge over eco_clock_slew, a BUFx4
+# goes beside the slow pins of its net and drives them; a net that runs
+# further than eco_clock_reach from its driver gets repeaters along the
+# straight line as well, so that no new input sees the long wire whole. In
+# run 027 one forward FIFO register at x = 2 um hung on a balance buffer at
+# x = 153 um (449 ps of clock slew at TT, minimum pulse width -26.5 ps).
+set eco_clock_slew  75.0
+set eco_clock_reach 70.0
+set eco_upsize      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set slow_nets [dict create]
 foreach pin [all_registers -clock clk -clock_pins] {
-  if { [get_property $pin slew_max_rise] <= $eco_slew_limit } {
+  if { [get_property $pin slew_max_rise] <= $eco_clock_slew } {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  if { $iterm eq "NULL" || $iterm eq "" } {
+  if { $iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isBlock] } {
     continue
   }
+  dict lappend slow_nets [[$iterm getNet] getName] [get_full_name $pin]
+}
+set repeaters 0
+dict for {net_name loads} $slow_nets {
+  set x 0
+  set y 0
+  foreach name $loads {
+    lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] px py
+    set x [expr { $x + $px }]
+    set y [expr { $y + $py }]
+  }
+  set x [expr { $x / [llength $loads] }]
+  set y [expr { $y / [llength $loads] }]
   set driver ""
-  foreach other [[$iterm getNet] getITerms] {
+  foreach other [[$block findNet $net_name] getITerms] {
     if { [$other isOutputSignal] } { set driver [$other getInst] }
   }
-  if { $driver eq "" || [$driver getName] in $resized } {
+  lassign [$driver getLocation] dx dy
+  set reach [ord::dbu_to_microns [expr { abs($x - $dx) + abs($y - $dy) }]]
+  # Slow pins all round their driver: the driver is too weak for its net,
+  # and goes up one size.
+  if { $reach < $eco_clock_reach / 4.0 } {
+    set master [[$driver getMaster] getName]
+    set index  [lsearch -exact $eco_upsize $master]
+    if { $index >= 0 && $index < [llength $eco_upsize] - 1 } {
+      replace_cell [get_cells [$driver getName]] [lindex $eco_upsize [expr { $index + 1 }]]
+      puts [format "ECO: clock net %s, %d slow pins round its driver, %s to %s" \
+        $net_name [llength $loads] $master [lindex $eco_upsize [expr { $index + 1 }]]]
+    } else {
+      puts "ECO: clock net $net_name, [llength $loads] slow pins round its driver $master, left"
+    }
     continue
   }
-  set master [[$driver getMaster] getName]
-  set index  [lsearch -exact $eco_upsize $master]
-  if { $index < 0 || $index == [llength $eco_upsize] - 1 } {
-    continue
+  set count [expr { max(1, int(ceil($reach / $eco_clock_reach))) }]
+  # From the loads back towards the driver: each buffer drives the one
+  # before it.
+  set targets $loads
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr { double($index) / $count }]
+    set location [list [ord::dbu_to_microns [expr { round($x + ($dx - $x) * $fraction) }]] \
+                       [ord::dbu_to_microns [expr { round($y + ($dy - $y) * $fraction) }]]]
+    set net [[sta::sta_to_db_pin [get_pins [lindex $targets 0]]] getNet]
+    set buffer [insert_buffer -buffer_cell $delay_cell -net [$net getName] -load_pins [get_pins $targets] \
+      -location $location -buffer_name eco_clock_wire_$repeaters -net_name eco_clock_wire_${repeaters}_net]
+    set targets [list [get_full_name $buffer]/A]
+    incr repeaters
   }
-  replace_cell [get_cells [$driver getName]] [lindex $eco_upsize [expr { $index + 1 }]]
-  lappend resized [$driver getName]
+  puts [format "ECO: clock net %s, %d slow pins %.0f um from its driver, %d buffers" \
+    $net_name [llength $loads] $reach $count]
 }
 
 # ------------------------------------------------------------------------------
 # Early groups
 # ------------------------------------------------------------------------------
 
-# The stage goes on the driver's output net, in front of the group's pins
-# only, so a gate's enable and a shared driver's other loads keep their
-# time. It stands at the pins' centre, which also shortens the wire that
-# the registers see.
-# The target is the mean before the first round, since every delayed group
-# moves the mean and a moving target draws more groups in at each round.
+# A stage goes on the driver's output net in front of the group's pins
+# only, at their centre, so a gate's enable and a shared driver's other
+# loads keep their time. The mean of all registers is taken once, before
+# the first round, since each delayed group moves it.
 set step   [dict create]
 set added  0
+set held   [dict create]
+# Groups whose pins the wire buffers above split over two nets stay as they
+# are.
+set split  [dict create]
+dict for {driver pins} $groups {
+  set nets {}
+  foreach pin $pins {
+    lappend nets [[[sta::sta_to_db_pin $pin] getNet] getName]
+  }
+  if { [llength [lsort -unique $nets]] > 1 } {
+    dict set split $driver 1
+  }
+}
 set target [registers_mean $groups]
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set changed {}
   dict for {driver pins} $groups {
-    set mean  [group_mean $pins]
-    set short [expr { $target - $mean }]
-    set last  [expr { [dict exists $step $driver] ? [dict get $step $driver] : 24.0 }]
-    if { $short < $eco_tolerance || $short < $last / 2.0 } {
+    if { [dict exists $split $driver] } {
       continue
     }
+    lassign [group_slacks $pins] setup hold out
+    set mean  [group_mean $pins]
+    set need 0.0
+    if { $setup < $setup_margin } {
+      set need [expr { $setup_margin - $setup }]
+    }
+    if { [is_port_group $pins $port_patterns] && $mean < $target - $port_lead } {
+      set need [expr { max($need, $target - $port_lead - $mean) }]
+    }
+    lassign [expr { [dict exists $step $driver] ? [dict get $step $driver] : {24.0 14.0} }] late early
+    if { $need < $eco_tolerance || $need < $late / 2.0 } {
+      continue
+    }
+    if { $hold - $early < $hold_margin || $out - $late < $setup_margin } {
+      dict set held $driver [format "%.1f ps short, hold %.1f ps, output setup %.1f ps" $need $hold $out]
+      continue
+    }
+    dict unset held $driver
     set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
     set x 0
     set y 0
@@ -134,20 +250,25 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     insert_buffer -buffer_cell $delay_cell -net [$net getName] -load_pins [get_pins $loads] \
       -location $location -buffer_name eco_clock_$added -net_name eco_clock_${added}_net
     incr added
-    lappend changed [list $driver $mean]
+    lappend changed [list $driver $mean [group_mean_early $pins]]
   }
   if { ![llength $changed] } {
     break
   }
   foreach item $changed {
-    lassign $item driver before
-    set gained [expr { [group_mean [dict get $groups $driver]] - $before }]
-    if { $gained > 1.0 } {
-      dict set step $driver $gained
+    lassign $item driver before before_early
+    set pins [dict get $groups $driver]
+    set gained       [expr { [group_mean $pins] - $before }]
+    set gained_early [expr { [group_mean_early $pins] - $before_early }]
+    if { $gained > 1.0 && $gained_early > 1.0 } {
+      dict set step $driver [list $gained $gained_early]
     }
   }
-  puts [format "ECO: clock round %d, %d groups delayed to %.1f ps at SS" \
+  puts [format "ECO: clock round %d, %d groups delayed (mean of all registers %.1f ps at SS)" \
     [expr { $round + 1 }] [llength $changed] $target]
+}
+dict for {driver reason} $held {
+  puts "ECO: clock group $driver left, $reason"
 }
 
 # ------------------------------------------------------------------------------
@@ -189,5 +310,13 @@ dict for {driver pins} $groups {
   }
 }
 set arrivals [lsort -real $arrivals]
-puts [format "ECO: clock added %d stages, resized %d drivers; registers %.1f to %.1f ps at SS, mean %.1f ps" \
-  $added [llength $resized] [lindex $arrivals 0] [lindex $arrivals end] [registers_mean $groups]]
+puts [format "ECO: clock added %d stages and %d wire buffers; registers %.1f to %.1f ps at SS, mean %.1f ps" \
+  $added $repeaters [lindex $arrivals 0] [lindex $arrivals end] [registers_mean $groups]]
+
+# Hold endpoints that the stages above leave for the repair, by pin.
+set short [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+  dict incr short [get_property [$path_end pin] lib_pin_name]
+}
+puts "ECO: hold endpoints under [format %.0f $hold_margin] ps after the clock stages, by pin: $short"

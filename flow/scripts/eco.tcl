@@ -332,7 +332,36 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# ECO_NEW_CELL_PADDING keeps that many free sites beside each new cell, and
+# ECO_EDGE_KEEPOUT (um) keeps new cells off the die's edges, where the port
+# pins are. At the top a new cell that abutted a register left its D pin
+# without an access point (DRT-1231), and one at x = 0.4 um beside the pin
+# of ring_in_flit[3] left the last seven violations of run 028's route.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $cells_before [$inst getName]] } {
+    lappend new_cells [$inst getName]
+  }
+}
+if { [info exists ::env(ECO_NEW_CELL_PADDING)] && $::env(ECO_NEW_CELL_PADDING) > 0 && [llength $new_cells] } {
+  set_placement_padding -instances [get_cells $new_cells] \
+    -left $::env(ECO_NEW_CELL_PADDING) -right $::env(ECO_NEW_CELL_PADDING)
+}
+set keepouts {}
+if { [info exists ::env(ECO_EDGE_KEEPOUT)] && $::env(ECO_EDGE_KEEPOUT) > 0 } {
+  set die  [$block getDieArea]
+  set edge [ord::microns_to_dbu $::env(ECO_EDGE_KEEPOUT)]
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
+  foreach box [list [list $x0 $y0 [expr { $x0 + $edge }] $y1] [list [expr { $x1 - $edge }] $y0 $x1 $y1] \
+                    [list $x0 $y0 $x1 [expr { $y0 + $edge }]] [list $x0 [expr { $y1 - $edge }] $x1 $y1]] {
+    lappend keepouts [odb::dbBlockage_create $block {*}$box]
+  }
+}
 detailed_placement
+foreach blockage $keepouts {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -392,11 +421,15 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# On a routed block the router can stop after pin access with DRT-1231 (a
-# pin with no access point) on a net that the ECO did not touch, where a
-# new cell's neighbour lost its access. That net's wires are destroyed as
-# well, and the route is run again.
+# On a routed block the router can stop with DRT-1231 (a pin with no
+# access point) on a net that the ECO did not touch. Destroying that net's
+# wires alone let the route go on, but the pin stayed without access and
+# its net unrouted (run 028, u_local_fifo.g_entry[1].data_q[133]/D, which
+# abuts its driver). The pin's cell therefore moves two sites to the right
+# and is legalised alone, every net on it loses its wires, and the route is
+# run again.
 source_step_tcl PRE ECO_DETAIL_ROUTE
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 for {set attempt 1} {1} {incr attempt} {
   if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1 } message] } {
     break
@@ -423,21 +456,58 @@ for {set attempt 1} {1} {incr attempt} {
   # A pin connected again marks its net for the incremental global route,
   # which gives it new guides.
   global_route -start_incremental
+  set moved {}
   foreach pin $pins {
     set iterm [$block findITerm $pin]
     if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
       error "ECO: detailed routing stopped on $pin, which has no net: $message"
     }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
+    set inst [$iterm getInst]
+    if { [lsearch -exact $moved $inst] < 0 } {
+      lappend moved $inst
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr { $x + 2 * $site_width }] $y
     }
-    $iterm disconnect
-    $iterm connect $net
-    puts "ECO: $pin has no access point, wires of [$net getName] destroyed, attempt [expr { $attempt + 1 }]"
+    foreach other [$inst getITerms] {
+      set net [$other getNet]
+      if { $net eq "NULL" || [$net isSpecial] } {
+        continue
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+      $other disconnect
+      $other connect $net
+    }
+    puts "ECO: $pin has no access point, [$inst getName] moved, wires of its nets destroyed, attempt [expr { $attempt + 1 }]"
+  }
+  # Only the moved cells are legalised.
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0 } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst $moved {
+    set box [$inst getBBox]
+    puts [format "ECO: %s now at %.3f %.3f um" [$inst getName] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   }
   global_route -end_incremental
+  # The incremental route writes guides for routed nets too, and the router
+  # would route those again over their wires.
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      $net clearGuides
+    }
+  }
 }
 
 # ECO_KEEP_VIOLATIONS keeps a database with markers left for sign-off to
@@ -450,7 +520,11 @@ if { $violations > 0 } {
   puts "ECO: detailed routing left $violations violations, see 5_4_eco_drc.rpt"
 }
 if { ![design_is_routed] } {
-  error "ECO: unrouted nets after detailed routing"
+  # The database is kept beside the stage's result for reading, and the
+  # nets are named.
+  design_is_routed -verbose
+  write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  error "ECO: unrouted nets after detailed routing, database in 5_4_eco_unrouted.odb"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
