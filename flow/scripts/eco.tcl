@@ -422,14 +422,64 @@ append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # On a routed block the router can stop with DRT-1231 (a pin with no
-# access point) on a net that the ECO did not touch. Destroying that net's
-# wires alone let the route go on, but the pin stayed without access and
-# its net unrouted (run 028, u_local_fifo.g_entry[1].data_q[133]/D, which
-# abuts its driver). The pin's cell therefore moves two sites to the right
-# and is legalised alone, every net on it loses its wires, and the route is
-# run again.
+# access point) on a net that the ECO did not touch
+# (u_local_fifo.g_entry[1].data_q[133]/D in runs 027 and 028, which abuts
+# its driver). Destroying that net's wires alone let the route go on and
+# ended with unrouted nets. The pin's cell therefore moves to the nearest
+# free span of a row, every net on it loses its wires, and the route is run
+# again.
+
+# The nearest free span of a row, within reach rows of the cell's own,
+# that takes the cell with pad free sites on each side; the cell is put
+# there in the row's orientation. Returns 0 where there is none. The
+# legaliser cannot serve here: in the ring stop's full rows it put the
+# register of run 028 back into the hole it had left, padding or not.
+proc move_to_gap { inst pad reach } {
+  set block [$inst getBlock]
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set best {}
+  foreach row [$block getRows] {
+    set box    [$row getBBox]
+    set site   [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    if { abs([$box yMin] - $y) > $reach * $height } {
+      continue
+    }
+    set spans {}
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if { $other eq $inst || [$obox yMax] <= [$box yMin] || [$obox yMin] >= [$box yMax]
+           || [$obox xMax] <= [$box xMin] || [$obox xMin] >= [$box xMax] } {
+        continue
+      }
+      lappend spans [list [$obox xMin] [$obox xMax]]
+    }
+    set edge [$box xMin]
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span low high
+      set start [expr { $edge + $pad * $site }]
+      set start [expr { [$box xMin] + (($start - [$box xMin] + $site - 1) / $site) * $site }]
+      if { $start + $width + $pad * $site <= $low } {
+        set cost [expr { abs($start - $x) + abs([$box yMin] - $y) }]
+        if { $best eq {} || $cost < [lindex $best 0] } {
+          set best [list $cost $start [$box yMin] [$row getOrient]]
+        }
+      }
+      set edge [expr { max($edge, $high) }]
+    }
+  }
+  if { $best eq {} } {
+    return 0
+  }
+  lassign $best cost new_x new_y orient
+  $inst setOrient $orient
+  $inst setLocation $new_x $new_y
+  $inst setPlacementStatus PLACED
+  return 1
+}
+
 source_step_tcl PRE ECO_DETAIL_ROUTE
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 for {set attempt 1} {1} {incr attempt} {
   if { ![catch { detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt {*}$route_args -verbose 1 } message] } {
     break
@@ -464,10 +514,13 @@ for {set attempt 1} {1} {incr attempt} {
     }
     set inst [$iterm getInst]
     if { [lsearch -exact $moved $inst] < 0 } {
+      if { ![move_to_gap $inst 2 6] } {
+        error "ECO: no free span for [$inst getName] within six rows: $message"
+      }
       lappend moved $inst
-      lassign [$inst getLocation] x y
-      $inst setPlacementStatus PLACED
-      $inst setLocation [expr { $x + 2 * $site_width }] $y
+      set box [$inst getBBox]
+      puts [format "ECO: %s moved to %.3f %.3f um" [$inst getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
     }
     foreach other [$inst getITerms] {
       set net [$other getNet]
@@ -481,25 +534,9 @@ for {set attempt 1} {1} {incr attempt} {
       $other disconnect
       $other connect $net
     }
-    puts "ECO: $pin has no access point, [$inst getName] moved, wires of its nets destroyed, attempt [expr { $attempt + 1 }]"
+    puts "ECO: $pin has no access point, wires of its cell's nets destroyed, attempt [expr { $attempt + 1 }]"
   }
-  # Only the moved cells are legalised.
-  set held {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0 } {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst $moved {
-    set box [$inst getBBox]
-    puts [format "ECO: %s now at %.3f %.3f um" [$inst getName] \
-      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  }
+  check_placement -verbose
   global_route -end_incremental
   # The incremental route writes guides for routed nets too, and the router
   # would route those again over their wires.
