@@ -431,6 +431,15 @@ so that the port delays count from the new mean, and the macro pins are
 tapped from it; a tap that leaves its pin early gets a chain of BUFx4
 buffers in front of it.
 
+At the top this balancing does not survive routing. Read on global routes
+and routed, the same tree differs by -28 to +51 ps per register group at
+SS (run 028): single clock nets extract 23% less to 46% more capacitance
+than their global routes estimate, the ring stop's gated leaves come out
+about 45 ps late and the main tree's leaves about 27 ps early. A spread of
+that kind is not mended by scaling the layers' RC, so the top's groups are
+balanced again on extracted wires in its ECO stage (``eco_top.tcl``),
+each by its own setup, hold and port-window slack.
+
 5.7 Hold repair and ECO
 -----------------------
 

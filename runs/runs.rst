@@ -54,6 +54,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 027   fac_bank  routed, GDS     +13.6       0            13,718 / 15,054   54.6%   10,583      +5.8   0        0     bd024d0
 027   fac_dram  routed, GDS     +9.0        0            20,413 / 23,423   56.2%   12,315      +3.1   0        0     98c3ab0
 027   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     bd024d0
+028   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     7e165fb
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -107,3 +108,7 @@ partition was routed again with its hook before detailed routing and is
 signed off. The top is run 026's routing with the PHY supply landings of
 its ECO stage; its timing ECO with new cells did not route clean and left
 no database.
+
+Run 028's row is from the top's whole sign-off run after its supply
+landings cut the block pins with their straps; the routing is run 026's.
+Its clock ECO on the routed top did not finish in the run (record 028).

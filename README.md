@@ -50,13 +50,13 @@ are estimates, because their Liberty views are typical only.
 | DRAM partition utilisation | 54% | 54.1% placed, 56.2% routed (outside the check's 2 points) | 027, 98c3ab0 | met at placement |
 | fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | CI at 0f57615 | met |
 | fac_top global routing | no overflow | 0 gcells over capacity (818,063 um of wire); after one round of repair and the clock retune, setup -7.6 ps on one endpoint and hold +3.3 ps (before repair -366.1 and -24.8 ps), on the partitions' global-routing views | 025, 4e0462c | met (overflow), setup 7.6 ps short |
-| fac_top, routed | GDS and a whole sign-off | routed clean (run 026's routing, with M9 supply landings laid after it); whole sign-off SIGNOFF OPEN, every failure on a pending row; built on the partitions' global-routing views, signed off on their routed views | 027, bd024d0 | met, sign-off open |
-| fac_top setup, extracted, SS | >= 0 | -83.9 ps on 87 endpoints, inside the ring stop's eject buffer, with the capture clock 81.3 ps early (run 021: -419 ps) | 027, bd024d0 | open |
-| fac_top hold, extracted, FF | >= 0 | -8.6 ps on 16 endpoints, shift paths of the forward FIFO (run 021: -102.4 ps) | 027, bd024d0 | open |
-| fac_top slew and capacitance | <= 0.32 ns | 0.739 ns, 523 pins over at SS; no pin over its capacitance limit (run 021: 1.169 ns, 947 pins, 7 over capacitance) | 027, bd024d0 | open |
-| fac_top port skew at SS | <= 46.9 ps | 82.0 ps (58.8 ps at TT), west ring registers early; clock slew 449 ps on one forward-FIFO register placed 151 um from its balance buffer | 027, bd024d0 | open |
-| fac_top DRC, LVS | clean | DRC clean in the judged rules, LVS clean (run 021: 10 markers and one short) | 027, bd024d0 | met |
-| fac_top static IR drop | <= 2.4% | 1.87% (VDD), 2.29% (VSS), VDDDLL 0.10%, with M9 landings over the PHY's supply pins and a VDD bump of the PHY's own (run 026: 6.68% and 7.01% at the PHY) | 027, bd024d0 | met |
+| fac_top, routed | GDS and a whole sign-off | routed clean (run 026's routing, with M9 supply landings and their block pins laid after it); whole sign-off SIGNOFF OPEN, every failure on a pending row; built on the partitions' global-routing views, signed off on their routed views | 028, 7e165fb | met, sign-off open |
+| fac_top setup, extracted, SS | >= 0 | -83.9 ps on 87 endpoints, inside the ring stop's eject buffer, with the capture clock 81.3 ps early (run 021: -419 ps) | 028, 7e165fb | open |
+| fac_top hold, extracted, FF | >= 0 | -8.6 ps on 16 endpoints, shift paths of the forward FIFO (run 021: -102.4 ps) | 028, 7e165fb | open |
+| fac_top slew and capacitance | <= 0.32 ns | 0.739 ns, 523 pins over at SS; no pin over its capacitance limit (run 021: 1.169 ns, 947 pins, 7 over capacitance) | 028, 7e165fb | open |
+| fac_top port skew at SS | <= 46.9 ps | 82.0 ps (58.8 ps at TT), west ring registers early; clock slew 449 ps on one forward-FIFO register placed 151 um from its balance buffer | 028, 7e165fb | open |
+| fac_top DRC, LVS | clean | DRC clean in the judged rules, LVS clean (run 021: 10 markers and one short) | 028, 7e165fb | met |
+| fac_top static IR drop | <= 2.4% | 1.87% (VDD), 2.29% (VSS), VDDDLL 0.10%, with M9 landings over the PHY's supply pins and a VDD bump of the PHY's own (run 026: 6.68% and 7.01% at the PHY) | 028, 7e165fb | met |
 | Top block-pin clock leads | partition's mean arrival, PHY 110 ps | within 15.6 ps of each lead on global routes after the retune (run 024); in run 021's routed top they were 161 to 278 ps late at SS, because the mean was read while the taps loaded the port buffer | 024, 2c28a08 | met at global routing |
 | Top channels | <= 12 um | 11.988 um widest | 021, routed | met |
 | SLVT share | <= 35% | 9.0% (bank), 9.8% (DRAM), 4.7% (top), 7.8% (die) | 026, 3dfe18b, routed databases | met |
@@ -65,7 +65,7 @@ are estimates, because their Liberty views are typical only.
 | Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops (again on run 024's netlist, with its new scan-input buffers); DRAM 4 chains, 5,774 flops; whole design 24 chains, 36,819 flops in 5,435 shifts, on their final netlists | 018, 021 and 024 | met |
 | No control output unknown after reset | none unknown | none, in six four-state runs (RTL and synthesised netlist of every level) | 018 and 019 netlists | met |
 | DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD | 027, bd024d0 | met |
-| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK FAIL: every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner (run 026 before the early models: 22.7 ps off), but the abstract's VDD pin on M9 at x 184.2 to 185.8 um still runs the die's full height where the PHY supply landing cut its strap back, 36 um of pin with no metal under it | 027, aae2fb8 | open |
+| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK PASS: pins, layers, sides and supply shapes agree with the routed top, and every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner, since the PHY supply landings cut the block pins with their straps (run 027: a VDD pin with 36 um of no metal under it) | 028, 7e165fb | met |
 | Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 21 optimistic, worst the DFI outputs' minimum (60 ps against -32.0 ps at FF) and the DFI inputs' maximum (290 ps against 344.7 ps at SS) | 027, bd024d0 | open |
 
 ## RTL freeze
@@ -166,8 +166,9 @@ are signed off: the bank (runs 024, 026 and 027) and the DRAM partition
 roots are cleared before detailed routing. The top routes clean with DRC
 and LVS clean, the DLL supply tied only to its bumps, and its static IR
 drop within its share since the M9 landings over the PHY's supply pins
-(run 027). The hand-off timing models read back within 0.01 ps on every
-judged port (run 027).
+(run 027). The hand-off check passes: the abstract matches the routed top
+and the timing models read back within 0.01 ps on every judged port
+(run 028).
 
 Open, each with its figure in the table above and its row in
 `signoff/pending`:
@@ -177,14 +178,18 @@ Open, each with its figure in the table above and its row in
   81 ps before their launching registers, and the port skew (82.0 ps at
   SS) is led by the west ring registers. One balance buffer drives a
   forward-FIFO register placed 151 um away in the west edge channel
-  (449 ps of clock slew and a pulse-width miss). A timing ECO on the routed
-  top (`TOP_ECO_REPAIR=1`) moved the early register groups to the mean on
-  extracted wires and closed setup and hold on its own estimates, but its
-  incremental route of 801 new cells stood at 14 violations with unrouted
-  nets after 40 iterations (run 027), so it is not part of the build. The
-  tree stage balances with placement parasitics; the groups far from the
-  tree's centre come out early once routed, and that is where the fix
-  belongs.
+  (449 ps of clock slew and a pulse-width miss). Read on global routes and
+  routed, the same tree differs by -28 to +51 ps per register group, with
+  single clock nets extracting 23% less to 46% more capacitance than
+  their global routes estimate (run 028), so the groups are balanced on
+  extracted wires by the ECO stage (`TOP_ECO_REPAIR=1`, not yet part of
+  the build): it delays groups by their own setup, hold and port-window
+  slack, repeats long clock wires, buffers `test_mode` at its pin and
+  repairs slew and hold, which on its own estimates closes setup (+12.2
+  ps) and hold (+6.0 ps) with 536 new cells. Its incremental route has not
+  yet ended clean: 7 violations at the die's west edge and unrouted nets in
+  its first try, and a ring stop register whose D pin loses its access
+  point in every try (run 028).
 - The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
   port, which the floorplan's port buffers skip under case analysis, and
   at wire buffers that the repair at global routing inserted.
@@ -235,10 +240,6 @@ Listed misses and weaknesses:
   leaves out the wire behind it, so with the SDC's 4 fF loads 7 to 9 scan
   outputs differ from the design by up to 17.3 ps; the check judges the
   arcs at no load, where the model is measured (run 026).
-- The PHY supply landing cuts the grid's VDD strap at x = 185 um back but
-  leaves the top's M9 block pin on that strap at its full length, so 36 um
-  of the pin has no metal under it (hand-off check, run 027). The pin must
-  be cut with the strap, and the top signed off again; neither was done.
 - The top's PHY supply bump at (183, 8) stands 19 um from the grid's VDD
   bump at (165, 12), off the 50 um pattern, as the DLL's bumps do.
 - The top's ring inputs need hold delay at FF, since their 0 ps minimum
