@@ -168,11 +168,13 @@ top-route: top-grt
 
 # The top's ECO stage lands M9 on the PHY's supply pins (phy_supply.tcl).
 # M8 and M9 carry no signal, so no wire changes. TOP_ECO_REPAIR=1 runs the
-# timing ECO as well: it moves early register groups to the mean and mends
-# slow clock and port edges (eco_top.tcl), then repairs slew and timing with
-# new cells and routes them incrementally. In run 027 that route ended with
-# 14 violations and unrouted nets after 40 iterations (2 h on eight
-# threads), so it is not part of the build.
+# timing ECO as well: it delays register groups by their own slack on
+# extracted wires and mends slow clock and port edges (eco_top.tcl), then
+# repairs slew and timing with new cells and routes them incrementally. In
+# run 027 that route ended with 14 violations and unrouted nets after 40
+# iterations (2 h on eight threads), in run 028's first try with 7 and
+# unrouted nets (1 h), and later tries were stopped, so it is not part of
+# the build.
 TOP_ECO_REPAIR           ?= 0
 TOP_ECO_ROUTE_ITERATIONS ?= 40
 TOP_ECO_SETUP_MARGIN     ?= 10

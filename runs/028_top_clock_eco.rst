@@ -158,3 +158,37 @@ It was stopped. A search for the nearest free span of a row that takes
 the cell with two free sites on each side moved the register 1.5 um west
 and four rows down on a copy (4 s), and replaces the legaliser in the
 retry; new cells are no longer padded.
+
+5. DRAM partition's utilisation
+===============================
+
+The routed DRAM partition counts 6,879.9 um2 of cells, taps and SRAMs in
+12,242.3 um2 of core (56.2%), 24 um2 above the band's upper edge: logic
+3,285.9, SRAMs 3,112.2, clock tree 169.1, placement buffers 122.9, port
+buffers 110.1, taps 47.0, hold buffers 28.4 and wire buffers 4.3 um2.
+``repair_timing -recover_power 100`` on its global-routing database, in a
+session that wrote nothing, resized about 2,000 cells for 0.1% of area
+and was stopped; it does not reach 24 um2. The hold buffers and the tree's
+growth after placement remain the cause, to be taken with derived budgets
+and a rebuild.
+
+6. Clock ECO, fifth try
+=======================
+
+The fifth try ran the committed stage (routed views, edge keep-out, no
+padding, the free-span move): 536 new cells, 1,707 nets to route. Pin
+access stopped with DRT-1231 on the same pin; the register moved to
+(185.706, 55.350) um, and the second attempt ran without the error. The
+route converged more slowly than the first try's:
+
+.. code-block:: text
+
+   iteration    0      1    2    3    4    5    6    7    8    9    10   11   12   13   14-16  17
+   violations   2,031  764  716  564  495  493  492  446  446  361  310  249  180  180  174    600
+
+It was stopped at the eighteenth iteration to land the session, with no
+database. Shorts on M3 (121) and end-of-line keep-out on M3 to M5 lead
+the markers. The first try, without the routed views' 22 extra hold
+buffers and without the keep-out, stood at 16 violations by then; which of
+the two slows the route was not measured. The ECO stays optional
+(``TOP_ECO_REPAIR=1``) and out of the build.

@@ -111,4 +111,4 @@ no database.
 
 Run 028's row is from the top's whole sign-off run after its supply
 landings cut the block pins with their straps; the routing is run 026's.
-Its clock ECO on the routed top did not finish in the run (record 028).
+Its clock ECO on the routed top did not route clean in five tries (record 028).

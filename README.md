@@ -187,9 +187,10 @@ Open, each with its figure in the table above and its row in
   slack, repeats long clock wires, buffers `test_mode` at its pin and
   repairs slew and hold, which on its own estimates closes setup (+12.2
   ps) and hold (+6.0 ps) with 536 new cells. Its incremental route has not
-  yet ended clean: 7 violations at the die's west edge and unrouted nets in
-  its first try, and a ring stop register whose D pin loses its access
-  point in every try (run 028).
+  ended clean: 7 violations at the die's west edge and unrouted nets after
+  40 iterations in its first try, 174 after 17 in its fifth, which was
+  stopped; a ring stop register whose D pin loses its access point in every
+  try is now moved to a free row span (run 028).
 - The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
   port, which the floorplan's port buffers skip under case analysis, and
   at wire buffers that the repair at global routing inserted.
