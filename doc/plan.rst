@@ -440,6 +440,17 @@ that kind is not mended by scaling the layers' RC, so the top's groups are
 balanced again on extracted wires in its ECO stage (``eco_top.tcl``),
 each by its own setup, hold and port-window slack.
 
+The ECO's incremental route must keep the guides of every net. The router
+keeps wires only on the nets that have guides: with the guides of the
+routed nets cleared, so that only the new nets were routed, it ended run
+029 with no marker but left 41,386 of 43,098 nets without wires, and its
+wire length while routing (56,289 um against 728,359 um with every guide)
+shows that it never saw the old wires. With every guide kept it lays the
+whole block again from the guides (40,743 markers after the first
+iteration in run 029, 37,679 in the route stage of run 026), at about the
+cost of the route stage (2 h on eight threads in run 026). The new cells
+and their nets are in ``flow/scripts/eco_route.tcl``.
+
 5.7 Hold repair and ECO
 -----------------------
 

@@ -19,6 +19,13 @@ FLOW_CORES  ?= 4
 # Threads from the clock tree on, where detailed routing takes most of the
 # time. Both counts are part of each stage's stamp, so a run repeats at them.
 ROUTE_CORES ?= 8
+# Each partition keeps the counts that its stamps were made with (the bank
+# four and four, the DRAM partition eight and eight), whatever the top uses,
+# so that a build from a clean clone repeats the recorded runs.
+bank_FLOW_CORES  ?= 4
+bank_ROUTE_CORES ?= 4
+dram_FLOW_CORES  ?= 8
+dram_ROUTE_CORES ?= 8
 FLOW_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 GATE_BREAK  ?=
 CHECK_BREAK ?=
@@ -108,10 +115,10 @@ $(1)_CTS_INPUTS       = $(FLOW_ROOT)/flow/backend.mk $(FLOW_ROOT)/flow/$(2)/back
                         $$(addprefix $(FLOW_ROOT)/flow/scripts/,$(CTS_HOOKS))
 $(1)_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(2)/config.mk \
-               WORK_HOME=$$($(1)_WORK) NUM_CORES=$(FLOW_CORES) \
+               WORK_HOME=$$($(1)_WORK) NUM_CORES=$$($(1)_FLOW_CORES) \
                "DONT_USE_CELLS=$(FLOW_DONT_USE)" \
                "VERILOG_FILES=$$(abspath $$($(3)))" SDC_FILE=$$(abspath $$($(4)))
-$(1)_BACKEND = $$(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(ROUTE_CORES),$$(subst /$(2)/config.mk,/$(2)/backend.mk,$$($(1)_ORFS)))
+$(1)_BACKEND = $$(subst NUM_CORES=$$($(1)_FLOW_CORES),NUM_CORES=$$($(1)_ROUTE_CORES),$$(subst /$(2)/config.mk,/$(2)/backend.mk,$$($(1)_ORFS)))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-gate $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final
 .PHONY: $(1)-views $(1)-check $(1)-image $(1)-clean
@@ -154,7 +161,7 @@ $(1)-route: $(1)-grt
 # Timing ECO on extracted wires, from 5_3_fillcell.odb into 5_route.odb,
 # which the final report and GDS read (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
 $(1)-eco: $(1)-route
-	$$(call run_stage,$$($(1)_WORK),5_eco,5_route,$(FLOW_ROOT)/flow/scripts/eco.tcl,$$($(1)_BACKEND) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_ONLY=$(ECO_VT_ONLY))
+	$$(call run_stage,$$($(1)_WORK),5_eco,5_route,$(FLOW_ROOT)/flow/scripts/eco.tcl$(if $(filter 0,$(ECO_VT_ONLY)), $(FLOW_ROOT)/flow/scripts/eco_route.tcl),$$($(1)_BACKEND) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_ONLY=$(ECO_VT_ONLY))
 	@grep -E "^ECO:" $$($(1)_WORK)/logs/asap7/$(2)/base/5_4_eco.log || true
 
 $(1)-final: $(1)-eco

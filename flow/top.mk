@@ -18,7 +18,7 @@ include $(TOP_MK_DIR)/flow.mk
 endif
 
 TOP_CHECK_BREAK     ?=
-TOP_PARTITION_VIEWS ?= routed
+TOP_PARTITION_VIEWS ?= grt
 
 TOP_FLOW     = $(FLOW_ROOT)/flow/fac_top
 TOP_WORK     = $(FLOW_ROOT)/build/flow/fac_top
@@ -66,8 +66,10 @@ TOP_CTS_HOOKS       = $(FLOW_ROOT)/flow/backend.mk $(TOP_FLOW)/backend.mk \
 # and pin windows. With TOP_PARTITION_VIEWS=grt, views.tcl writes the slow and
 # fast views from the partition's global-routing database with wires estimated
 # from placement, so that the top can be built while the partitions route;
-# sign-off still reads the routed views. That mode does not call the
-# partitions' own stages.
+# sign-off still reads the routed views. That mode, the default and the one
+# the recorded top builds used, takes each partition through its global
+# routing first and writes the views on the top's thread count; the top's
+# timing ECO then waits for the partitions' routed views.
 # $(1) level, $(2) source folder of its RTL, $(3) target prefix, $(4) SDC
 # variable
 define top_view_rule
@@ -82,10 +84,10 @@ top-abstract-$(1): $(3)-views
 	cp $$($(1)_VIEWS)/$(1)_fast.lib $(TOP_ABSTRACT)/$(1)_fast.lib
 	cp $$($(1)_VIEWS)/$(1)_slow.clock $(TOP_ABSTRACT)/$(1).clock
 else ifeq ($(TOP_PARTITION_VIEWS),grt)
-top-abstract-$(1):
+top-abstract-$(1): $(3)-grt
 	@test -f $$($(1)_VIEWS)/5_1_grt.odb || { echo "top: $(1) has no global-routing database"; exit 1; }
-	$$(call run_stage,$(TOP_WORK),view_$(1)_slow,,$$($(1)_VIEWS)/5_1_grt.odb $$($(3)_VIEW_INPUTS),$$($(3)_BACKEND) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=view_grt_slow VIEW_CORNER=slow VIEW_SDC=$$(abspath $$($(4))) VIEW_ODB=$$($(1)_VIEWS)/5_1_grt.odb VIEW_DIR=$(TOP_ABSTRACT)/grt)
-	$$(call run_stage,$(TOP_WORK),view_$(1)_fast,,$$($(1)_VIEWS)/5_1_grt.odb $$($(3)_VIEW_INPUTS),$$($(3)_BACKEND) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=view_grt_fast VIEW_CORNER=fast VIEW_SDC=$$(abspath $$($(4))) VIEW_ODB=$$($(1)_VIEWS)/5_1_grt.odb VIEW_DIR=$(TOP_ABSTRACT)/grt)
+	$$(call run_stage,$(TOP_WORK),view_$(1)_slow,,$$($(1)_VIEWS)/5_1_grt.odb $$($(3)_VIEW_INPUTS),$$(subst NUM_CORES=$$($(3)_ROUTE_CORES),NUM_CORES=$(ROUTE_CORES),$$($(3)_BACKEND)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=view_grt_slow VIEW_CORNER=slow VIEW_SDC=$$(abspath $$($(4))) VIEW_ODB=$$($(1)_VIEWS)/5_1_grt.odb VIEW_DIR=$(TOP_ABSTRACT)/grt)
+	$$(call run_stage,$(TOP_WORK),view_$(1)_fast,,$$($(1)_VIEWS)/5_1_grt.odb $$($(3)_VIEW_INPUTS),$$(subst NUM_CORES=$$($(3)_ROUTE_CORES),NUM_CORES=$(ROUTE_CORES),$$($(3)_BACKEND)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=view_grt_fast VIEW_CORNER=fast VIEW_SDC=$$(abspath $$($(4))) VIEW_ODB=$$($(1)_VIEWS)/5_1_grt.odb VIEW_DIR=$(TOP_ABSTRACT)/grt)
 	cp $(TOP_ABSTRACT)/grt/$(1).lef $(TOP_ABSTRACT)/$(1).lef
 	cp $(TOP_ABSTRACT)/grt/$(1)_slow.lib $(TOP_ABSTRACT)/$(1).lib
 	cp $(TOP_ABSTRACT)/grt/$(1)_fast.lib $(TOP_ABSTRACT)/$(1)_fast.lib
@@ -170,11 +172,13 @@ top-route: top-grt
 # M8 and M9 carry no signal, so no wire changes. TOP_ECO_REPAIR=1 runs the
 # timing ECO as well: it delays register groups by their own slack on
 # extracted wires and mends slow clock and port edges (eco_top.tcl), then
-# repairs slew and timing with new cells and routes them incrementally. In
-# run 027 that route ended with 14 violations and unrouted nets after 40
-# iterations (2 h on eight threads), in run 028's first try with 7 and
-# unrouted nets (1 h), and later tries were stopped, so it is not part of
-# the build.
+# repairs slew and timing with new cells and routes them incrementally. Up
+# to run 029 that route cleared the guides of the routed nets, and the
+# router then routed the new nets blind to the old wires and left the old
+# nets without wires: run 029 ended with no marker and 41,386 nets
+# unrouted. The route now keeps every guide and lays the whole block again
+# (eco_route.tcl), which no run has taken to its end yet, so the ECO is not
+# part of the build.
 TOP_ECO_REPAIR           ?= 0
 TOP_ECO_ROUTE_ITERATIONS ?= 40
 TOP_ECO_SETUP_MARGIN     ?= 10
@@ -195,8 +199,8 @@ TOP_ECO_HOOKS  = PHY_SUPPLY=$(TOP_FLOW)/phy_supply.csv \
                  "SLOW_MACRO_LIBS=$(TOP_ECO_SLOW_VIEWS)" "FAST_MACRO_LIBS=$(TOP_ECO_FAST_VIEWS)" \
                  ECO_EDGE_KEEPOUT=2
 ifeq ($(TOP_ECO_REPAIR),1)
-top-eco: top-route
-	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(FLOW_ROOT)/flow/scripts/eco.tcl $(TOP_ECO_SUPPLY) $(addprefix $(TOP_FLOW)/,eco_top.tcl grt_layers.tcl route_layers.tcl) $(TOP_ECO_SLOW_VIEWS) $(TOP_ECO_FAST_VIEWS),$(TOP_BACKEND) $(TOP_ECO_HOOKS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_VT_ONLY=0 ECO_SKIP_VT=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS))
+top-eco: top-route bank-views dram-views
+	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_route.tcl) $(TOP_ECO_SUPPLY) $(addprefix $(TOP_FLOW)/,eco_top.tcl grt_layers.tcl route_layers.tcl) $(TOP_ECO_SLOW_VIEWS) $(TOP_ECO_FAST_VIEWS),$(TOP_BACKEND) $(TOP_ECO_HOOKS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_VT_ONLY=0 ECO_SKIP_VT=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS))
 	@grep -E "^ECO:" $(TOP_WORK)/logs/asap7/fac_top/base/5_4_eco.log || true
 else
 top-eco: top-route

@@ -55,6 +55,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 027   fac_dram  routed, GDS     +9.0        0            20,413 / 23,423   56.2%   12,315      +3.1   0        0     98c3ab0
 027   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     bd024d0
 028   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     7e165fb
+029   fac_top   ECO route       \-          \-           34,675 / \-       \-      \-          \-     \-       0     0aafa0a
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -112,3 +113,8 @@ no database.
 Run 028's row is from the top's whole sign-off run after its supply
 landings cut the block pins with their straps; the routing is run 026's.
 Its clock ECO on the routed top did not route clean in five tries (record 028).
+
+Run 029's row is the top's ECO stage as committed at 0aafa0a: its route
+ended with no marker, but with 41,386 of 43,098 nets left without wires,
+since the stage had cleared the guides of the routed nets (record 029). No
+database was kept as a result and nothing was signed off.

@@ -126,7 +126,7 @@ Other targets:
 | `make bank-place`, `dram-place`, `top-place` | a level through detailed placement, each stage redone only when its inputs change |
 | `make bank-final`, `dram-final`, `top-final` | a level on to its clock tree, routing, fill, final report and GDS (stages `-cts`, `-grt`, `-route`, `-eco`, `-final`); a partition's ECO fits Vt only, the top's lands M9 on the PHY's supply pins, moves early register groups to the mean clock arrival and repairs with new cells and an incremental route |
 | `make bank-views`, `dram-views` | a routed partition's Liberty view for SS, TT and FF, one session each, its abstract LEF and its mean clock arrival |
-| `make TOP_PARTITION_VIEWS=grt top-final` | the top on views written from the partitions' global-routing databases, so that it builds while they route; sign-off reads the routed views |
+| `make top-final` | by default (`TOP_PARTITION_VIEWS=grt`) the top on views written from the partitions' global-routing databases, each partition built that far first; sign-off reads the routed views, and the top's timing ECO (`TOP_ECO_REPAIR=1`) waits for them |
 | `make TOP_GRT_REPAIR_ROUNDS=3 top-final` | the top with three rounds of repair at global routing (one by default since run 025; none in runs 020, 021 and 024) |
 | `make signoff` | every level to GDS, `signoff run` on each level (`signoff-LEVEL` alone), then the project's own checks |
 | `make flat-timing` | flat timing of the whole design from each level's sign-off run (netlist, SS and FF SPEF, each partition's by instance path), both modes at SS and FF |
@@ -142,9 +142,12 @@ Other targets:
 | `make dll-supply` | VDDDLL traced in the routed top and its LVS netlist to its bumps and the PHY only |
 | `make handoff`, `handoff-check` | the hand-off views of the top in `build/handoff/` with their manifest, and their read-back against the routed top |
 
-Stages up to placement run on `FLOW_CORES` (4) threads and the later ones on
-`ROUTE_CORES` (8); both counts are part of each stage's stamp, so a stage
-repeats exactly at the same count.
+The top's stages up to placement run on `FLOW_CORES` (4) threads and the
+later ones on `ROUTE_CORES` (8); the bank's on `bank_FLOW_CORES` and
+`bank_ROUTE_CORES` (4 and 4) and the DRAM partition's on `dram_FLOW_CORES`
+and `dram_ROUTE_CORES` (8 and 8), the counts of their recorded runs. Each
+count is part of each stage's stamp, so a stage repeats exactly at the same
+count.
 
 Each own check has a variable that feeds it a bad input (`FLAT_TIMING_BREAK`,
 `PHYSICAL_BREAK`, `FLAT_IR_BREAK`, `SCAN_FLUSH_BREAK`, `RESET_X_BREAK`,
@@ -187,10 +190,14 @@ Open, each with its figure in the table above and its row in
   slack, repeats long clock wires, buffers `test_mode` at its pin and
   repairs slew and hold, which on its own estimates closes setup (+12.2
   ps) and hold (+6.0 ps) with 536 new cells. Its incremental route has not
-  ended clean: 7 violations at the die's west edge and unrouted nets after
-  40 iterations in its first try, 174 after 17 in its fifth, which was
-  stopped; a ring stop register whose D pin loses its access point in every
-  try is now moved to a free row span (run 028).
+  given a routed database yet. In run 029 it ended with no marker after
+  34 iterations, but with 41,386 of 43,098 nets without wires: the stage
+  cleared the guides of the routed nets, and the router then left wires
+  only on the nets that had guides and did not see the old wires while it
+  routed. This was also the cause of the unrouted nets of runs 027 and
+  028. The stage now keeps every guide, so that the router lays the whole
+  block again as the route stage does (about 2 h on eight threads); that
+  route has not been run to its end.
 - The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
   port, which the floorplan's port buffers skip under case analysis, and
   at wire buffers that the repair at global routing inserted.
@@ -202,9 +209,10 @@ Open, each with its figure in the table above and its row in
   measures, the worst the DFI outputs' minimum and inputs' maximum.
 - The DRAM partition's routed utilisation, 56.2%, outside the physical
   check's band of 54% plus or minus two points.
-- The top was built on the partitions' global-routing views
-  (`TOP_PARTITION_VIEWS=grt`); a build with the default routed views starts
-  the top again from synthesis, which no run has done since run 021.
+- The top is built on the partitions' global-routing views, now the
+  default (`TOP_PARTITION_VIEWS=grt`); a build on their routed views
+  (`TOP_PARTITION_VIEWS=routed`) starts the top again from synthesis, which
+  no run has done since run 021.
 
 Listed misses and weaknesses:
 
