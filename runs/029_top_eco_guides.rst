@@ -97,4 +97,12 @@ clone without settings now repeats the recorded runs.
 5. Partition sign-off on the rewritten GDS
 ==========================================
 
-SIGNOFF_RESULTS
+``signoff run signoff/fac_bank.toml -j 6`` and ``signoff run
+signoff/fac_dram.toml -j 6``, side by side (9 min 33 s and 11 min 54 s):
+
+.. code-block:: text
+
+   SIGNOFF PASS fac_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fac_dram: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run 027's figures stand for both; the runs were not recorded again.
