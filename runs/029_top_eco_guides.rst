@@ -68,7 +68,20 @@ the router then lays the whole block again, as the route stage does
 (37,679 markers after its first iteration in run 026, clean after eight
 iterations in 2 h 2 min on eight threads). The partitions' Vt-only ECO
 stage never reaches that file and reads it only where ``ECO_VT_ONLY=0``.
-That route has not been run to its end; the ECO stays out of the build.
+A trial of the split stage in a copy of the work folder (eight threads)
+repeated the repair (536 cells, 1,707 nets, the same register move) and
+laid the block again; it was stopped for landing in its fifth iteration,
+with no database:
+
+.. code-block:: text
+
+   iteration    0       1      2      3
+   violations   40,743  9,724  8,186  2,252
+   minutes      27.8    22.1   15.2   not read
+
+The route stage of run 026 stood at 37,679, 7,872, 6,476 and 488 after
+the same iterations. The ECO stays out of the build until that route ends
+clean.
 
 A stage that routed again only the nets named by markers was written and
 dropped before it ran on an ECO result: it cleared guides the same way.
