@@ -12,6 +12,8 @@
 #   BUDGETS_BREAK=spef     leaves the FF parasitics out
 #   BUDGETS_BREAK=report   leaves sign-off's func SS timing out
 #   BUDGETS_BREAK=clock    gives the bank's fast insertion delay an unreadable line
+#   BUDGETS_BREAK=view     copies the bank's fast view as its slow one, which
+#                          the top's sign-off run did not read
 #
 # make budgets-check times the flat design as make flat-timing does, in both
 # modes at SS and FF, and holds every budget in constraints/budgets to the
@@ -43,7 +45,7 @@ BUDGETS_CHECK_BREAK         ?=
 .PHONY: budgets budgets-inputs budgets-check
 
 budgets-inputs:
-	@$(FLOW_ROOT)/scripts/budgets/snapshot.sh $(BUDGETS_INPUTS)
+	@BUDGETS_BREAK=$(BUDGETS_BREAK) $(FLOW_ROOT)/scripts/budgets/snapshot.sh $(BUDGETS_INPUTS)
 
 budgets:
 	@FLOW_HOME=$(FLOW_HOME) BUDGETS_THREADS=$(BUDGETS_THREADS) BUDGETS_MARGIN=$(BUDGETS_MARGIN) \

@@ -45,12 +45,13 @@ case $break_input in
   "") ;;
   spef)   spef_FF=$inputs/signoff/missing.spef ;;
   report) report_break=func/SS ;;
+  view)   ;;  # snapshot.sh's, which stops before this
   clock)
     mkdir -p "$out/break"
     cp "$bank_fast.lib" "$out/break/fac_bank_fast.lib"
     echo "$(cat "$bank_fast.clock") ps" > "$out/break/fac_bank_fast.clock"
     bank_fast=$out/break/fac_bank_fast ;;
-  *) fail "unknown BUDGETS_BREAK=$break_input, expected spef, report or clock" ;;
+  *) fail "unknown BUDGETS_BREAK=$break_input, expected spef, report, clock or view" ;;
 esac
 
 missing=0

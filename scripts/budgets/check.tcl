@@ -269,6 +269,9 @@ if { [llength $lifted_rows] > 0 } {
       }
     }
   }
+  # As in measure.tcl: without a full update, pin properties can keep the
+  # constant's missing arrival.
+  sta::find_timing -full_update
   foreach row $lifted_rows {
     lappend results [list {*}$row 1 {*}[measure_row {*}$row]]
   }

@@ -410,6 +410,10 @@ set worst_hold  [worst_slack -min]
 # its figure is read with the top's case analysis on it removed.
 if {[llength $lifted_rows]} {
   unset_case_analysis [get_ports scan_en]
+  # Pin properties read straight after the change can keep the constant's
+  # missing arrival: u_bank0/scan_en read -INF while a path to it was
+  # reported. A full update first gives every pin its arrival.
+  sta::find_timing -full_update
   foreach row $lifted_rows {
     set result [measure_row $row]
     report_row $result

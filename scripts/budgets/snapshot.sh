@@ -23,6 +23,15 @@ copy() {
   cp -p "$1" "$out/$2/" || fail "cannot copy $1"
 }
 
+# The SHA-256 of one input in the sign-off run's report, or a failure.
+signoff_input() {
+  python3 -c 'import json, sys
+inputs = json.load(open(sys.argv[1])).get("inputs", {})
+if sys.argv[2] not in inputs:
+    sys.exit(1)
+print(inputs[sys.argv[2]])' "$signoff/report.json" "$1"
+}
+
 rm -rf "$out"
 
 # Routed top and its sign-off run
@@ -49,12 +58,22 @@ for level in fac_bank fac_dram; do
     copy "$build/flow/$level/results/asap7/$level/base/${level}_$corner.lib" "$short"
     copy "$build/flow/$level/results/asap7/$level/base/${level}_$corner.clock" "$short"
   done
+  # BUDGETS_BREAK=view puts the bank's fast view in place of its slow one.
+  if [ "${BUDGETS_BREAK:-}" = view ] && [ $level = fac_bank ]; then
+    cp "$out/$short/${level}_fast.lib" "$out/$short/${level}_slow.lib"
+  fi
 
-  # The top must have been built on these views.
-  cmp -s "$out/$short/${level}_slow.lib" "$build/flow/fac_top/abstract/$level.lib" &&
-  cmp -s "$out/$short/${level}_fast.lib" "$build/flow/fac_top/abstract/${level}_fast.lib" &&
-  cmp -s "$out/$short/${level}_slow.clock" "$build/flow/fac_top/abstract/$level.clock" ||
-    fail "the $level views differ from those that the top was built on (build/flow/fac_top/abstract)"
+  # The views must be those that the top's sign-off run read, as its report
+  # records them. Up to the top's ECO the top is placed and routed on its
+  # partitions' global-routing views, while its ECO and sign-off read the
+  # routed ones, so the top's own copies are no reference.
+  for corner in slow fast; do
+    view=build/flow/$level/results/asap7/$level/base/${level}_$corner.lib
+    recorded=$(signoff_input "$view") || fail "the sign-off run in $signoff records no $view"
+    actual=$(sha256sum "$out/$short/${level}_$corner.lib" | cut -d' ' -f1)
+    [ "$recorded" = "$actual" ] ||
+      fail "$view differs from the view that the sign-off run in $signoff read"
+  done
 done
 
 # PHY
