@@ -231,7 +231,7 @@ clock arrival.
 The budgets are derived from the routed top by ``make budgets``, which writes
 ``constraints/budgets/LEVEL.MODE.sdc`` for the partition SDCs to source. It
 reads the top's database, its sign-off parasitics and the partition views that
-the top was built on, one corner a session, and stops unless each session's
+the top's sign-off run read (by the hashes in its report), one corner a session, and stops unless each session's
 worst slack and mean clock arrival agree with sign-off's within 0.5 ps.
 Maximum figures are read at SS and minimum ones at FF. An input's figure is
 its latest or earliest data arrival at the partition pin less the top
@@ -333,6 +333,22 @@ never repairs its setup. A negative minimum output delay asks the partition to
 hold its output for that time plus 8 ps after the mean edge at FF, which the
 DRAM partition's present view misses on its status outputs by about 8 ps
 (an estimate from the view).
+
+The budgets check (``make budgets-check``) counts each port from the
+partition's own registers in the flat run instead, so the two agree only
+where the top delivers each partition's clock at the mean less its lead.
+On run 028's routed top it does not: at SS the partitions' pins plus their
+leads come 43 to 74 ps before the top's mean of 559.3 ps, at FF 35 to 59
+ps before 343.4 ps (run 031). The tree stage tunes the pins on global
+routes and against the global-routing views, whose leads read 9 to 16 ps
+over the routed views', and the extracted wires move the pins again. The
+budgets check's DFI output minimum of -32.0 ps against the derived 55 ps is
+that offset. The top's ECO stage therefore moves each block pin to the
+mean less its routed view's lead on extracted wires (section 5.5), and the
+budgets are derived from the top after that stage. A bank built on budgets
+derived from run 028's top, before its ECO, got an eject input minimum of
+-35 ps and kept hold misses of -7.1 ps at FF on 82 eject registers after
+680 hold buffers (run 031); those budgets were not taken.
 
 5.2 Ring ports
 --------------
@@ -449,7 +465,18 @@ shows that it never saw the old wires. With every guide kept it lays the
 whole block again from the guides (40,743 markers after the first
 iteration in run 029, 37,679 in the route stage of run 026), at about the
 cost of the route stage (2 h on eight threads in run 026). The new cells
-and their nets are in ``flow/scripts/eco_route.tcl``.
+and their nets are in ``flow/scripts/eco_route.tcl``. Laid again with the
+ECO's 536 cells, the route stalled (1,629 markers after eleven
+iterations, run 030): 1,625 of them lie in 7 x 14 um at the west ring
+inputs, where the ring inputs' hold chains (574 BUFx2 in 8 x 18 um) meet
+nine clock stages of the west ring's port groups. The ECO's new cells have
+to stay out of that corner before the next full route.
+
+The same stage moves each hardened block's clock pin to the registers'
+mean less the lead of the block's routed view, with BUFx4 stages ahead of
+its tap, since the partitions' budgets count from that mean (section 5.1).
+On run 028's top it took the partition pins from 61 to 83 ps early to
+within 11 ps with 14 stages, on the stage's own extraction (run 031).
 
 5.7 Hold repair and ECO
 -----------------------

@@ -179,6 +179,9 @@ top-route: top-grt
 # unrouted. The route now keeps every guide and lays the whole block again
 # (eco_route.tcl), which no run has taken to its end yet, so the ECO is not
 # part of the build.
+# The ECO also moves each block's clock pin to the registers' mean less
+# the lead of the block's routed view, since the partitions' port budgets
+# count from the top's mean (eco_top.tcl).
 TOP_ECO_REPAIR           ?= 0
 TOP_ECO_ROUTE_ITERATIONS ?= 40
 TOP_ECO_SETUP_MARGIN     ?= 10
@@ -191,7 +194,13 @@ TOP_ECO_SLOW_VIEWS = $(foreach level,fac_bank fac_dram,$(FLOW_ROOT)/build/flow/$
                      $(FLOW_ROOT)/macros/dram_phy/dram_phy_ss.lib
 TOP_ECO_FAST_VIEWS = $(foreach level,fac_bank fac_dram,$(FLOW_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/$(level)_fast.lib) \
                      $(FLOW_ROOT)/macros/dram_phy/dram_phy_ff.lib
+# Each block's lead, its routed view's registers' mean arrival at SS, or
+# the PHY's 110 ps, read when the stage runs, after the views are written.
+TOP_ECO_LEAD_FILES = $(foreach level,fac_bank fac_dram,$(FLOW_ROOT)/build/flow/$(level)/results/asap7/$(level)/base/$(level)_slow.clock)
+TOP_ECO_LEADS      = fac_bank $(shell cat $(word 1,$(TOP_ECO_LEAD_FILES)) 2>/dev/null) \
+                     fac_dram $(shell cat $(word 2,$(TOP_ECO_LEAD_FILES)) 2>/dev/null) dram_phy 110
 TOP_ECO_HOOKS  = PHY_SUPPLY=$(TOP_FLOW)/phy_supply.csv \
+                 "ECO_BLOCK_LEADS=$(TOP_ECO_LEADS)" \
                  PRE_ECO_GLOBAL_ROUTE_TCL=$(TOP_FLOW)/grt_layers.tcl \
                  PRE_ECO_REPAIR_TCL=$(TOP_FLOW)/eco_top.tcl \
                  PRE_ECO_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl \
@@ -200,7 +209,7 @@ TOP_ECO_HOOKS  = PHY_SUPPLY=$(TOP_FLOW)/phy_supply.csv \
                  ECO_EDGE_KEEPOUT=2
 ifeq ($(TOP_ECO_REPAIR),1)
 top-eco: top-route bank-views dram-views
-	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_route.tcl) $(TOP_ECO_SUPPLY) $(addprefix $(TOP_FLOW)/,eco_top.tcl grt_layers.tcl route_layers.tcl) $(TOP_ECO_SLOW_VIEWS) $(TOP_ECO_FAST_VIEWS),$(TOP_BACKEND) $(TOP_ECO_HOOKS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_VT_ONLY=0 ECO_SKIP_VT=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS))
+	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_route.tcl) $(TOP_ECO_SUPPLY) $(addprefix $(TOP_FLOW)/,eco_top.tcl grt_layers.tcl route_layers.tcl) $(TOP_ECO_SLOW_VIEWS) $(TOP_ECO_FAST_VIEWS) $(TOP_ECO_LEAD_FILES),$(TOP_BACKEND) $(TOP_ECO_HOOKS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_VT_ONLY=0 ECO_SKIP_VT=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS))
 	@grep -E "^ECO:" $(TOP_WORK)/logs/asap7/fac_top/base/5_4_eco.log || true
 else
 top-eco: top-route

@@ -56,6 +56,8 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 027   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     bd024d0
 028   fac_top   routed, GDS     -83.9       -2,886       34,675 / 40,476   \-      86,019      -8.6   0        0     7e165fb
 029   fac_top   ECO route       \-          \-           34,675 / \-       \-      \-          \-     \-       0     0aafa0a
+030   fac_top   ECO route, stop \-          \-           34,675 / \-       \-      \-          \-     \-       1,629 a157cbd
+031   fac_bank  routed, trial   -7.2        -53.2        13,718 / \-       \-      10,583      -7.1   0        0     a157cbd
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -118,3 +120,14 @@ Run 029's row is the top's ECO stage as committed at 0aafa0a: its route
 ended with no marker, but with 41,386 of 43,098 nets left without wires,
 since the stage had cleared the guides of the routed nets (record 029). No
 database was kept as a result and nothing was signed off.
+
+Run 030's row is the top's ECO with the route that keeps every guide,
+stopped in its twelfth iteration: 1,629 markers after eleven iterations,
+1,625 of them in 7 x 14 um at the west ring inputs (record 030). No
+database was kept and nothing was signed off.
+
+Run 031's row is a bank built on budgets derived from run 028's top, in a
+copy of the work folder; its setup figure is the ECO stage's estimate
+before the Vt fit and its hold a session of its own at FF on the routed
+database. It was not signed off, and its budgets were not committed
+(record 031).

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco_top.tcl : clock groups, slow clock wires and port drivers on extracted wires
+# eco_top.tcl : clock groups, block clock pins, slow clock wires and port drivers
 # ------------------------------------------------------------------------------
 
 # The tree stage balances the register groups of clk with placement and
@@ -14,8 +14,10 @@
 # inputs miss setup, or which is a port group before the window, gets BUFx4
 # stages in front of its registers, one a round, while the hold slack of
 # its data inputs at FF and the setup slack of its outputs leave room for
-# the stage. Registers on a long clock wire get a driver beside them, and
-# the input ports whose loads see a slow edge a buffer at the pin. Runs in
+# the stage. Registers on a long clock wire get a driver beside them, each
+# hardened block's clock pin that comes early against the registers' mean
+# less the block's lead gets stages in front of its tap, and the input
+# ports whose loads see a slow edge a buffer at the pin. Runs in
 # eco.tcl with the extracted parasitics loaded: the nets that it creates
 # have none until the next extraction, so each round reads a few ps short.
 
@@ -270,6 +272,92 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 dict for {driver reason} $held {
   puts "ECO: clock group $driver left, $reason"
 }
+
+# ------------------------------------------------------------------------------
+# Block clock pins
+# ------------------------------------------------------------------------------
+
+# The tree stage taps each hardened block's clock pin at the registers'
+# mean less the block's lead, on global routes and on the blocks'
+# global-routing views, whose leads read 9 to 16 ps over the routed views'.
+# On the routed top of run 028 the partitions' registers, at their clock
+# pin plus the lead, came 35 to 70 ps before the top's registers at SS and
+# FF. The partitions' port budgets count from the top's mean (make budgets),
+# so each early block pin gets BUFx4 stages in front of its tap, one a
+# round, until it lies within eco_block_tolerance of the mean less its
+# routed view's lead (ECO_BLOCK_LEADS, on this session's extraction, as the
+# views are). The stages go beside the tap. A late pin is reported and left.
+set eco_block_tolerance 12.0
+set block_leads [dict create]
+foreach {master lead} $::env(ECO_BLOCK_LEADS) {
+  if { ![string is double -strict $lead] } {
+    error "ECO_BLOCK_LEADS '$::env(ECO_BLOCK_LEADS)': no lead for $master"
+  }
+  dict set block_leads $master $lead
+}
+foreach master {fac_bank fac_dram dram_phy} {
+  if { ![dict exists $block_leads $master] } {
+    error "ECO_BLOCK_LEADS '$::env(ECO_BLOCK_LEADS)': no lead for $master"
+  }
+}
+proc block_taps { block leads } {
+  set taps {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![[$inst getMaster] isBlock] || ![dict exists $leads $master] } {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set tap ""
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } { set tap [$other getInst] }
+    }
+    lappend taps [list [$inst getName]/clk $tap [dict get $leads $master]]
+  }
+  return $taps
+}
+set block_stages 0
+set block_step [dict create]
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set moved {}
+  foreach entry [block_taps $block $block_leads] {
+    lassign $entry pin tap lead
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set offset  [expr { $arrival - ($target - $lead) }]
+    set step    [expr { [dict exists $block_step $pin] ? [dict get $block_step $pin] : 24.0 }]
+    if { $round == 0 } {
+      puts [format "ECO: block pin %s %.1f ps from the mean less its lead %.1f ps" $pin $offset $lead]
+    }
+    if { $offset >= -$eco_block_tolerance || -$offset < $step / 2.0 } {
+      continue
+    }
+    set input [$tap findITerm A]
+    lassign [$tap getLocation] x y
+    insert_buffer -buffer_cell $delay_cell -net [[$input getNet] getName] \
+      -load_pins [get_pins [$tap getName]/A] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_block_clock_$block_stages -net_name eco_block_clock_${block_stages}_net
+    incr block_stages
+    lappend moved [list $pin $arrival]
+  }
+  if { ![llength $moved] } {
+    break
+  }
+  foreach item $moved {
+    lassign $item pin before
+    set gained [expr { [get_property [get_pins $pin] arrival_max_rise] - $before }]
+    if { $gained > 1.0 } {
+      dict set block_step $pin $gained
+    }
+  }
+}
+foreach entry [block_taps $block $block_leads] {
+  lassign $entry pin tap lead
+  set offset [expr { [get_property [get_pins $pin] arrival_max_rise] - ($target - $lead) }]
+  set state [expr { $offset > $eco_block_tolerance ? "late, left" : ($offset < -$eco_block_tolerance ? "early, left" : "in place") }]
+  puts [format "ECO: block pin %s now %.1f ps from the mean less its lead (%s)" $pin $offset $state]
+}
+puts "ECO: block clock pins took $block_stages stages"
 
 # ------------------------------------------------------------------------------
 # Port drivers

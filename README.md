@@ -66,7 +66,7 @@ are estimates, because their Liberty views are typical only.
 | No control output unknown after reset | none unknown | none, in six four-state runs (RTL and synthesised netlist of every level) | 018 and 019 netlists | met |
 | DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD | 027, bd024d0 | met |
 | Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK PASS: pins, layers, sides and supply shapes agree with the routed top, and every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner, since the PHY supply landings cut the block pins with their straps (run 027: a VDD pin with 36 um of no metal under it) | 028, 7e165fb | met |
-| Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 21 optimistic, worst the DFI outputs' minimum (60 ps against -32.0 ps at FF) and the DFI inputs' maximum (290 ps against 344.7 ps at SS) | 027, bd024d0 | open |
+| Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 21 optimistic, worst the DFI outputs' minimum (60 ps against -32.0 ps at FF) and the DFI inputs' maximum (290 ps against 344.7 ps at SS); the partitions' clock pins plus leads come 35 to 74 ps before the top's mean (run 031) | 027, bd024d0; 031, a157cbd | open |
 
 ## RTL freeze
 
@@ -196,8 +196,12 @@ Open, each with its figure in the table above and its row in
   only on the nets that had guides and did not see the old wires while it
   routed. This was also the cause of the unrouted nets of runs 027 and
   028. The stage now keeps every guide, so that the router lays the whole
-  block again as the route stage does (about 2 h on eight threads); that
-  route has not been run to its end.
+  block again as the route stage does. Run to its twelfth iteration in
+  run 030 (161 minutes on eight threads), that route stalled at 1,629
+  markers, 1,625 of them in 7 x 14 um at the west ring inputs, where the
+  inputs' hold chains (574 BUFx2) meet nine of the ECO's clock stages. It
+  was stopped and left no database; the ECO's new cells must stay out of
+  that corner before the next full route.
 - The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
   port, which the floorplan's port buffers skip under case analysis, and
   at wire buffers that the repair at global routing inserted.
@@ -206,7 +210,16 @@ Open, each with its figure in the table above and its row in
   PHY. The flat run now counts the top's port delays from the top's own
   registers and times the registers behind clock gates in shift mode.
 - The budgets check: 21 partition budgets are looser than the flat run
-  measures, the worst the DFI outputs' minimum and inputs' maximum.
+  measures, the worst the DFI outputs' minimum and inputs' maximum. The
+  derivation counts from the top's mean and the check from each
+  partition's own registers, and on run 028's top the partitions' clock
+  pins plus their leads come 35 to 74 ps before that mean (run 031). The
+  top's ECO now moves each block pin to the mean less its routed lead
+  (61 to 83 ps early to within 11 ps on run 028's top, untried through a
+  route). A bank built on budgets derived from run 028's top, before its
+  ECO, kept hold misses of -7.1 ps at FF on 82 eject registers (run 031),
+  so those budgets were not taken; the partitions are to be rebuilt on
+  budgets derived after the top's ECO.
 - The DRAM partition's routed utilisation, 56.2%, outside the physical
   check's band of 54% plus or minus two points.
 - The top is built on the partitions' global-routing views, now the
