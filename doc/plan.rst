@@ -469,8 +469,10 @@ and their nets are in ``flow/scripts/eco_route.tcl``. Laid again with the
 ECO's 536 cells, the route stalled (1,629 markers after eleven
 iterations, run 030): 1,625 of them lie in 7 x 14 um at the west ring
 inputs, where the ring inputs' hold chains (574 BUFx2 in 8 x 18 um) meet
-nine clock stages of the west ring's port groups. The ECO's new cells have
-to stay out of that corner before the next full route.
+nine clock stages of the west ring's port groups. The ECO therefore keeps
+its new cells 8 um in from the ring pins on the west and east edges
+(``ECO_PIN_KEEPOUT``); a trial stopped before detailed routing placed all
+643 new cells clear of them, and the full route with it has not been run.
 
 The same stage moves each hardened block's clock pin to the registers'
 mean less the lead of the block's routed view, with BUFx4 stages ahead of

@@ -206,7 +206,7 @@ TOP_ECO_HOOKS  = PHY_SUPPLY=$(TOP_FLOW)/phy_supply.csv \
                  PRE_ECO_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl \
                  TOP_ECO_PORT_REGISTERS="u_ring_west.* u_ring_east.*" \
                  "SLOW_MACRO_LIBS=$(TOP_ECO_SLOW_VIEWS)" "FAST_MACRO_LIBS=$(TOP_ECO_FAST_VIEWS)" \
-                 ECO_EDGE_KEEPOUT=2
+                 ECO_EDGE_KEEPOUT=2 ECO_PIN_KEEPOUT=8 "ECO_PIN_KEEPOUT_EDGES=west east"
 ifeq ($(TOP_ECO_REPAIR),1)
 top-eco: top-route bank-views dram-views
 	$(call run_stage,$(TOP_WORK),5_eco,5_route,$(addprefix $(FLOW_ROOT)/flow/scripts/,eco.tcl eco_route.tcl) $(TOP_ECO_SUPPLY) $(addprefix $(TOP_FLOW)/,eco_top.tcl grt_layers.tcl route_layers.tcl) $(TOP_ECO_SLOW_VIEWS) $(TOP_ECO_FAST_VIEWS) $(TOP_ECO_LEAD_FILES),$(TOP_BACKEND) $(TOP_ECO_HOOKS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_VT_ONLY=0 ECO_SKIP_VT=1 ECO_KEEP_VIOLATIONS=1 DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_ITERATIONS))

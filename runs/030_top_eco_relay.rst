@@ -75,10 +75,19 @@ the ECO's cells added and every net laid again, this route stalls there.
   registers clocked about at the mean; the hold chains are what the tree
   stage leaves there (run 021: 897 after the west ring registers were kept
   early, 1,479 before).
-- For the next top build, the ECO's new cells need to be kept out of that
-  corner, or the clock stages of the west ring groups placed where their
-  clock nets do not cross the hold chains. Both are judged at legalisation
-  and global routing before another full route.
+- ``eco_route.tcl`` now keeps new cells ``ECO_PIN_KEEPOUT`` (8 um) in
+  from every run of signal pins on the edges of ``ECO_PIN_KEEPOUT_EDGES``
+  (west and east at the top), and as far beyond its ends. A first try
+  with the north edge in failed legalisation on nine cells (DPL-0036: the
+  ``test_mode`` port buffer and eight hold buffers), since the north pins
+  face the DRAM partition and only channel rows lie under them. A second
+  trial of the whole stage in a copy, stopped before detailed routing
+  (four threads, with the block-pin step of record 031 in), placed its
+  643 new cells with no failure and none in the spot or in the pin
+  boxes (west and east, y 84.0 to 135.8 um). The 29 clock stages that had
+  stood there moved 0.6 to 7.1 um, to x 8.0 to 9.2 um. Legalisation's
+  largest move was 68.3 um, on a cell not traced. Whether the full route
+  now converges is open: it needs a run of its own of about 2 h.
 - The run's other outcome is the block-pin figures of record 031: the
   partitions' clock pins come 61 to 83 ps early against the top's mean
   less their leads on the ECO's own extraction, which the ECO now mends

@@ -97,6 +97,69 @@ if { [info exists ::env(ECO_EDGE_KEEPOUT)] && $::env(ECO_EDGE_KEEPOUT) > 0 } {
     lappend keepouts [odb::dbBlockage_create $block {*}$box]
   }
 }
+# ECO_PIN_KEEPOUT (um) keeps new cells that far in from every run of
+# signal pins on the edges named in ECO_PIN_KEEPOUT_EDGES, and as far
+# beyond its ends. At the top the route that lays every net again stalled
+# in run 030 with 1,625 of its 1,629 markers in 7 x 14 um behind the west
+# ring input pins (y 82 to 96 um, the lowest pin at 92 um), where the
+# inputs' hold chains stand and the ECO had put nine clock stages. The
+# north edge is left out there: its pins face the DRAM partition, the rows
+# under them are the channels', and the test_mode buffer must stand at its
+# pin (with the north edge in, legalisation failed on nine cells).
+if { [info exists ::env(ECO_PIN_KEEPOUT)] && $::env(ECO_PIN_KEEPOUT) > 0 } {
+  set die   [$block getDieArea]
+  set depth [ord::microns_to_dbu $::env(ECO_PIN_KEEPOUT)]
+  set reach $depth
+  set edges $::env(ECO_PIN_KEEPOUT_EDGES)
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x0 y0 x1 y1
+  set spans [dict create west {} east {} south {} north {}]
+  foreach bterm [$block getBTerms] {
+    if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      if { [$box xMin] <= $x0 } {
+        dict lappend spans west [list [$box yMin] [$box yMax]]
+      } elseif { [$box xMax] >= $x1 } {
+        dict lappend spans east [list [$box yMin] [$box yMax]]
+      } elseif { [$box yMin] <= $y0 } {
+        dict lappend spans south [list [$box xMin] [$box xMax]]
+      } elseif { [$box yMax] >= $y1 } {
+        dict lappend spans north [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  dict for {edge list} $spans {
+    if { $edge ni $edges } {
+      continue
+    }
+    # pins whose reaches overlap make one run
+    set runs {}
+    foreach span [lsort -integer -index 0 $list] {
+      lassign $span low high
+      set low  [expr { $low - $reach }]
+      set high [expr { $high + $reach }]
+      if { [llength $runs] && $low <= [lindex $runs end 1] } {
+        lset runs end 1 [expr { max([lindex $runs end 1], $high) }]
+      } else {
+        lappend runs [list $low $high]
+      }
+    }
+    foreach run $runs {
+      lassign $run low high
+      switch $edge {
+        west  { set box [list $x0 $low [expr { $x0 + $depth }] $high] }
+        east  { set box [list [expr { $x1 - $depth }] $low $x1 $high] }
+        south { set box [list $low $y0 $high [expr { $y0 + $depth }]] }
+        north { set box [list $low [expr { $y1 - $depth }] $high $y1] }
+      }
+      lappend keepouts [odb::dbBlockage_create $block {*}$box]
+      puts [format "ECO: pin keep-out on the %s edge, %.1f to %.1f um" $edge \
+        [ord::dbu_to_microns $low] [ord::dbu_to_microns $high]]
+    }
+  }
+}
 detailed_placement
 foreach blockage $keepouts {
   odb::dbBlockage_destroy $blockage

@@ -200,8 +200,9 @@ Open, each with its figure in the table above and its row in
   run 030 (161 minutes on eight threads), that route stalled at 1,629
   markers, 1,625 of them in 7 x 14 um at the west ring inputs, where the
   inputs' hold chains (574 BUFx2) meet nine of the ECO's clock stages. It
-  was stopped and left no database; the ECO's new cells must stay out of
-  that corner before the next full route.
+  was stopped and left no database. The ECO now keeps its new cells 8 um
+  in from the ring pins (a trial to legalisation placed all 643 clear of
+  them); the full route with that has not been run.
 - The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
   port, which the floorplan's port buffers skip under case analysis, and
   at wire buffers that the repair at global routing inserted.
