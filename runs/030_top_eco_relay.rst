@@ -86,8 +86,13 @@ the ECO's cells added and every net laid again, this route stalls there.
   643 new cells with no failure and none in the spot or in the pin
   boxes (west and east, y 84.0 to 135.8 um). The 29 clock stages that had
   stood there moved 0.6 to 7.1 um, to x 8.0 to 9.2 um. Legalisation's
-  largest move was 68.3 um, on a cell not traced. Whether the full route
-  now converges is open: it needs a run of its own of about 2 h.
+  largest move was 68.3 um, on a cell not traced. The same trial, routed
+  in a copy of the results folder on eight threads, was stopped for
+  landing in its third iteration: 40,593 and 9,330 markers after
+  iterations 0 and 1 (run 030: 40,743 and 9,724), 7,729 at 80% of
+  iteration 2. Those iterations did not tell the two apart (run 030
+  parted from the route stage only from iteration 3 on), so whether the
+  full route now converges is open.
 - The run's other outcome is the block-pin figures of record 031: the
   partitions' clock pins come 61 to 83 ps early against the top's mean
   less their leads on the ECO's own extraction, which the ECO now mends
