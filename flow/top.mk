@@ -147,7 +147,20 @@ top-cts: top-place
 # on a few edge pins (run 012); what is left is for sign-off to list.
 # Run 021 reached 24 violations at the fifth iteration, with the first three
 # taking 20 to 26 minutes each on eight threads, so 12 iterations bound it.
+# With the timing ECO on (TOP_ECO_REPAIR=1), the route stage's wires serve
+# only the ECO's extraction: the ECO's own route keeps every guide and lays
+# the whole block again (eco_route.tcl; 40,743 markers after its first
+# iteration in run 030, where the route stage's first read 37,679 in
+# run 026). The route stage then stops after its first iteration, which
+# gives every net its wires, and leaves antenna repair to the ECO's route.
+TOP_ECO_REPAIR ?= 0
+ifeq ($(TOP_ECO_REPAIR),1)
+TOP_ROUTE_ITERATIONS ?= 1
+TOP_ROUTE_ANTENNA    = SKIP_ANTENNA_REPAIR_POST_DRT=1
+else
 TOP_ROUTE_ITERATIONS ?= 12
+TOP_ROUTE_ANTENNA    =
+endif
 # In run 020 global routing kept about 2,000 gcells over capacity at a
 # derating of 0.15 and of 0.10: M6 beside the DFI pins of the PHY and of
 # the DRAM partition (x 180 to 189 um, y 40 to 48 and 115), where about 280
@@ -166,7 +179,7 @@ top-grt: top-cts
 	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(addprefix $(TOP_FLOW)/,global_route.tcl grt_layers.tcl clock_retune.tcl grt_repair.tcl),rm -f $(TOP_RESULTS)/5_1_grt.odb && $(TOP_BACKEND) TOP_FLOW=$(TOP_FLOW) TOP_GRT_REPAIR_ROUNDS=$(TOP_GRT_REPAIR_ROUNDS) run RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_RESULTS)/5_1_grt.odb)
 
 top-route: top-grt
-	$(call run_stage,$(TOP_WORK),5_route,5_grt,$(TOP_FLOW)/route_layers.tcl,$(TOP_BACKEND) PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_stage,$(TOP_WORK),5_route,5_grt,$(TOP_FLOW)/route_layers.tcl,$(TOP_BACKEND) PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_ANTENNA) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The top's ECO stage lands M9 on the PHY's supply pins (phy_supply.tcl).
 # M8 and M9 carry no signal, so no wire changes. TOP_ECO_REPAIR=1 runs the
@@ -182,7 +195,6 @@ top-route: top-grt
 # The ECO also moves each block's clock pin to the registers' mean less
 # the lead of the block's routed view, since the partitions' port budgets
 # count from the top's mean (eco_top.tcl).
-TOP_ECO_REPAIR           ?= 0
 TOP_ECO_ROUTE_ITERATIONS ?= 40
 TOP_ECO_SETUP_MARGIN     ?= 10
 TOP_ECO_HOLD_MARGIN      ?= 6
