@@ -193,8 +193,16 @@ dict for {net_name loads} $slow_nets {
 
 # A stage goes on the driver's output net in front of the group's pins
 # only, at their centre, so a gate's enable and a shared driver's other
-# loads keep their time. The mean of all registers is taken once, before
-# the first round, since each delayed group moves it.
+# loads keep their time. Where the driver is a buffer or an inverter that
+# drives the group's pins alone, the stage goes in front of the driver's
+# input instead, at the driver, so that the group's own net keeps its pins
+# and its wires: in run 032 the west ring's six port groups got 13 stages
+# at their pins' centres, in the 12 x 24 um at the ring input pins that
+# already hold 480 hold buffers and 148 registers, and the route that lays
+# the block again stalled there (1,313 of 1,329 markers after iteration
+# 5, against 279 of 7,872 in the route stage's iteration 1). The mean of
+# all registers is taken once, before the first round, since each delayed
+# group moves it.
 set step   [dict create]
 set added  0
 set held   [dict create]
@@ -210,6 +218,40 @@ dict for {driver pins} $groups {
     dict set split $driver 1
   }
 }
+# The driver's input pin and the driver's place, where the driver of a
+# group's net is a buffer or an inverter with no load but the group's
+# pins; otherwise empty.
+proc stage_ahead_of_driver { net sink count } {
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $driver eq "" || $loads != $count || [llength [$net getBTerms]] } {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if { ![string match BUF* $master] && ![string match INV* $master] } {
+    return ""
+  }
+  set input [$driver findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+    return ""
+  }
+  set output [get_pins -of_objects [get_nets -of_objects $sink] -filter "direction == output"]
+  set pin    [get_pins -of_objects [get_cells -of_objects $output] -filter "direction == input"]
+  if { [llength $pin] != 1 } {
+    return ""
+  }
+  lassign [$driver getLocation] x y
+  return [list $pin [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+}
+
+set ahead_of_driver 0
 set target [registers_mean $groups]
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set changed {}
@@ -236,21 +278,30 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
     }
     dict unset held $driver
     set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-    set x 0
-    set y 0
-    foreach pin $pins {
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
-      set x [expr { $x + $px }]
-      set y [expr { $y + $py }]
+    set ahead [stage_ahead_of_driver $net [lindex $pins 0] [llength $pins]]
+    if { $ahead ne "" } {
+      lassign $ahead input_pin location
+      insert_buffer -buffer_cell $delay_cell -net [get_full_name [get_nets -of_objects $input_pin]] \
+        -load_pins $input_pin -location $location \
+        -buffer_name eco_clock_$added -net_name eco_clock_${added}_net
+    } else {
+      set x 0
+      set y 0
+      foreach pin $pins {
+        lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] px py
+        set x [expr { $x + $px }]
+        set y [expr { $y + $py }]
+      }
+      set location [list [ord::dbu_to_microns [expr { $x / [llength $pins] }]] \
+                         [ord::dbu_to_microns [expr { $y / [llength $pins] }]]]
+      set loads {}
+      foreach pin $pins {
+        lappend loads [get_full_name $pin]
+      }
+      insert_buffer -buffer_cell $delay_cell -net [$net getName] -load_pins [get_pins $loads] \
+        -location $location -buffer_name eco_clock_$added -net_name eco_clock_${added}_net
     }
-    set location [list [ord::dbu_to_microns [expr { $x / [llength $pins] }]] \
-                       [ord::dbu_to_microns [expr { $y / [llength $pins] }]]]
-    set loads {}
-    foreach pin $pins {
-      lappend loads [get_full_name $pin]
-    }
-    insert_buffer -buffer_cell $delay_cell -net [$net getName] -load_pins [get_pins $loads] \
-      -location $location -buffer_name eco_clock_$added -net_name eco_clock_${added}_net
+    incr ahead_of_driver [expr { $ahead ne "" }]
     incr added
     lappend changed [list $driver $mean [group_mean_early $pins]]
   }
@@ -272,6 +323,8 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 dict for {driver reason} $held {
   puts "ECO: clock group $driver left, $reason"
 }
+puts "ECO: $ahead_of_driver clock stages in front of their group's driver, $added in all"
+
 
 # ------------------------------------------------------------------------------
 # Block clock pins

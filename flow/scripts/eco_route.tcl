@@ -170,6 +170,15 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
+# ECO_STOP_AFTER_PLACE=1 writes the legalised database beside the stage's
+# result and stops there, so that the new cells' places can be read
+# without a route.
+if { [info exists ::env(ECO_STOP_AFTER_PLACE)] && $::env(ECO_STOP_AFTER_PLACE) } {
+  write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  puts "ECO: stopped after legalisation, database in 5_4_eco_placed.odb"
+  exit
+}
+
 # ------------------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------------------
