@@ -471,8 +471,18 @@ iterations, run 030): 1,625 of them lie in 7 x 14 um at the west ring
 inputs, where the ring inputs' hold chains (574 BUFx2 in 8 x 18 um) meet
 nine clock stages of the west ring's port groups. The ECO therefore keeps
 its new cells 8 um in from the ring pins on the west and east edges
-(``ECO_PIN_KEEPOUT``); a trial stopped before detailed routing placed all
-643 new cells clear of them, and the full route with it has not been run.
+(``ECO_PIN_KEEPOUT``). With it the route stalled again (run 032, 1,229
+markers after eight iterations, nearly all in the same corner): the
+keep-out moved the stages only to its inner edge, and each stage had taken
+its group's 22 to 24 register clock pins off the tree's net, so 144 clock
+pins of the corner lost their wires. A port group's stage now goes in
+front of its driver's input where that driver is a buffer or an inverter
+that drives the group alone, and the group's net keeps its pins and wires;
+in run 032's trial to legalisation every one of the 60 stages went there.
+Since the ECO's route lays the block again, the route stage before it stops
+after its first optimisation iteration when the ECO is on
+(``TOP_ECO_REPAIR=1``): its wires serve only the ECO's extraction, which
+read the block pins within 2 ps of a clean route's (run 032).
 
 The same stage moves each hardened block's clock pin to the registers'
 mean less the lead of the block's routed view, with BUFx4 stages ahead of

@@ -58,6 +58,9 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 029   fac_top   ECO route       \-          \-           34,675 / \-       \-      \-          \-     \-       0     0aafa0a
 030   fac_top   ECO route, stop \-          \-           34,675 / \-       \-      \-          \-     \-       1,629 a157cbd
 031   fac_bank  routed, trial   -7.2        -53.2        13,718 / \-       \-      10,583      -7.1   0        0     a157cbd
+032   fac_bank  routed, GDS     +13.6       0            13,718 / 15,054   54.6%   10,583      +5.8   0        0     f2bb0cd
+032   fac_dram  routed, GDS     +9.0        0            20,413 / 23,423   56.2%   12,315      +3.1   0        0     f2bb0cd
+032   fac_top   ECO route, stop \-          \-           34,675 / \-       \-      \-          \-     \-       1,229 30775cb
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -131,3 +134,10 @@ copy of the work folder; its setup figure is the ECO stage's estimate
 before the Vt fit and its hold a session of its own at FF on the routed
 database. It was not signed off, and its budgets were not committed
 (record 031).
+
+Run 032's rows are every level built again from an empty build folder.
+The partitions' rows are their whole sign-off runs, which repeated run
+027's figures exactly. The top's row is its ECO stage with the route
+that lays the block again, stopped in its ninth iteration at 1,229
+markers, nearly all in the ring input corner (record 032). No top
+database was kept and the top was not signed off.

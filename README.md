@@ -23,7 +23,9 @@ so far, with the run that measured it and the commit it ran at. Runs are
 recorded in `runs/`, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each level. Every level has a routed GDS and a whole
 sign-off run from run 027. Both partitions are signed off (the bank in runs
-024, 026 and 027, the DRAM partition in run 027); the top is not. Figures through the SRAMs
+024, 026 and 027, the DRAM partition in run 027, both again with the same
+figures when every level was rebuilt from an empty build folder in run
+032); the top is not. Figures through the SRAMs
 are estimates, because their Liberty views are typical only.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -201,8 +203,14 @@ Open, each with its figure in the table above and its row in
   markers, 1,625 of them in 7 x 14 um at the west ring inputs, where the
   inputs' hold chains (574 BUFx2) meet nine of the ECO's clock stages. It
   was stopped and left no database. The ECO now keeps its new cells 8 um
-  in from the ring pins (a trial to legalisation placed all 643 clear of
-  them); the full route with that has not been run.
+  in from the ring pins. Rebuilt from an empty build folder in run 032,
+  with the route stage stopped after its first optimisation iteration
+  since the ECO lays the block again, the ECO's route stalled once more:
+  1,229 markers after eight iterations, nearly all in the same corner,
+  where the west ring port groups' clock stages had taken 144 register
+  clock pins off their nets. The stages now go in front of each group's
+  driver, so those nets keep their wires (run 032, to legalisation); that
+  route has not ended yet.
 - The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
   port, which the floorplan's port buffers skip under case analysis, and
   at wire buffers that the repair at global routing inserted.
