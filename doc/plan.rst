@@ -478,7 +478,10 @@ its group's 22 to 24 register clock pins off the tree's net, so 144 clock
 pins of the corner lost their wires. A port group's stage now goes in
 front of its driver's input where that driver is a buffer or an inverter
 that drives the group alone, and the group's net keeps its pins and wires;
-in run 032's trial to legalisation every one of the 60 stages went there.
+in run 032's trial to legalisation every one of the 60 stages went there,
+but its route followed the stalled one within 3% over five iterations
+before it was stopped, so the corner's other changes and its own density
+remain to be read.
 Since the ECO's route lays the block again, the route stage before it stops
 after its first optimisation iteration when the ECO is on
 (``TOP_ECO_REPAIR=1``): its wires serve only the ECO's extraction, which

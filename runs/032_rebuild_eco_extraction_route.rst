@@ -125,11 +125,22 @@ their wires. Whether the route then ends clean is section 6.
 ==================================================
 
 ``make TOP_ECO_REPAIR=1 top-eco`` on twelve threads, from the same route
-stage:
+stage (552 cells added, 1,706 nets to route):
 
 .. code-block:: text
 
-   (filled in below)
+   iteration        0       1      2      3      4
+   this route       16,030  8,629  8,254  2,065  1,468
+   section 3        15,601  8,502  8,273  2,014  1,502
+
+It was stopped in iteration 5 to land this session's work, before any
+marker report was written, so where its markers lie was not read. Its
+counts follow section 3's within 3%, so keeping the group nets' wires has
+not, by iteration 4, changed the course of the route; whether it stalls
+in the same corner is open. What else the ECO changes in the corner (43
+old nets, 36 new ones, 31 new cells at the keep-out's edge) and the
+corner's own density (480 hold buffers for the ring inputs) are the next
+causes to read.
 
 The partitions' ``Cells`` and ``Util`` columns in the run table repeat
 run 027's, since their sign-off cell areas (2,526.9 and 3,720.7 um2) and

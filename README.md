@@ -209,8 +209,9 @@ Open, each with its figure in the table above and its row in
   1,229 markers after eight iterations, nearly all in the same corner,
   where the west ring port groups' clock stages had taken 144 register
   clock pins off their nets. The stages now go in front of each group's
-  driver, so those nets keep their wires (run 032, to legalisation); that
-  route has not ended yet.
+  driver, so those nets keep their wires (run 032, to legalisation); its
+  route read 16,030 to 1,468 markers over its first five iterations,
+  within 3% of the stalled one, and was stopped there unread.
 - The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
   port, which the floorplan's port buffers skip under case analysis, and
   at wire buffers that the repair at global routing inserted.
