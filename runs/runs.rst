@@ -65,6 +65,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 033   fac_dram  routed, GDS     +9.0        0            20,413 / 23,423   56.2%   12,315      +3.1   0        0     eabcd26
 033   fac_top   global route    -330.4      -6,686       35,422 / \-       \-      \-          +0.9   0        \-    eabcd26
 033   fac_top   placement       +34.5       0            35,422 / \-       \-      \-          \-     \-       \-    f5766e8
+034   fac_top   global route    -33.7       -33.7        35,422 / \-       \-      \-          -9.4   1,287    \-    91a2f93
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -153,3 +154,9 @@ shift, which repeat run 032's figures. The top was stopped after global
 routing, where the configuration shadow's status counters, spread over
 the die, missed setup by 330.4 ps; its placement row is the same netlist
 with those registers fenced below the DRAM partition (record 033).
+
+Run 034's rows are the top of run 033's build folder taken on from its
+fenced placement. Its global-routing row gives the overflow of the first
+route after layer assignment, 1,226 of the 1,287 edges on M6; the
+two-dimensional reports of that route and of the stage's last incremental
+route list two gcells (record 034).
