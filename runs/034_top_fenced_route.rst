@@ -46,3 +46,79 @@ incremental route lists the same two gcells. M6 carries the horizontal
 wires beside the DRAM partition's south pins, where run 020 also kept its
 overflow, and the fence lies in that strip (x 179 to 207 um, y 110 to
 114 um).
+
+2. Detailed routing to GDS
+==========================
+
+The route stage (``DETAILED_ROUTE_END_ITERATION=12`` on twelve threads)
+ended clean in eight iterations, with no antenna violation:
+
+.. code-block:: text
+
+   iteration    0       1      2      3    4   5  6  7
+   markers      38,524  8,060  6,570  376  30  5  5  0
+   run 026      37,679  7,872  6,476  488  ...        clean after 8
+
+The stage took 173.6 minutes, the supply stage 39 s and the final stage
+with the GDS merge 5.0 minutes. The routed picture is
+``runs/fac_top_routed_034.png``.
+
+3. Whole sign-off
+=================
+
+``signoff run signoff/fac_top.toml -j 12 --record`` on the routed top,
+with the partitions' routed views. Failures:
+
+.. code-block:: text
+
+   setup/func/SS       -59.0 ps   32 endpoints, TNS -1,082 ps, worst g_eject[2].u_eject.pop to eject_data[122]
+   hold/func/FF        -41.1 ps   87 endpoints, worst g_eject[3].u_eject.eject_data[106] to u_bank3/eject_data[106]
+   hold/func/TT        -22.6 ps   10 endpoints, the same path
+   pulse_width/SS      -98.2 ps   g_eject[2].u_eject.g_entry[5].data_q[108]/CLK (-59.6 TT, -43.1 FF)
+   clock slew/TT       505.3 ps   12 pins, worst the same register's clock pin
+   port_skew/SS/clk    47.2 ps    5 of 594 port registers, limit 46.9 ps (run 028: 82.0 ps)
+   slew/SS             591 pins   worst 0.941 ns at _53570_/A1 (323 at TT, 291 at FF)
+   drop/VSS            2.424 %    17 mV at wire13741 (10.26, 73.44) um, limit 2.4 % (VDD 1.97 %, VDDDLL 0.10 %)
+
+The shift mode fails on the same hold, slew and clock slew items. Passed,
+among others: bench, coverage, mutants, equivalence, gate simulation,
+crossings, constrained, exceptions, sdc, routing, LVS, power and DRC
+(3,436 s of the run's 61 minutes). The verdict line:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fac_top (not signed off): 25 passed; failed: ir; open: slack, clocks, electrical
+
+The worst hold path, read in the FF report: the launching register's clock
+arrives at 308.4 ps, ``u_bank3/clk`` at 240.1 ps after the two stages that
+the clock retune added at global routing, and the bank's routed view asks
+145.8 ps of hold at ``eject_data[106]``. The data takes 41 ps from the
+register to the pin. The top was built on the bank's global-routing view
+and has no ECO stage that times the boundary on the routed views.
+
+The VSS drop was not on the pending list when the run was made, so the
+run's verdict is SIGNOFF FAIL; its row (``fac_top:ir``) was added after
+the run, and the run was not repeated.
+
+4. The project's own checks
+===========================
+
+.. code-block:: text
+
+   make flat-timing         FLAT TIMING FAIL in 411 s
+     func  SS  setup -59.0 ps  hold  +0.7 ps  DFI setup +366.2 ps  DFI hold +97.3 ps
+     func  FF  setup +244.3    hold -48.9     DFI setup +469.9     DFI hold +15.8
+     shift SS  setup +524.1    hold  +0.7     scan_en no check at 37,057 SE and test-enable pins
+     shift FF  setup +691.6    hold -48.9     scan_en no check
+   make budgets-check       BUDGETS CHECK FAIL in 371 s: 16 of 36 func groups optimistic
+                            (run 027: 21); both shift runs fail on the flat shift run
+   make physical            PHYSICAL FAIL: fac_dram utilisation 56.2 % (54 +- 2); channels,
+                            bank utilisation 54.6 % and SLVT (top 5.7 %, die 8.0 %) pass
+   make scan-flush-fac_top  SCAN PASS: 24 chains, 36,863 flops, every one flushed in 5,441 shifts
+   make reset-x             RESET PASS 6 runs
+   make dll-supply          DLL SUPPLY PASS on the routed database and the LVS netlist
+   make flat-ir             FLAT IR PASS: 2.424 % + 0.543 % = 2.967 % per rail, at most 3 %
+
+The flat hold miss (-48.9 ps) is the top's boundary miss into ``u_bank3``
+read through the bank's netlist and SPEF rather than its view. The DFI
+hold into the PHY, -2.4 ps in run 027, passes at +15.8 ps.

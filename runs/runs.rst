@@ -66,6 +66,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 033   fac_top   global route    -330.4      -6,686       35,422 / \-       \-      \-          +0.9   0        \-    eabcd26
 033   fac_top   placement       +34.5       0            35,422 / \-       \-      \-          \-     \-       \-    f5766e8
 034   fac_top   global route    -33.7       -33.7        35,422 / \-       \-      \-          -9.4   1,287    \-    91a2f93
+034   fac_top   routed, GDS     -59.0       -1,082       35,422 / 42,242   \-      86,019      -41.1  0        0     91a2f93
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -159,4 +160,5 @@ Run 034's rows are the top of run 033's build folder taken on from its
 fenced placement. Its global-routing row gives the overflow of the first
 route after layer assignment, 1,226 of the 1,287 edges on M6; the
 two-dimensional reports of that route and of the stage's last incremental
-route list two gcells (record 034).
+route list two gcells. Its routed row is the whole sign-off run, SIGNOFF
+FAIL on the VSS drop and open on slack, clocks and electrical (record 034).

@@ -34,16 +34,16 @@ fac_dram,wire_length_um,240227
 fac_top,bench_accumulates_per_kcycle,1000
 fac_top,bench_bank_accumulates_per_kcycle,502
 fac_top,bench_pass_through_cycles,3
-fac_top,cell_area_um2,8595.32
+fac_top,cell_area_um2,8809.05
 fac_top,core_area_um2,86018.9
 fac_top,die_area_um2,86018.9
-fac_top,excepted_endpoints,726
+fac_top,excepted_endpoints,778
 fac_top,exceptions,20
-fac_top,hold_slack_ns,-0.008625
+fac_top,hold_slack_ns,-0.041088
 fac_top,max_delays_ns,0.9375
 fac_top,period_ns,0.9375
-fac_top,power_mw,171.399
-fac_top,setup_slack_ns,-0.083857
-fac_top,synth_cells,34675
-fac_top,timed_endpoints,68380
-fac_top,wire_length_um,721826
+fac_top,power_mw,172.211
+fac_top,setup_slack_ns,-0.058997
+fac_top,synth_cells,35422
+fac_top,timed_endpoints,68556
+fac_top,wire_length_um,793499

@@ -8,9 +8,9 @@ DRAM partition and a hard PHY. It is built hierarchically in ASAP7 at
 1,066.7 MHz (0.9375 ns at SS, 0.63 V, 100 C) with OpenROAD-flow-scripts and
 the project's own Tcl hooks.
 
-![Routed top level](runs/fac_top_routed_026.png)
+![Routed top level](runs/fac_top_routed_034.png)
 
-The picture shows the top level routed in run 026: the four bank
+The picture shows the top level routed in run 034: the four bank
 partitions in the corners, the DRAM partition in the middle of the north
 row, the PHY on the south edge, the ring stop in the region around the
 PHY, the ring registers in the edge channels beside the ring pins, and the
@@ -24,12 +24,11 @@ recorded in `runs/`, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each level. Both partitions are signed off (the bank
 in runs 024, 026 and 027, the DRAM partition in run 027, both again with the
 same figures in runs 032 and 033, the last with `scan_en` timed in shift);
-the top is not. The top's routed figures below are those of runs 026 to 028,
-on the RTL before the east-merge and configuration-copy mends. On the
-mended RTL the top has been built to global routing only (run 033), where
-the configuration shadow's status counters, spread over the die, miss setup
-by 330.4 ps. Figures through the SRAMs are estimates, because their Liberty
-views are typical only.
+the top is not. The top's figures below are those of run 034, routed on
+the RTL with the east-merge and configuration-copy mends and with the
+configuration shadow's status counters fenced below the DRAM partition;
+rows from earlier runs name them. Figures through the SRAMs and the PHY
+are estimates, because their Liberty views are typical only.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -56,25 +55,24 @@ views are typical only.
 | fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check, 8b54725 | met, three survivors listed below |
 | DRAM partition utilisation | 54% | 54.1% placed, 56.2% routed (outside the check's 2 points) | 027, 98c3ab0 | met at placement |
 | fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 033, 4389898 | met |
-| fac_top global routing | no overflow | 0 gcells over capacity (818,063 um of wire); after one round of repair and the clock retune, setup -7.6 ps on one endpoint and hold +3.3 ps (before repair -366.1 and -24.8 ps), on the partitions' global-routing views | 025, 4e0462c | met (overflow), setup 7.6 ps short |
-| fac_top global routing, mended RTL | no overflow | 0 gcells over capacity (834,785 um of wire); setup -330.4 ps on 78 endpoints, all in the configuration shadow's status counters and snapshot (before repair -460.8 ps), hold +0.9 ps after 334 hold buffers | 033, eabcd26 | met (overflow), setup open |
-| fac_top, routed | GDS and a whole sign-off | routed clean (run 026's routing, with M9 supply landings and their block pins laid after it); whole sign-off SIGNOFF OPEN, every failure on a pending row; built on the partitions' global-routing views, signed off on their routed views | 028, 7e165fb | met, sign-off open |
-| fac_top setup, extracted, SS | >= 0 | -83.9 ps on 87 endpoints, inside the ring stop's eject buffer, with the capture clock 81.3 ps early (run 021: -419 ps) | 028, 7e165fb | open |
-| fac_top hold, extracted, FF | >= 0 | -8.6 ps on 16 endpoints, shift paths of the forward FIFO (run 021: -102.4 ps) | 028, 7e165fb | open |
-| fac_top slew and capacitance | <= 0.32 ns | 0.739 ns, 523 pins over at SS; no pin over its capacitance limit (run 021: 1.169 ns, 947 pins, 7 over capacitance) | 028, 7e165fb | open |
-| fac_top port skew at SS | <= 46.9 ps | 82.0 ps (58.8 ps at TT), west ring registers early; clock slew 449 ps on one forward-FIFO register placed 151 um from its balance buffer | 028, 7e165fb | open |
-| fac_top DRC, LVS | clean | DRC clean in the judged rules, LVS clean (run 021: 10 markers and one short) | 028, 7e165fb | met |
-| fac_top static IR drop | <= 2.4% | 1.87% (VDD), 2.29% (VSS), VDDDLL 0.10%, with M9 landings over the PHY's supply pins and a VDD bump of the PHY's own (run 026: 6.68% and 7.01% at the PHY) | 028, 7e165fb | met |
-| Top block-pin clock leads | partition's mean arrival, PHY 110 ps | within 15.6 ps of each lead on global routes after the retune (run 024); in run 021's routed top they were 161 to 278 ps late at SS, because the mean was read while the taps loaded the port buffer | 024, 2c28a08 | met at global routing |
+| fac_top global routing | no overflow | 1,287 gcell edges over capacity after the first route's layer assignment (1,226 on M6), two gcells in its two-dimensional report and that of the stage's last incremental route (901,193 um of wire); after one round of repair and the clock retune, setup -33.7 ps on one endpoint and hold -9.4 ps (before repair -276.7 and -43.5 ps), on the partitions' global-routing views; run 033, unfenced: no overflow, setup -330.4 ps | 034, 91a2f93 | open (overflow and setup) |
+| fac_top, routed | GDS and a whole sign-off | routed clean in eight iterations of detailed routing, no antenna violation; whole sign-off SIGNOFF FAIL on the IR drop, which had no pending row when it ran, with every other failure on a pending row; built on the partitions' global-routing views, signed off on their routed views | 034, 91a2f93 | met, sign-off open |
+| fac_top setup, extracted, SS | >= 0 | -59.0 ps on 32 endpoints (TNS -1,082 ps), inside the ring stop's eject buffer, from `pop` to `eject_data` (run 028, earlier RTL: -83.9 ps) | 034, 91a2f93 | open |
+| fac_top hold, extracted, FF | >= 0 | -41.1 ps on 87 endpoints (-22.6 ps at TT), all from the ring stop's bank 3 eject registers into `u_bank3/eject_data`, whose routed view asks 145.8 ps of hold while `u_bank3/clk` comes 68 ps before the launching register (run 028: -8.6 ps) | 034, 91a2f93 | open |
+| fac_top slew and capacitance | <= 0.32 ns | 0.941 ns, 591 pins over at SS (323 at TT, 291 at FF); no pin over its capacitance limit; clock slew 505 ps at TT on 12 pins; minimum pulse width -98.2 ps at SS on one eject buffer register (run 028: 0.739 ns, 523 pins) | 034, 91a2f93 | open |
+| fac_top port skew at SS | <= 46.9 ps | 47.2 ps, 5 of 594 port registers outside the window, the earliest a west ring register (run 028: 82.0 ps) | 034, 91a2f93 | open |
+| fac_top DRC, LVS | clean | DRC clean in the judged rules, LVS clean | 034, 91a2f93 | met |
+| fac_top static IR drop | <= 2.4% | 1.97% (VDD), 2.42% (VSS, 17 mV at a wire buffer in the west edge channel), VDDDLL 0.10% (run 028: 1.87%, 2.29% and 0.10%) | 034, 91a2f93 | open (VSS) |
+| Top block-pin clock leads | partition's mean arrival, PHY 110 ps | within 11.5 ps of each lead on global routes after the retune (before it `u_bank1` -38.8 ps and `u_bank3` -42.9 ps); not measured on the routed top | 034, 91a2f93 | met at global routing |
 | Top channels | <= 12 um | 11.988 um widest | 021, routed | met |
-| SLVT share | <= 35% | 9.0% (bank), 9.8% (DRAM), 4.7% (top), 7.8% (die) | 026, 3dfe18b, routed databases | met |
-| Static IR drop per rail, flat | <= 3% | 2.832% per rail (top 2.289% plus bank 0.543%; run 026: 7.55%) | 027, bd024d0 | met |
-| Flat timing, all levels, extracted | no violation | func setup -83.9 ps at SS (the top's eject buffer path), hold -8.6 ps at FF in both modes (the top's forward FIFO, as in its own sign-off); DFI setup met at both corners (+396.2 and +445.1 ps), DFI hold -2.4 ps at FF into the PHY; no unconstrained endpoint; the top's port delays count from its own registers (run 026 read -27.5 ps at SS from a partition register's reference) | 027, bd024d0 | open |
-| Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops (again on run 024's netlist, with its new scan-input buffers); DRAM 4 chains, 5,774 flops; whole design 24 chains, 36,819 flops in 5,435 shifts, on their final netlists | 018, 021 and 024 | met |
+| SLVT share | <= 35% | 9.0% (bank), 9.7% (DRAM), 5.7% (top), 8.0% (die) | 034, 91a2f93, routed databases | met |
+| Static IR drop per rail, flat | <= 3% | 2.967% per rail (top 2.424% plus bank 0.543%) | 034, 91a2f93 | met |
+| Flat timing, all levels, extracted | no violation | func setup -59.0 ps at SS (the top's eject buffer path), hold -48.9 ps at FF in both modes (the ring stop's bank 3 eject registers into `u_bank3`, the top's own boundary miss); DFI setup met at both corners (+366.2 and +469.9 ps) and DFI hold +15.8 ps at FF; no unconstrained endpoint; `scan_en` has no check in shift at its 37,057 SE and test-enable pins, since the top's shift SDC holds it at 1 | 034, 91a2f93 | open |
+| Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops; DRAM 4 chains, 5,774 flops (run 033); whole design 24 chains, 36,863 flops in 5,441 shifts, on the routed netlists | 033 and 034, 91a2f93 | met |
 | No control output unknown after reset | none unknown | none, in six four-state runs (RTL and synthesised netlist of every level) | 033, 354442a | met |
-| DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD | 027, bd024d0 | met |
+| DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD (run 027) | 034, 91a2f93 | met |
 | Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK PASS: pins, layers, sides and supply shapes agree with the routed top, and every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner, since the PHY supply landings cut the block pins with their straps (run 027: a VDD pin with 36 um of no metal under it) | 028, 7e165fb | met |
-| Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 21 optimistic, worst the DFI outputs' minimum (60 ps against -32.0 ps at FF) and the DFI inputs' maximum (290 ps against 344.7 ps at SS); the partitions' clock pins plus leads come 35 to 74 ps before the top's mean (run 031) | 027, bd024d0; 031, a157cbd | open |
+| Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 16 optimistic in func (run 027: 21), worst `fac_bank`'s `eject_credit` output maximum (144.8 ps at SS) and `eject_valid` input minimum (79.9 ps at FF), and `fac_dram`'s DFI outputs' minimum (70.2 ps at FF); both shift runs fail, since the flat shift run has no `scan_en` check | 034, 91a2f93 | open |
 
 ## RTL freeze
 
@@ -181,23 +179,25 @@ east merge bounds a local response's wait by holding its one response
 credit from forwarded flits for 16 cycles, checked by the ring model and
 the bench run `response_starvation`, and a configuration transfer brings
 into force only registers written since `cfg_rst_n`, checked by
-`configuration_reset_rewrite`. On the RTL before those mends, the top
-routes clean with DRC and LVS clean, the DLL supply tied only to its
-bumps, and its static IR drop within its share since the M9 landings over
-the PHY's supply pins (run 027), and the hand-off check passes (run 028).
+`configuration_reset_rewrite`. On the mended RTL the top routes clean
+with DRC and LVS clean, its scan chains flush, and the flat drop per rail
+is within 3% and the DLL supply is tied only to its bumps (run 034).
 
 Open, each with its figure in the table above and its row in
 `signoff/pending`:
 
-- The top on the mended RTL (run 033) reached global routing only. Its
-  78 setup misses, worst -330.4 ps, are all in `u_cfg_shadow`, whose
-  status counters and snapshot registers the placer spread over the whole
-  die while the grown copy registers fill the north strip. A fence now
-  keeps them in the spine below the DRAM partition during global
-  placement, which took placement from -241.8 ps to +34.5 ps (run 033,
-  judged at placement only); the fenced top is still to be taken through
-  global routing, routed and signed off. Until then the top has no routed database, sign-off, flat timing,
-  budgets check, scan flush or hand-off on the mended RTL.
+- The top on the mended RTL (run 034). Spread over the die, the
+  configuration shadow's status counters missed setup by 330.4 ps at
+  global routing (run 033); fenced in the spine below the DRAM partition,
+  the top read -33.7 ps there and routed clean. Its whole sign-off fails
+  on setup (-59.0 ps in the ring stop's eject buffer, as on the earlier
+  RTL), hold (-41.1 ps at FF into `u_bank3`'s eject pins), a pulse width
+  and clock slew on one eject buffer register, port skew (47.2 ps against
+  46.9 ps), slew (591 pins at SS) and the VSS drop (2.42% against 2.4%).
+  The VSS drop had no pending row when the run was made, so its verdict is
+  SIGNOFF FAIL; the row is listed now. Its global routing kept 1,287
+  gcell edges over capacity after layer assignment, mostly on M6, which
+  detailed routing resolved.
 - `scan_en` in shift at the top and in the flat run. The partitions time
   its switch at every SE and test-enable pin, but the top's shift SDC
   still holds it at 1: it reaches registers of both clocks, so each path
@@ -214,58 +214,38 @@ Open, each with its figure in the table above and its row in
   stays in the tree outside the default build and CI; it last ran at
   commit 687155e (run 032).
 
-- The top's setup and clocks. The worst setup paths (-83.9 ps) run inside
-  the ring stop's eject buffers, whose data registers take the clock
-  81 ps before their launching registers, and the port skew (82.0 ps at
-  SS) is led by the west ring registers. One balance buffer drives a
-  forward-FIFO register placed 151 um away in the west edge channel
-  (449 ps of clock slew and a pulse-width miss). Read on global routes and
-  routed, the same tree differs by -28 to +51 ps per register group, with
-  single clock nets extracting 23% less to 46% more capacitance than
-  their global routes estimate (run 028), so the groups are balanced on
-  extracted wires by the ECO stage (`TOP_ECO_REPAIR=1`, not yet part of
-  the build): it delays groups by their own setup, hold and port-window
-  slack, repeats long clock wires, buffers `test_mode` at its pin and
-  repairs slew and hold, which on its own estimates closes setup (+12.2
-  ps) and hold (+6.0 ps) with 536 new cells. Its incremental route has not
-  given a routed database yet. In run 029 it ended with no marker after
-  34 iterations, but with 41,386 of 43,098 nets without wires: the stage
-  cleared the guides of the routed nets, and the router then left wires
-  only on the nets that had guides and did not see the old wires while it
-  routed. This was also the cause of the unrouted nets of runs 027 and
-  028. The stage now keeps every guide, so that the router lays the whole
-  block again as the route stage does. Run to its twelfth iteration in
-  run 030 (161 minutes on eight threads), that route stalled at 1,629
-  markers, 1,625 of them in 7 x 14 um at the west ring inputs, where the
-  inputs' hold chains (574 BUFx2) meet nine of the ECO's clock stages. It
-  was stopped and left no database. The ECO now keeps its new cells 8 um
-  in from the ring pins. Rebuilt from an empty build folder in run 032,
-  with the route stage stopped after its first optimisation iteration
-  since the ECO lays the block again, the ECO's route stalled once more:
-  1,229 markers after eight iterations, nearly all in the same corner,
-  where the west ring port groups' clock stages had taken 144 register
-  clock pins off their nets. The stages now go in front of each group's
-  driver, so those nets keep their wires (run 032, to legalisation); its
-  route read 16,030 to 1,468 markers over its first five iterations,
-  within 3% of the stalled one, and was stopped there unread.
-- The top's slew: 523 pins at SS over 0.32 ns, worst at the `test_mode`
-  port, which the floorplan's port buffers skip under case analysis, and
-  at wire buffers that the repair at global routing inserted.
-- Flat timing: hold -8.6 ps at FF on the top's forward-FIFO shift paths, as
-  in the top's own sign-off, and DFI hold about 2.5 ps short at FF into the
-  PHY. The flat run now counts the top's port delays from the top's own
-  registers and times the registers behind clock gates in shift mode.
-- The budgets check: 21 partition budgets are looser than the flat run
-  measures, the worst the DFI outputs' minimum and inputs' maximum. The
-  derivation counts from the top's mean and the check from each
-  partition's own registers, and on run 028's top the partitions' clock
-  pins plus their leads come 35 to 74 ps before that mean (run 031). The
-  top's ECO now moves each block pin to the mean less its routed lead
-  (61 to 83 ps early to within 11 ps on run 028's top, untried through a
-  route). A bank built on budgets derived from run 028's top, before its
-  ECO, kept hold misses of -7.1 ps at FF on 82 eject registers (run 031),
-  so those budgets were not taken; the partitions are to be rebuilt on
-  budgets derived after the top's ECO.
+- The top's setup, hold and clocks. The worst setup paths (-59.0 ps,
+  run 034) run inside the ring stop's eject buffers, where the data
+  registers take the clock before their launching registers (81 ps in run
+  028). The hold misses are the boundary into `u_bank3`: its routed view
+  asks more hold at its pins than the global-routing view on which the
+  top was built. The ECO stage (`TOP_ECO_REPAIR=1`, not part of the
+  build) balances the register groups on extracted wires and repairs slew
+  and hold with new cells, which on run 028's top closed setup (+12.2 ps)
+  and hold (+6.0 ps) on its own estimates; its route, which lays the whole
+  block again, has not given a routed database: it stalled at the west
+  ring inputs in runs 030 and 032 (1,629 and 1,229 markers), and the last
+  mend there (each port group's clock stage in front of its driver) was
+  stopped after five iterations unread. It was not run on run 034's top.
+- The top's slew: 591 pins at SS over 0.32 ns, the worst at inputs of
+  wire buffers that the repair at global routing inserted and at the
+  `test_mode` port, which the floorplan's port buffers skip under case
+  analysis.
+- The top's VSS drop, 2.42% against its share of 2.4%, at a wire buffer
+  in the west edge channel (run 034; 2.29% in run 028).
+- Flat timing (run 034): setup -59.0 ps at SS and hold -48.9 ps at FF,
+  the top's own misses; the DFI paths meet setup and hold at both
+  corners. `scan_en` has no check in the flat shift run, as above.
+- The budgets check: 16 partition budgets are looser than the flat run of
+  run 034 measures (21 in run 027), the worst the bank's `eject_credit`
+  output maximum and `eject_valid` input minimum and the DRAM partition's
+  DFI outputs' minimum. The derivation counts from the top's mean and the
+  check from each partition's own registers, and the partitions' clock
+  pins plus their leads come before that mean (run 031). A bank built on
+  budgets derived from run 028's top kept hold misses of -7.1 ps at FF on
+  82 eject registers (run 031), so those budgets were not taken; the
+  partitions are to be rebuilt on budgets derived from a routed top that
+  meets its own timing.
 - The DRAM partition's routed utilisation, 56.2%, outside the physical
   check's band of 54% plus or minus two points.
 - The top is built on the partitions' global-routing views, now the
@@ -337,6 +317,6 @@ Listed misses and weaknesses:
   sign-off's size check allows.
 
 Detailed routing took 44 minutes for the bank on four threads (run 024),
-37 for the DRAM partition's six iterations (run 027) and 128 for the top
-(run 026), each on eight threads. Both partitions are signed off; the top
+37 for the DRAM partition's six iterations on eight (run 027) and 174
+minutes for the top's stage on twelve (run 034). Both partitions are signed off; the top
 is not.
