@@ -213,8 +213,18 @@ west edge channel included), global routing read 12,013 gcells over
 capacity after its fifth extra iteration against run 021's 676, and the
 queues' clock gates, whose registers now spanned the die, missed setup by
 190 ps at the tree stage. Fencing the response logic and the queues as well
-cost 100 to 430 ps of setup at placement. None of the fences is kept, and
+cost 100 to 430 ps of setup at placement. None of those fences is kept, and
 the region's congestion is still open.
+
+The configuration shadow's status counters and status snapshot (130
+registers) are fenced during global placement in 30 x 4 um of the spine
+below the DRAM partition (``flow/fac_top/regions.tcl``), and the fence is
+lifted before legalisation. Left free, the placer spread them over the die
+and they missed setup by 330.4 ps at global routing (run 033). Fenced, the
+top read -33.7 ps at global routing and -59.0 ps routed, where the worst
+paths are the eject buffers' (run 034). Its first global route kept 1,287
+gcell edges over capacity after layer assignment, 1,226 of them on M6, and
+detailed routing ended clean.
 
 5. Timing budgets
 =================
