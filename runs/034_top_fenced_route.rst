@@ -117,6 +117,8 @@ the run, and the run was not repeated.
    make scan-flush-fac_top  SCAN PASS: 24 chains, 36,863 flops, every one flushed in 5,441 shifts
    make reset-x             RESET PASS 6 runs
    make dll-supply          DLL SUPPLY PASS on the routed database and the LVS netlist
+   make handoff handoff-check  HANDOFF CHECK PASS (HANDOFF_CORES=4); loaded outputs: scan_out[23]
+                            +6.85 ps setup and -7.10 ps hold at FF against the design
    make flat-ir             FLAT IR PASS: 2.424 % + 0.543 % = 2.967 % per rail, at most 3 %
 
 The flat hold miss (-48.9 ps) is the top's boundary miss into ``u_bank3``

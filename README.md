@@ -71,7 +71,7 @@ are estimates, because their Liberty views are typical only.
 | Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops; DRAM 4 chains, 5,774 flops (run 033); whole design 24 chains, 36,863 flops in 5,441 shifts, on the routed netlists | 033 and 034, 91a2f93 | met |
 | No control output unknown after reset | none unknown | none, in six four-state runs (RTL and synthesised netlist of every level) | 033, 354442a | met |
 | DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD (run 027) | 034, 91a2f93 | met |
-| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK PASS: pins, layers, sides and supply shapes agree with the routed top, and every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner, since the PHY supply landings cut the block pins with their straps (run 027: a VDD pin with 36 um of no metal under it) | 028, 7e165fb | met |
+| Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK PASS: pins, layers, sides and supply shapes agree with the routed top, and every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner; with the SDC's 4 fF loads, `scan_out[23]` differs by up to 7.1 ps at FF (listed below) | 034, 91a2f93 | met |
 | Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 16 optimistic in func (run 027: 21), worst `fac_bank`'s `eject_credit` output maximum (144.8 ps at SS) and `eject_valid` input minimum (79.9 ps at FF), and `fac_dram`'s DFI outputs' minimum (70.2 ps at FF); both shift runs fail, since the flat shift run has no `scan_en` check | 034, 91a2f93 | open |
 
 ## RTL freeze
@@ -181,7 +181,8 @@ the bench run `response_starvation`, and a configuration transfer brings
 into force only registers written since `cfg_rst_n`, checked by
 `configuration_reset_rewrite`. On the mended RTL the top routes clean
 with DRC and LVS clean, its scan chains flush, and the flat drop per rail
-is within 3% and the DLL supply is tied only to its bumps (run 034).
+is within 3%, the DLL supply is tied only to its bumps, and the hand-off
+check passes (run 034).
 
 Open, each with its figure in the table above and its row in
 `signoff/pending`:
@@ -301,9 +302,10 @@ Listed misses and weaknesses:
   (`dram_ROUTE_ITERATIONS`), and in run 027 it came clean only at the last
   of them (5, 5, 0 over iterations four to six).
 - The hand-off model scales each output arc by the last buffer's table and
-  leaves out the wire behind it, so with the SDC's 4 fF loads 7 to 9 scan
-  outputs differ from the design by up to 17.3 ps; the check judges the
-  arcs at no load, where the model is measured (run 026).
+  leaves out the wire behind it, so with the SDC's 4 fF loads some scan
+  outputs differ from the design (up to 17.3 ps in run 026; in run 034
+  `scan_out[23]`, by 6.85 ps in setup and 7.10 ps in hold at FF); the
+  check judges the arcs at no load, where the model is measured.
 - The top's PHY supply bump at (183, 8) stands 19 um from the grid's VDD
   bump at (165, 12), off the 50 um pattern, as the DLL's bumps do.
 - The top's ring inputs need hold delay at FF, since their 0 ps minimum
