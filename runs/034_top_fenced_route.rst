@@ -124,3 +124,18 @@ the run, and the run was not repeated.
 The flat hold miss (-48.9 ps) is the top's boundary miss into ``u_bank3``
 read through the bank's netlist and SPEF rather than its view. The DFI
 hold into the PHY, -2.4 ps in run 027, passes at +15.8 ps.
+
+``make flat-timing FLAT_TIMING_BREAK=liberty`` (the platform's clock gates,
+which pass no edge with an enable held at 1) fails as it should: both
+shift runs read 64,508 unconstrained endpoints, first ``scan_out[0]``,
+since the top's shift SDC still holds ``scan_en`` at 1.
+
+5. Not done
+===========
+
+The top's timing ECO (``TOP_ECO_REPAIR=1``) was not run on this top, so
+the boundary hold into ``u_bank3``, the eject buffer's setup and pulse
+width, the port skew and the slew stay open. ``scan_en`` is still held at 1
+in the top's shift SDC, so neither the top's sign-off nor the flat run
+times its switch. The budgets were not derived again, and the partitions
+were not rebuilt on them.

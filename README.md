@@ -268,10 +268,10 @@ Listed misses and weaknesses:
   +32.6 ps (DRAM partition) at FF, with a minimum input delay of 0 ps that
   leaves out the top's tree.
 - `FLAT_TIMING_BREAK=liberty` reads the platform's clock gates, whose
-  trouble appears only with an enable held at 1; with `scan_en` free in
-  shift no mode of the partitions holds one, so this break may no longer
-  fail. It was not run this session.
-
+  trouble appears only with an enable held at 1. On run 034 it fails the
+  flat shift runs with 64,508 unconstrained endpoints, since the top's
+  shift SDC still holds `scan_en` at 1; once the top times `scan_en`
+  freely, no mode holds an enable at 1 and this break may no longer fail.
 - Three DRAM mutants survive in the sign-off draw (28 of 30 and 19 of 20
   caught by the mutants check at commit 8b54725, above the bars of 26 and
   14). The bench run `miss_burst` (every bank's misses released together
