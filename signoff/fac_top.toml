@@ -314,13 +314,14 @@ sources.VSS = [
 # Directed counterexample bench
 # -----------------------------------------------------------------------------
 
-# one run for each counterexample of the protocol model check, and the
+# directed cases: the protocol model's counterexamples, the east merge
+# under forwarded traffic and slow or held downstream credits, and the
 # rewrite after a configuration reset
 [[extra_bench]]
 top       = "fac_cases_tb"
 files     = ["tb/fac_ref_model.sv", "tb/fac_cases_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=fill_before_eviction", "+test=token_reuse", "+test=response_one_credit", "+test=clear_forwards_value", "+test=victim_forwarding", "+test=response_starvation", "+test=configuration_reset_rewrite"]
+plusargs  = ["+test=fill_before_eviction", "+test=token_reuse", "+test=response_one_credit", "+test=clear_forwards_value", "+test=victim_forwarding", "+test=response_starvation", "+test=configuration_reset_rewrite", "+test=response_slow_downstream", "+test=forward_after_hold"]
 
 # -----------------------------------------------------------------------------
 # Coverage

@@ -135,7 +135,8 @@ module fac_cases_tb;
   // Upstream stop
   // ===========================================================================
 
-  int     west_credits [CLASSES] = '{0, 0, 0};
+  int     west_credits [CLASSES]  = '{0, 0, 0};
+  int     west_returned [CLASSES] = '{0, 0, 0};
   flit_t  west_queue [$];
   longint west_sent [$];
   longint clear_sent [address_t];
@@ -192,6 +193,7 @@ module fac_cases_tb;
       for (int c = 0; c < CLASSES; c++) begin
         if (ring_in_credit[c]) begin
           west_credits[c]++;
+          west_returned[c]++;
           if (west_credits[c] > RING_FIFO_DEPTH) begin
             error($sformatf("ring_in_credit class %0d returned beyond %0d", c, RING_FIFO_DEPTH));
           end
@@ -227,16 +229,21 @@ module fac_cases_tb;
   // Downstream stop
   // ===========================================================================
 
-  int    east_held [CLASSES]     = '{0, 0, 0};
-  int    east_owed [CLASSES]     = '{0, 0, 0};
-  bit    east_drain [CLASSES]    = '{1, 1, 1};
-  bit    east_paced [CLASSES]    = '{0, 0, 0};
-  int    east_stored [CLASSES]   = '{0, 0, 0};
-  int    east_received [CLASSES] = '{0, 0, 0};
-  flit_t pass_expect [$];
-  flit_t response_expect [$];
-  int    forwarded_seen          = 0;
-  int    responses_seen          = 0;
+  int       east_held [CLASSES]         = '{0, 0, 0};
+  int       east_owed [CLASSES]         = '{0, 0, 0};
+  bit       east_drain [CLASSES]        = '{1, 1, 1};
+  bit       east_paced [CLASSES]        = '{0, 0, 0};
+  int       east_period [CLASSES]       = '{2, 2, 2};
+  bit       east_refill [CLASSES]       = '{0, 0, 0};
+  longint   east_credit_cycle [CLASSES] = '{0, 0, 0};
+  int       east_stored [CLASSES]       = '{0, 0, 0};
+  int       east_received [CLASSES]     = '{0, 0, 0};
+  flit_t    pass_expect [$];
+  flit_t    response_expect [$];
+  int       forwarded_seen              = 0;
+  int       responses_seen              = 0;
+  longint   response_left_cycle         = 0;
+  address_t response_left_line          = '0;
 
   function automatic string describe(input flit_t flit);
     string kind;
@@ -327,7 +334,7 @@ module fac_cases_tb;
       end
       east_held[class_index]--;
       east_received[class_index]++;
-      if (east_paced[class_index]) begin
+      if (east_paced[class_index] || east_refill[class_index]) begin
         east_stored[class_index]++;
       end else if (east_drain[class_index]) begin
         east_owed[class_index]++;
@@ -338,19 +345,29 @@ module fac_cases_tb;
         check_forward(ring_out_flit);
       end else begin
         check_response(ring_out_flit, visible);
+        response_left_cycle = cycle;
+        response_left_line  = line_address_of(ring_out_flit);
       end
     end
 
-    // a paced class frees one entry every other cycle
+    // A paced class frees one entry every east_period cycles. A refilled
+    // class frees one only once the block holds none of its credits.
     for (int c = 0; c < CLASSES; c++) begin
       if (east_owed[c] > 0) begin
         credit[c] = 1'b1;
         east_owed[c]--;
         east_held[c]++;
-      end else if (east_paced[c] && east_stored[c] > 0 && cycle % 2 == 0) begin
+      end else if (east_paced[c] && east_stored[c] > 0 && cycle % east_period[c] == 0) begin
         credit[c] = 1'b1;
         east_stored[c]--;
         east_held[c]++;
+      end else if (east_refill[c] && east_stored[c] > 0 && east_held[c] == 0) begin
+        credit[c] = 1'b1;
+        east_stored[c]--;
+        east_held[c]++;
+      end
+      if (credit[c]) begin
+        east_credit_cycle[c] = cycle;
       end
     end
     ring_out_credit <= credit;
@@ -846,6 +863,283 @@ module fac_cases_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // response_slow_downstream
+  // ---------------------------------------------------------------------------
+
+  localparam int LATE_START       = 2000;
+  localparam int LATE_LIMIT       = 5000;
+  localparam int LATE_ACCUMULATES = 50;
+
+  // Each local response must leave within gap cycles of the one before, and
+  // the first within gap cycles of its own read-and-clear on ring_in.
+  task automatic wait_spaced_responses(input int total, input int gap, input string phase);
+    int     seen_before;
+    int     forwarded_before;
+    int     left;
+    longint deadline;
+    longint waited;
+
+    seen_before      = responses_seen;
+    forwarded_before = forwarded_seen;
+    deadline         = 0;
+    foreach (response_expect[i]) begin
+      if (clear_sent[line_address_of(response_expect[i])] + gap > deadline) begin
+        deadline = clear_sent[line_address_of(response_expect[i])] + gap;
+      end
+    end
+
+    left = 0;
+    while (left < total) begin
+      @(negedge clk);
+      if (responses_seen - seen_before > left) begin
+        left = responses_seen - seen_before;
+        if (left == 1) begin
+          waited = response_left_cycle - clear_sent[response_left_line];
+          if (waited > gap) begin
+            error({$sformatf("%s: the first local response (line %05h) left %0d cycles ", phase,
+                             response_left_line, waited),
+                   $sformatf("after its read-and-clear reached ring_in, over %0d", gap)});
+          end
+        end
+        deadline = response_left_cycle + gap;
+      end else if (cycle > deadline) begin
+        error({$sformatf("%s: %0d of %0d local responses left on ring_out, ", phase, left, total),
+               $sformatf("and the check gave up at cycle %0d with none in the last %0d cycles, ",
+                         cycle, gap),
+               $sformatf("while %0d forwarded responses left", forwarded_seen - forwarded_before)});
+        return;
+      end
+    end
+
+    // a stream that stalled would leave nothing to pass the local responses
+    if (forwarded_seen == forwarded_before) begin
+      error($sformatf("%s: no forwarded response left while the local responses were sent", phase));
+    end
+  endtask
+
+  // One phase from both resets. Each phase takes lines of its own, so that
+  // no value from the phase before can come back from DRAM.
+  task automatic slow_downstream(input int period, input int tag);
+    address_t lines [BANKS][4];
+    string    phase;
+    int       gap;
+    longint   start;
+    longint   late_start;
+    int       taken_before;
+    int       seen_before;
+    int       late_requests;
+    int       late_responses;
+    int       taken;
+
+    phase = $sformatf("P = %0d", period);
+    gap   = 4 * period + 100;
+
+    power_cycle();
+    east_paced[CLASS_RESPONSE]  = 1'b0;
+    east_period[CLASS_RESPONSE] = period;
+    forward_stream              = 1'b0;
+    bring_up(RING_FIFO_DEPTH);
+
+    // four lines in each bank, cached by a first read-and-clear
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 4; set++) begin
+        lines[bank][set] = line_of(2'(bank), SET_W'(set + 1), TAG_W'(tag));
+        clear_line(lines[bank][set]);
+      end
+    end
+    wait_responses(3000);
+
+    // cycle 0: paced downstream, forwarded stream and eight read-and-clears
+    east_paced[CLASS_RESPONSE] = 1'b1;
+    forward_stream             = 1'b1;
+    start                      = cycle;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      clear_line(lines[bank][0]);
+      clear_line(lines[bank][1]);
+    end
+    sent_all();
+    check_back_to_back(2 * BANKS, "eight read-and-clears");
+    wait_spaced_responses(2 * BANKS, gap, phase);
+
+    // a read-and-clear and 50 accumulates for each bank
+    while (cycle < start + LATE_START) begin
+      @(negedge clk);
+    end
+    taken_before = west_returned[CLASS_LOCAL];
+    seen_before  = responses_seen;
+    late_start   = cycle;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      clear_line(lines[bank][2]);
+    end
+    for (int index = 0; index < BANKS * LATE_ACCUMULATES; index++) begin
+      add_line(lines[index % BANKS][(index / BANKS) % 4]);
+    end
+    late_requests  = west_queue.size();
+    late_responses = response_expect.size();
+
+    // Every one of them returns its local credit once the block takes it.
+    taken = 0;
+    while (taken < late_requests || response_expect.size() != 0) begin
+      @(negedge clk);
+      taken = west_returned[CLASS_LOCAL] - taken_before;
+      if (cycle - late_start > LATE_LIMIT) begin
+        error({$sformatf("%s: %0d cycles after the late requests began, the block had taken ",
+                         phase, LATE_LIMIT),
+               $sformatf("%0d of %0d (%0d read-and-clears and %0d accumulates) ", taken,
+                         late_requests, BANKS, BANKS * LATE_ACCUMULATES),
+               $sformatf("and %0d of %0d responses had left, ", responses_seen - seen_before,
+                         late_responses),
+               $sformatf("and the check gave up at cycle %0d", cycle)});
+        break;
+      end
+    end
+
+    // stream off, downstream drained, then every line read back
+    forward_stream = 1'b0;
+    wait_answers(3000);
+    east_paced[CLASS_RESPONSE]   = 1'b0;
+    east_owed[CLASS_RESPONSE]   += east_stored[CLASS_RESPONSE];
+    east_stored[CLASS_RESPONSE]  = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 4; set++) begin
+        clear_line(lines[bank][set]);
+      end
+    end
+    wait_answers(3000);
+  endtask
+
+  task automatic run_response_slow_downstream();
+    watchdog_cycles = 40000;
+    slow_downstream(18, 30);
+    slow_downstream(29, 31);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // forward_after_hold
+  // ---------------------------------------------------------------------------
+
+  localparam int TRANSIT_STREAM = 2000;
+  localparam int FORWARD_BOUND  = 300;
+
+  function automatic logic [2:0] transit_node();
+    logic [2:0] node;
+    do begin
+      node = 3'($urandom);
+    end while (node == this_node || node == next_node);
+    return node;
+  endfunction
+
+  task automatic send_forwarded(input int count);
+    flit_t flit;
+    repeat (count) begin
+      flit = stream_flit();
+      west_queue.push_back(flit);
+      forward_expect.push_back(flit);
+    end
+  endtask
+
+  task automatic run_forward_after_hold();
+    address_t lines [$];
+    int       first_sent;
+    int       seen_before;
+    int       left;
+    int       passed_before;
+    longint   waiting_since;
+
+    watchdog_cycles = 40000;
+    bring_up(RING_FIFO_DEPTH);
+
+    // two lines in each bank, cached by a first read-and-clear
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 1; set <= 2; set++) begin
+        lines.push_back(line_of(2'(bank), SET_W'(set), TAG_W'(9)));
+      end
+    end
+    foreach (lines[i]) begin
+      clear_line(lines[i]);
+    end
+    wait_responses(3000);
+    wait_cycles(4);
+
+    // The downstream keeps five response entries filled and frees one only
+    // when the block holds no response credit.
+    east_drain[CLASS_RESPONSE]  = 1'b0;
+    east_refill[CLASS_RESPONSE] = 1'b1;
+    send_forwarded(5);
+    wait_responses(200);
+    wait_cycles(4);
+    if (east_held[CLASS_RESPONSE] != 1) begin
+      error($sformatf("after five forwarded responses the block holds %0d response credits, %s",
+                      east_held[CLASS_RESPONSE], "expected 1"));
+    end
+
+    // local response waiting for a second credit
+    clear_line(lines[0]);
+    sent_all();
+    wait_cycles(60);
+
+    // three forwarded responses, then a transit request every cycle
+    first_sent  = west_sent.size();
+    seen_before = forwarded_seen;
+    send_forwarded(3);
+    sent_all();
+    wait_cycles(3);
+    passed_before = east_received[CLASS_TRANSIT];
+    for (int index = 0; index < TRANSIT_STREAM; index++) begin
+      pass_request(transit_node());
+    end
+
+    // The wait of a forwarded response starts once it has reached ring_in and
+    // the block holds its one response credit, whichever comes later.
+    left = 0;
+    while (left < 3) begin
+      @(negedge clk);
+      if (forwarded_seen - seen_before > left) begin
+        left = forwarded_seen - seen_before;
+        continue;
+      end
+      waiting_since = west_sent[first_sent + left];
+      if (east_credit_cycle[CLASS_RESPONSE] > waiting_since) begin
+        waiting_since = east_credit_cycle[CLASS_RESPONSE];
+      end
+      if (west_queue.size() == 0) begin
+        error($sformatf("forwarded response %0d (%0d of 3) had not left on ring_out %s",
+                        forward_expect[0][LANE_W-1:0], left + 1, "when the transit stream ended"));
+        break;
+      end
+      if (cycle - waiting_since > FORWARD_BOUND) begin
+        error({$sformatf("forwarded response %0d (%0d of 3) had not left on ring_out ",
+                         forward_expect[0][LANE_W-1:0], left + 1),
+               $sformatf("%0d cycles after the block held its one response credit (cycle %0d), ",
+                         FORWARD_BOUND, waiting_since),
+               $sformatf("while %0d transit requests passed",
+                         east_received[CLASS_TRANSIT] - passed_before)});
+        break;
+      end
+    end
+
+    // every transit request in order, and the forwarded responses
+    sent_all();
+    check_back_to_back(TRANSIT_STREAM, "the transit stream");
+    for (int waited = 0; pass_expect.size() != 0 || forward_expect.size() != 0; waited++) begin
+      if (waited > 1000) begin
+        error({$sformatf("%0d transit requests and %0d forwarded responses had not left ",
+                         pass_expect.size(), forward_expect.size()),
+               $sformatf("on ring_out %0d cycles after the transit stream", waited)});
+        break;
+      end
+      @(negedge clk);
+    end
+
+    // downstream frees its entries again
+    east_refill[CLASS_RESPONSE]  = 1'b0;
+    east_drain[CLASS_RESPONSE]   = 1'b1;
+    east_owed[CLASS_RESPONSE]   += east_stored[CLASS_RESPONSE];
+    east_stored[CLASS_RESPONSE]  = 0;
+    wait_responses(500);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // configuration_reset_rewrite
   // ---------------------------------------------------------------------------
 
@@ -1078,6 +1372,8 @@ module fac_cases_tb;
       "clear_forwards_value":        run_clear_forwards_value();
       "victim_forwarding":           run_victim_forwarding();
       "response_starvation":         run_response_starvation();
+      "response_slow_downstream":    run_response_slow_downstream();
+      "forward_after_hold":          run_forward_after_hold();
       "configuration_reset_rewrite": run_configuration_reset_rewrite();
       default:                       error($sformatf("unknown test %s", test_name));
     endcase

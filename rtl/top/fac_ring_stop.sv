@@ -44,9 +44,12 @@ module fac_ring_stop
   localparam int SOURCES         = 3;
 
   // A local response with the turn keeps its one response credit from
-  // forwarded flits for this many cycles, waiting for a second.
-  localparam int RESPONSE_HOLD   = 16;
-  localparam int HOLD_W          = $clog2(RESPONSE_HOLD + 1);
+  // forwarded flits for RESPONSE_HOLD cycles, waiting for a second. Once a
+  // hold has run out and a forwarded response has taken the credit, every
+  // later hold of the same turn lasts up to RESPONSE_HOLD_LONG cycles.
+  localparam int RESPONSE_HOLD      = 16;
+  localparam int RESPONSE_HOLD_LONG = 255;
+  localparam int HOLD_W             = $clog2(RESPONSE_HOLD_LONG + 1);
 
   // ---------------------------------------------------------------------------
   // Inbound class
@@ -330,6 +333,9 @@ module fac_ring_stop
   logic                response_turn;
   logic                one_credit;
   logic                forward_held;
+  logic                hold_done;
+  logic                hold_long_q;
+  logic [HOLD_W-1:0]   hold_limit;
   logic [HOLD_W-1:0]   hold_count_q;
   logic                stop_valid_q;
   logic [FLIT_W-1:0]   stop_flit_q;
@@ -341,11 +347,18 @@ module fac_ring_stop
   // While a local response has the turn and the stop holds one response
   // credit, forwarded flits may not take it until the hold has run out, so
   // that a stream of forwarded responses cannot keep the count below two.
-  // The hold is bounded because a stop that kept its credit for good would
-  // deadlock a ring in which every stop waits for a second one.
+  // The first hold of a turn lasts RESPONSE_HOLD cycles. A downstream that
+  // returns its credits more slowly lets a forwarded response take the one
+  // credit once; from then on each hold of the turn lasts until the next
+  // credit returns or RESPONSE_HOLD_LONG cycles pass, so the local response
+  // leaves with the second credit that returns within that time. Every hold
+  // ends, because a stop that kept its credit for good would deadlock a ring
+  // in which every stop waits for a second one.
   assign response_turn = (response_full != '0) && (merge_pointer_q == 2'(SOURCE_RESPONSE));
   assign one_credit    = can_send_one[CLASS_RESPONSE] && !can_send_two[CLASS_RESPONSE];
-  assign forward_held  = response_turn && one_credit && (hold_count_q != HOLD_W'(RESPONSE_HOLD));
+  assign hold_limit    = hold_long_q ? HOLD_W'(RESPONSE_HOLD_LONG) : HOLD_W'(RESPONSE_HOLD);
+  assign hold_done     = hold_count_q == hold_limit;
+  assign forward_held  = response_turn && one_credit && !hold_done;
 
   assign request[SOURCE_TRANSIT]  = transit_valid
                                     && (transit_next_local ? can_send_one[CLASS_LOCAL]
@@ -353,12 +366,20 @@ module fac_ring_stop
   assign request[SOURCE_FORWARD]  = forward_valid && can_send_one[CLASS_RESPONSE] && !forward_held;
   assign request[SOURCE_RESPONSE] = (response_full != '0) && can_send_two[CLASS_RESPONSE];
 
+  // Round-robin from the pointer. While the local responses keep the turn,
+  // the search goes from them to the forwarded responses and then to
+  // transit, so a forwarded response whose hold has run out takes the one
+  // credit whatever the transit load.
   always_comb begin
     grant       = '0;
     merge_found = 1'b0;
     merge_index = '0;
     for (int offset = 0; offset < SOURCES; offset++) begin
-      merge_index = 2'((int'(merge_pointer_q) + offset) % SOURCES);
+      if (merge_pointer_q == 2'(SOURCE_RESPONSE)) begin
+        merge_index = 2'(SOURCE_RESPONSE - offset);
+      end else begin
+        merge_index = 2'((int'(merge_pointer_q) + offset) % SOURCES);
+      end
       if (!merge_found && request[merge_index]) begin
         grant[merge_index] = 1'b1;
         merge_found        = 1'b1;
@@ -383,15 +404,18 @@ module fac_ring_stop
     end
   end
 
-  // Hold counter
+  // Hold counter, and the long holds once a hold of the turn has run out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count_q <= '0;
+      hold_long_q  <= 1'b0;
     end else if (grant[SOURCE_RESPONSE] || !response_turn) begin
       hold_count_q <= '0;
+      hold_long_q  <= 1'b0;
     end else if (grant[SOURCE_FORWARD]) begin
       hold_count_q <= '0;
-    end else if (one_credit && hold_count_q != HOLD_W'(RESPONSE_HOLD)) begin
+      hold_long_q  <= hold_long_q || hold_done;
+    end else if (one_credit && !hold_done) begin
       hold_count_q <= hold_count_q + HOLD_W'(1);
     end
   end
