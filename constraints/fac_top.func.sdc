@@ -145,11 +145,18 @@ set_max_delay 937.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cl
 # status request and status snapshot.
 set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 
-# No hold check from cfg_clk to clk, since the clocks keep no phase.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+# No hold check between the clocks in sign-off, since they keep no phase
+# in operation. In test the tester drives them in phase, and the shift
+# mode times these paths as one synchronous pair. The flow keeps the hold
+# checks, whose closest edges coincide as in shift, so that its hold repair
+# covers the capture cycle.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # cfg_clk to clk
+  set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
-# No hold check from clk to cfg_clk, since the clocks keep no phase.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+  # clk to cfg_clk
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+}
 
 # -----------------------------------------------------------------------------
 # DFI address, DRAM partition to PHY

@@ -33,13 +33,9 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */dram_phy]
 # Test mode on: the synchronised resets are held inactive.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift on. scan_en reaches scan registers and clock gates of both clocks, so
-# timed freely each path would also count from the other clock's edge. That
-# copy is a crossing, whose bound may not exceed one clk period while the
-# tester alone takes 4,000 ps, and a false path on it leaves the crossing
-# unbounded. Until one port serves each clock, scan_en is held here, and its
-# switch is timed in the partitions' own shift sign-off only.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: its switch between shift and capture is timed at
+# every SE and clock-gate test-enable pin of both clocks, against the shift
+# clock, with the tester's share of the period below.
 
 # -----------------------------------------------------------------------------
 # Drivers and loads
@@ -76,7 +72,7 @@ for {set chain 0} {$chain < 23} {incr chain} {
   lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
 }
 
-set clk_inputs  [concat [get_ports {ring_in_valid ring_in_flit ring_out_credit}] $clk_scan_in]
+set clk_inputs  [concat [get_ports {ring_in_valid ring_in_flit ring_out_credit scan_en}] $clk_scan_in]
 set clk_outputs [concat [get_ports {ring_in_credit ring_out_valid ring_out_flit}] $clk_scan_out]
 set cfg_inputs  [get_ports {cfg_in_* scan_in[23]}]
 set cfg_outputs [get_ports {cfg_out_* scan_out[23]}]
@@ -114,18 +110,10 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 # Only the reset synchronisers are left out of the chains. The crossing
 # synchronisers (fac_sync_bit) are scan flops on their own clock's chains,
 # and in the capture cycle their first stages take data across the clocks.
-# The tester drives both clocks from their own pins with no phase kept, so
-# these paths keep the functional bound of one clk period.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-
-# The same bound in the other direction.
-set_max_delay 937.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-
-# No hold check from cfg_clk to clk, since the clocks keep no phase.
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
-
-# No hold check from clk to cfg_clk, since the clocks keep no phase.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+# In test the tester drives clk and cfg_clk from one source in phase, so
+# the two shift clocks are one synchronous pair: every path between them,
+# scan_en's into the cfg_clk registers among them, keeps its setup and hold
+# check at the shift period, and no exception stands between them.
 
 # -----------------------------------------------------------------------------
 # DFI address, DRAM partition to PHY

@@ -65,8 +65,10 @@ Clock       Period (func)    Period (shift)  Domain
 
 Setup uncertainty is 28 ps and hold uncertainty 8 ps in both modes. The modes
 are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift`` (``test_mode``
-high; ``scan_en`` free in the partitions, so that its switch to capture is
-timed, and held high at the top, section 5.8).
+high; ``scan_en`` free at every level, so that its switch to capture is
+timed). In test the tester drives ``clk`` and ``cfg_clk`` from one source in
+phase, so the shift mode times the two clocks as one synchronous pair
+(section 5.8).
 
 Each level synchronises its own resets. A reset is asserted asynchronously in a
 two-stage synchroniser and reaches the logic through two further flip-flops
@@ -543,9 +545,15 @@ buffer repair and incremental routing after it have not been run.
 5.8 Crossings and resets
 ------------------------
 
-Crossings between ``cfg_clk`` and ``clk`` are bounded by ``set_max_delay
--ignore_clock_latency`` of at most 0.9375 ns with ``set_false_path -hold``,
-each with its reason. The asynchronous reset inputs are bounded the same way.
+In functional mode, crossings between ``cfg_clk`` and ``clk`` are bounded by
+``set_max_delay -ignore_clock_latency`` of at most 0.9375 ns with
+``set_false_path -hold``, each with its reason. In shift the two clocks are
+one synchronous pair, so those paths, ``scan_en``'s into the ``cfg_clk``
+registers among them, keep their setup and hold checks at the shift period.
+The top's tree stage therefore delays the ``cfg_clk`` tree to the arrival of
+the shadow's ``clk`` registers (``flow/fac_top/cfg_clock.tcl``), and the
+flow keeps the hold checks between the clocks so that its hold repair
+covers the capture cycle. The asynchronous reset inputs are bounded the same way.
 No multicycle path, clock group or disabled arc is used. The table below
 lists every other exception and mode setting of the SDC files with its
 ground.
@@ -556,21 +564,17 @@ Exception                                        Levels           Ground
 ``set_case_analysis`` on ``test_mode``           every level      mode setting; the flow leaves it free so
                                                                   that repair sees its net
 ``set_case_analysis 0`` on ``scan_en``, func     every level      static in functional operation; shift
-                                                                  leaves it free in the partitions, so
-                                                                  that its switch is timed against the
-                                                                  shift clock
-``set_case_analysis 1`` on ``scan_en``, shift    top              it reaches both clocks, and the copy of
-                                                                  each path from the other clock's edge
-                                                                  can be bounded neither within one clk
-                                                                  period nor by a false path
+                                                                  leaves it free, so that its switch is
+                                                                  timed against the shift clock
 ``set_false_path -setup -from scan_en``          every level,     switches only at the shift clock; the
                                                  flow only        flow leaves it free for hold repair
 ``set_case_analysis 0`` on                       top              every address the scheduler drives has
 ``u_dram/dfi_address[9]``                                         bit 9 at 0 (read in the RTL)
 ``set_max_delay``, ``set_false_path -hold`` on   every level      asynchronous, retimed by the reset
 ``rst_n`` and ``cfg_rst_n``                                       synchronisers
-``set_max_delay``, ``set_false_path -hold``      top              asynchronous clocks, four-phase
-between ``cfg_clk`` and ``clk``                                   handshakes through synchronisers
+``set_max_delay``, ``set_false_path -hold``      top, func        asynchronous clocks, four-phase
+between ``cfg_clk`` and ``clk``                                   handshakes through synchronisers; the
+                                                                  flow keeps the hold checks
 ================================================ ================ ==========================================
 
 ``dram_cfg`` and ``cfg_ready`` into the DRAM partition carried a hold

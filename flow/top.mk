@@ -18,7 +18,7 @@ include $(TOP_MK_DIR)/flow.mk
 endif
 
 TOP_CHECK_BREAK     ?=
-TOP_PARTITION_VIEWS ?= grt
+TOP_PARTITION_VIEWS ?= routed
 
 TOP_FLOW     = $(FLOW_ROOT)/flow/fac_top
 TOP_WORK     = $(FLOW_ROOT)/build/flow/fac_top
@@ -49,6 +49,7 @@ TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/place.mk $(TOP_FLOW
                       $(FLOW_ROOT)/flow/scripts/scan_order.tcl
 TOP_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,fence_release.tcl place_repair.tcl)
 TOP_CTS_HOOKS       = $(FLOW_ROOT)/flow/backend.mk $(TOP_FLOW)/backend.mk \
+                      $(addprefix $(TOP_FLOW)/,cts_repair.tcl cfg_clock.tcl clock_reach.tcl) \
                       $(addprefix $(FLOW_ROOT)/flow/scripts/,$(CTS_HOOKS)) \
                       $(addprefix $(TOP_ABSTRACT)/,fac_bank_fast.lib fac_dram_fast.lib fac_bank.clock fac_dram.clock)
 
@@ -65,11 +66,10 @@ TOP_CTS_HOOKS       = $(FLOW_ROOT)/flow/backend.mk $(TOP_FLOW)/backend.mk \
 # database instead, and until then placeholder.tcl writes the planned outline
 # and pin windows. With TOP_PARTITION_VIEWS=grt, views.tcl writes the slow and
 # fast views from the partition's global-routing database with wires estimated
-# from placement, so that the top can be built while the partitions route;
-# sign-off still reads the routed views. That mode, the default and the one
-# the recorded top builds used, takes each partition through its global
-# routing first and writes the views on the top's thread count; the top's
-# timing ECO then waits for the partitions' routed views.
+# from placement, so that the top can be built while the partitions route.
+# The top is built on the routed views by default, the ones that sign-off
+# reads: on the global-routing views the top read 145.8 ps less hold at the
+# bank's eject pins than sign-off did (run 034).
 # $(1) level, $(2) source folder of its RTL, $(3) target prefix, $(4) SDC
 # variable
 define top_view_rule
