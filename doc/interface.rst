@@ -63,7 +63,9 @@ Scan chains 0 to 15 belong to the banks (four each, bank 0 first), chains 16 to
 19 to the DRAM partition, chains 20 to 22 to the top's ``clk`` registers and
 chain 23 to the top's ``cfg_clk`` registers. ``scan_in[23]`` and
 ``scan_out[23]`` are therefore timed against ``cfg_clk`` in shift mode.
-``scan_en`` reaches the scan registers and clock gates of both clocks.
+``scan_en`` reaches the scan registers and clock gates of both clocks, and in
+test both clocks must be driven in phase from one source (Sweetgale-FAC
+Integration Notes, section 8.1).
 
 3. Flit format
 ==============
@@ -137,11 +139,13 @@ credits of that class, and it may forward a flit with the last one. At least
 one buffer of every class therefore stays free around the ring, and no class
 can deadlock. While a new flit has the turn at the stop's output and the stop
 holds exactly one credit of its class, forwarded flits may not take that
-credit for 16 cycles, so that a stream of forwarded flits cannot keep the
-count below two (section 4.3). The hold is bounded, because a ring in which
-every stop kept its one credit for good would deadlock. ``fac_top`` injects
-only responses. Requesters on the ring must follow the same rules for
-requests.
+credit until a hold of 16 cycles has run out, and of 255 cycles once a
+forwarded flit has taken the credit during the same turn (section 4.3). So
+a stream of forwarded flits cannot keep the count below two while the
+downstream stop returns a credit within 255 cycles of the one before. Every
+hold ends, because a ring in which every stop kept its one credit for good
+would deadlock. ``fac_top`` injects only responses. Requesters on the ring
+must follow the same rules for requests.
 
 4. Ring stop
 ============
@@ -185,32 +189,41 @@ responses, passing over a source that cannot send. A forwarded flit needs one
 downstream credit of its class, and a local response needs two (section 3.2).
 
 Once the local responses have the turn, they keep it until one of them is
-granted, and transit requests are still granted meanwhile. While they have the
-turn and the stop holds exactly one response credit, a forwarded response may
-not take that credit until the stop has held it for 16 cycles. A forwarded
-response may then take it, and the count starts again at the next single
-credit.
+granted. While they have it, the search goes from the local responses to the
+forwarded responses and then to the transit buffer, so transit requests are
+granted in every cycle in which neither response source can send.
+
+While the local responses have the turn and the stop holds exactly one
+response credit, forwarded responses may not take that credit until the
+hold has run out. The hold counts the cycles in which the stop holds
+exactly one response credit and starts again at zero after each forwarded
+grant. The first hold of a turn lasts 16 cycles. Once a hold has run out
+and a forwarded response has taken the credit, every later hold of the
+same turn lasts 255 cycles. A granted local response ends the turn.
 
 4.4 Wait bound
 --------------
 
 A transit request waits only for downstream credits of its own class. A
-forwarded response also waits for at most 16 cycles at a time while a local
-response with the turn holds the stop's one response credit. A local request
-waits behind the local buffer's head, which
-waits for its own bank's eject buffer. A bank stops accepting while a
-read-and-clear at the head of its ingress queue waits for a fill, so a local
-request can wait for several DRAM round trips, one for each read-and-clear of
-an uncached line ahead of it, for any bank.
+forwarded response also waits while a local response with the turn holds the
+stop's one response credit, for at most 16 cycles on the first hold of the
+turn and at most 255 cycles on each later one. A local request waits behind
+the local buffer's head, which waits for its own bank's eject buffer. A bank
+stops accepting while a read-and-clear at the head of its ingress queue
+waits for a fill, so a local request can wait for several DRAM round trips,
+one for each read-and-clear of an uncached line ahead of it, for any bank.
 
 The local responses get the turn within two grants of the east output. A
 local response with the turn leaves as soon as the stop holds two response
-credits, so it leaves within 16 cycles of the stop holding one whenever the
-downstream stop returns its next response credit within those 16 cycles.
-Otherwise one forwarded response passes and the wait starts again. On a ring
-of three stops at which local responses are offered in any cycle, the
-protocol model found at most eight forwarded responses passing a waiting
-local response (Sweetgale-FAC Protocol Model Check, section 2).
+credits. When the downstream stop returns each response credit within 255
+cycles of the one before, it leaves by the third response credit that
+returns after it got the turn: a first credit that the 16-cycle hold cannot
+pair passes to a forwarded response, and the 255-cycle holds that follow
+keep the next credit until its successor returns. A downstream stop that
+takes longer than 255 cycles between credits can keep a local response
+waiting without bound, because a stop that sees only its own credits cannot
+tell such a downstream from a ring in which every stop waits for the next
+(Sweetgale-FAC Protocol Model Check, section 4).
 
 5. Bank partition
 =================
@@ -579,8 +592,10 @@ refresh against commands           the refresh waits for open banks to close;
                                    later commands wait for ``T_RFC``
 response against forwarded flit    round-robin; a local response needs two
 at the east output                 response credits and keeps the turn until
-                                   it is sent, and forwarded flits may not
-                                   take its one credit for 16 cycles
+                                   it is sent, forwarded responses come
+                                   before transit meanwhile, and they may
+                                   not take its one credit for 16 cycles,
+                                   or 255 once one has taken it in the turn
 a full eject buffer                local requests wait; transit and response
                                    traffic does not
 configuration write against a      in chain order; the read returns the

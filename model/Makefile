@@ -54,6 +54,14 @@ east_merge.model              := ring
 east_merge.sizes              :=
 east_merge.expect             := pass
 
+east_merge_transit.model      := ring
+east_merge_transit.sizes      := DEPTH=2 REQUESTS=1
+east_merge_transit.expect     := pass
+
+stop_any_pace.model           := stop
+stop_any_pace.sizes           :=
+stop_any_pace.expect          := pass
+
 response_no_hold.model        := ring
 response_no_hold.sizes        := VARIANT=1
 response_no_hold.expect       := local response waits without bound
@@ -62,10 +70,29 @@ response_unbounded_hold.model  := ring
 response_unbounded_hold.sizes  := VARIANT=2
 response_unbounded_hold.expect := deadlock
 
-CHECKS          := message_memory message_ring pipeline east_merge
+forward_behind_transit.model  := ring
+forward_behind_transit.sizes  := DEPTH=2 REQUESTS=1 VARIANT=4
+forward_behind_transit.expect := forwarded response passed over with a credit
+
+pace_beyond_long_hold.model   := stop
+pace_beyond_long_hold.sizes   := PACE=256
+pace_beyond_long_hold.expect  := local response waits without bound
+
+pace_beyond_short_hold.model  := stop
+pace_beyond_short_hold.sizes  := VARIANT=3 PACE=17
+pace_beyond_short_hold.expect := local response waits without bound
+
+transit_behind_forwards.model  := stop
+transit_behind_forwards.sizes  := VARIANT=5
+transit_behind_forwards.expect := transit request waits without bound
+
+CHECKS          := message_memory message_ring pipeline east_merge \
+                   east_merge_transit stop_any_pace
 COUNTEREXAMPLES := fill_before_eviction token_reuse response_one_credit \
                    clear_forwards_value victim_not_forwarded response_no_hold \
-                   response_unbounded_hold
+                   response_unbounded_hold forward_behind_transit \
+                   pace_beyond_long_hold pace_beyond_short_hold \
+                   transit_behind_forwards
 
 # -----------------------------------------------------------------------------
 # Targets
