@@ -141,6 +141,7 @@ module fac_cases_tb;
   longint west_sent [$];
   longint clear_sent [address_t];
   bit     forward_stream = 1'b0;
+  bit     west_forwards  = 1'b0;
   int     forward_count  = 0;
   flit_t  forward_expect [$];
 
@@ -173,9 +174,10 @@ module fac_cases_tb;
     return make_flit(FLIT_RESPONSE, destination, 8'hff, address_t'($urandom), lanes);
   endfunction
 
-  // Queued flits are injected here and need two credits of their class. The
-  // forwarded stream takes any cycle that they leave free while a response
-  // credit is held, because a forwarded flit may take the last one.
+  // Queued flits are injected here and need two credits of their class, or
+  // one while west_forwards is set, because the upstream then forwards them.
+  // The forwarded stream takes any cycle that they leave free while a
+  // response credit is held, because a forwarded flit may take the last one.
   always @(posedge clk) begin
     int    class_index;
     bit    sent;
@@ -202,7 +204,7 @@ module fac_cases_tb;
 
       if (west_queue.size() != 0) begin
         class_index = class_of(west_queue[0], this_node);
-        if (west_credits[class_index] >= 2) begin
+        if (west_credits[class_index] >= (west_forwards ? 1 : 2)) begin
           flit = west_queue.pop_front();
           ring_in_valid <= 1'b1;
           ring_in_flit  <= flit;
@@ -1140,6 +1142,141 @@ module fac_cases_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // transit_behind_forwards
+  // ---------------------------------------------------------------------------
+
+  // The downstream frees every transit entry at once, so a transit request
+  // waits only behind the five that the transit buffer can hold ahead of it,
+  // and the round-robin grants each within two cycles while forwarded
+  // responses contend. With the three-cycle pass-through it must leave within
+  // 15 cycles. The downstream keeps its response entries for the first 20
+  // cycles of the stream, so that forwarded responses queue in the block and
+  // contend with transit in every cycle once they are freed.
+  localparam int TRANSIT_BOUND   = 15;
+  localparam int STREAM_CYCLES   = 2000;
+  localparam int TRANSIT_SPACING = 4;
+  localparam int RESPONSE_KEPT   = 20;
+
+  bit     transit_watch   = 1'b0;
+  bit     transit_late    = 1'b0;
+  int     transit_count   = 0;
+  longint transit_arrival [$];
+  flit_t  transit_waiting [$];
+  longint forward_arrival [$];
+  int     transit_longest = 0;
+  int     forward_longest = 0;
+
+  // transit requests, numbered in lane 0
+  task automatic send_transit();
+    flit_t flit;
+    line_t lanes;
+    lanes             = random_lanes();
+    lanes[LANE_W-1:0] = LANE_W'(transit_count);
+    transit_count++;
+    flit = make_flit($urandom_range(1, 0) ? FLIT_READ_CLEAR : FLIT_ACCUMULATE, transit_node(),
+                     8'($urandom), address_t'($urandom), lanes);
+    west_queue.push_back(flit);
+    pass_expect.push_back(flit);
+  endtask
+
+  // Both ports are sampled at the same edge, so a flit that meets no
+  // back-pressure counts three cycles from ring_in to ring_out.
+  always @(posedge clk) begin
+    int latency;
+
+    if (transit_watch) begin
+      if (ring_in_valid && class_of(ring_in_flit, this_node) == CLASS_TRANSIT) begin
+        transit_arrival.push_back(cycle);
+        transit_waiting.push_back(ring_in_flit);
+      end
+      if (ring_in_valid && class_of(ring_in_flit, this_node) == CLASS_RESPONSE
+          && destination_of(ring_in_flit) != this_node) begin
+        forward_arrival.push_back(cycle);
+      end
+
+      if (ring_out_valid && class_of(ring_out_flit, next_node) != CLASS_RESPONSE
+          && transit_arrival.size() != 0) begin
+        latency = int'(cycle - transit_arrival.pop_front());
+        void'(transit_waiting.pop_front());
+        if (latency > transit_longest) begin
+          transit_longest = latency;
+        end
+      end
+      if (ring_out_valid && class_of(ring_out_flit, next_node) == CLASS_RESPONSE
+          && forward_arrival.size() != 0) begin
+        latency = int'(cycle - forward_arrival.pop_front());
+        if (latency > forward_longest) begin
+          forward_longest = latency;
+        end
+      end
+
+      if (!transit_late && transit_arrival.size() != 0
+          && cycle - transit_arrival[0] >= TRANSIT_BOUND) begin
+        transit_late = 1'b1;
+        error({$sformatf("transit request %0d (%s) reached ring_in at cycle %0d ",
+                         transit_waiting[0][LANE_W-1:0], describe(transit_waiting[0]),
+                         transit_arrival[0]),
+               $sformatf("and had not left on ring_out %0d cycles later, ", TRANSIT_BOUND),
+               $sformatf("while %0d forwarded responses left", forwarded_seen)});
+      end
+    end
+  end
+
+  task automatic run_transit_behind_forwards();
+    int forwarded_before;
+    int passed_before;
+
+    bring_up(RING_FIFO_DEPTH);
+    west_forwards    = 1'b1;
+    transit_watch    = 1'b1;
+    forwarded_before = forwarded_seen;
+    passed_before    = east_received[CLASS_TRANSIT];
+
+    // six transit requests on the upstream's six credits, the stream behind
+    repeat (RING_FIFO_DEPTH) begin
+      send_transit();
+    end
+    forward_stream = 1'b1;
+    sent_all();
+    check_back_to_back(RING_FIFO_DEPTH, "six transit requests");
+
+    // a transit request every fourth cycle, forwarded responses in the others
+    east_drain[CLASS_RESPONSE] = 1'b0;
+    for (int index = 0; index < STREAM_CYCLES && !transit_late; index++) begin
+      if (index == RESPONSE_KEPT) begin
+        east_drain[CLASS_RESPONSE] = 1'b1;
+        east_owed[CLASS_RESPONSE]  = RING_FIFO_DEPTH - east_held[CLASS_RESPONSE];
+      end
+      if (index % TRANSIT_SPACING == 0 && west_queue.size() == 0) begin
+        send_transit();
+      end
+      @(negedge clk);
+    end
+    forward_stream = 1'b0;
+
+    // nothing lost, and the stream not stalled
+    for (int waited = 0; west_queue.size() != 0 || pass_expect.size() != 0
+                         || forward_expect.size() != 0; waited++) begin
+      if (waited > 200) begin
+        error({$sformatf("%0d transit requests and %0d forwarded responses had not left ",
+                         pass_expect.size(), forward_expect.size()),
+               "on ring_out 200 cycles after the stream ended"});
+        break;
+      end
+      @(negedge clk);
+    end
+    if (!transit_late && forwarded_seen - forwarded_before < STREAM_CYCLES / 2) begin
+      error($sformatf("only %0d forwarded responses left in %0d cycles of the stream",
+                      forwarded_seen - forwarded_before, STREAM_CYCLES));
+    end
+    $display("%0d transit requests and %0d forwarded responses passed, %s %0d and %0d cycles",
+             east_received[CLASS_TRANSIT] - passed_before, forwarded_seen - forwarded_before,
+             "the longest from ring_in to ring_out", transit_longest, forward_longest);
+    transit_watch = 1'b0;
+    west_forwards = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // configuration_reset_rewrite
   // ---------------------------------------------------------------------------
 
@@ -1374,6 +1511,7 @@ module fac_cases_tb;
       "response_starvation":         run_response_starvation();
       "response_slow_downstream":    run_response_slow_downstream();
       "forward_after_hold":          run_forward_after_hold();
+      "transit_behind_forwards":     run_transit_behind_forwards();
       "configuration_reset_rewrite": run_configuration_reset_rewrite();
       default:                       error($sformatf("unknown test %s", test_name));
     endcase

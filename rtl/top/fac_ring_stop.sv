@@ -375,7 +375,7 @@ module fac_ring_stop
     merge_found = 1'b0;
     merge_index = '0;
     for (int offset = 0; offset < SOURCES; offset++) begin
-      if (merge_pointer_q == 2'(SOURCE_RESPONSE)) begin
+      if (response_turn) begin
         merge_index = 2'(SOURCE_RESPONSE - offset);
       end else begin
         merge_index = 2'((int'(merge_pointer_q) + offset) % SOURCES);
