@@ -508,12 +508,14 @@ leaves the pointer on the local responses, and a waiting transit request
 loses the merge in every cycle. At the ports (bench run
 ``transit_behind_forwards``):
 
-1. With no read-and-clear outstanding, free every transit and response
-   entry downstream in the cycle after it arrives.
-2. Send the six transit requests that the transit credits allow, then a
-   forwarded response in every cycle with a response credit, and more
-   transit requests as their credits return.
-3. Expected: every transit request leaves within 20 cycles of its arrival
+1. With no read-and-clear outstanding, free every transit entry downstream
+   in the cycle after it arrives, and every response entry too except in
+   the first 20 cycles of the stream below, so that forwarded responses
+   queue in the block.
+2. Send the six transit requests that the transit credits allow, then for
+   2,000 cycles a transit request every fourth cycle and a forwarded
+   response in the other cycles, each while a credit of its class is held.
+3. Expected: every transit request leaves within 15 cycles of its arrival
    while the forwarded responses flow, each class in order.
 
 6. Running
