@@ -67,6 +67,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 033   fac_top   placement       +34.5       0            35,422 / \-       \-      \-          \-     \-       \-    f5766e8
 034   fac_top   global route    -33.7       -33.7        35,422 / \-       \-      \-          -9.4   1,287    \-    91a2f93
 034   fac_top   routed, GDS     -59.0       -1,082       35,422 / 42,242   \-      86,019      -41.1  0        0     91a2f93
+035   fac_top   placement       +31.0       0            35,212 / \-       \-      \-          \-     \-       \-    8448828
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -162,3 +163,8 @@ route after layer assignment, 1,226 of the 1,287 edges on M6; the
 two-dimensional reports of that route and of the stage's last incremental
 route list two gcells. Its routed row is the whole sign-off run, SIGNOFF
 FAIL on the VSS drop and open on slack, clocks and electrical (record 034).
+
+Run 035's rows are the top laid out again from synthesis on the RTL of
+8448828 and the constraints of 7919ed8, on the partitions' routed views.
+A first build on 0b47463 was stopped in global routing when the protocol
+model found a merge order fault (record 035).

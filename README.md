@@ -27,7 +27,13 @@ same figures in runs 032 and 033, the last with `scan_en` timed in shift);
 the top is not. The top's figures below are those of run 034, routed on
 the RTL with the east-merge and configuration-copy mends and with the
 configuration shadow's status counters fenced below the DRAM partition;
-rows from earlier runs name them. Figures through the SRAMs and the PHY
+rows from earlier runs name them. Since run 034 the east merge has its long
+holds and its merge order while a local response keeps the turn, and the
+shift mode times `scan_en` at the top with both clocks in phase. Run 035
+lays the top out again on that RTL and those constraints, on the
+partitions' routed views, and has not reached sign-off (record 035); the
+flat-timing and budgets rows below are run 034's layout timed with the
+present constraints. Figures through the SRAMs and the PHY
 are estimates, because their Liberty views are typical only.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -35,7 +41,11 @@ are estimates, because their Liberty views are typical only.
 | Accumulates per 1,000 cycles, lines resident | >= 1000 | 1000 | bench `workload`, 018, 720d04a | met |
 | One bank, accumulates per 1,000 cycles | >= 500 | 502 | bench `workload`, 018, 720d04a | met |
 | Ring pass-through, west pin to east pin | <= 4 cycles | 3 | bench `workload`, 018, 720d04a | met |
-| Local responses while forwarded responses take every returned credit | each leaves, bounded | eight of eight within 400 cycles of their requests; on the protocol model's ring of three, no deadlock and at most 8 forwarded responses past a waiting local response | bench `response_starvation`, model `east_merge`, 033, 4389898 | met |
+| Local responses while forwarded responses take every returned credit | each leaves, bounded | eight of eight within 400 cycles of their requests | bench `response_starvation`, 035, 8448828 | met |
+| Local responses behind a downstream that returns a response credit every P cycles | each leaves, bounded, for every pace | at P = 18 and 29, eight of eight, each 3 x P after the one before, and every later request taken; bounded for any pace up to 255 cycles between credits, not beyond (listed below) | bench `response_slow_downstream`, 035, 8448828 | met up to 255 cycles |
+| Transit requests behind a stream of forwarded responses | each leaves, bounded | every transit request within 15 cycles of arriving (longest 4), while 1,494 forwarded responses passed | bench `transit_behind_forwards`, model `transit_behind_forwards` (counterexample on the order of 0b47463), 035, 8448828 | met |
+| East merge in the protocol model | no deadlock, every local response bounded | ring of three stops with transit: no deadlock and at most 8 forwarded responses past a waiting local response; one stop at the RTL's holds (16 and 255) against a downstream of any pace up to 255 cycles: every local response out by the third returned credit of its turn; counterexample at 256 | models `east_merge`, `east_merge_transit`, `stop_any_pace`, `pace_beyond_long_hold`, 035, 6b10573 | met up to 255 cycles |
+| Forwarded responses while a local response holds the turn and transit flows | each takes the one credit once the hold has run out | three of three, 4, 259 and 259 cycles after the block held its credit, while 2,000 transit requests passed | bench `forward_after_hold`, 035, 8448828 | met |
 | Register rewrite after `cfg_rst_n` alone during traffic | no value in force that software has not written since | every flit in its class, every credit back and `T_RCD` kept, in both rewrite orders | bench `configuration_reset_rewrite`, 033, 4389898 | met |
 | Line and branch coverage of the bench | >= 90% | 100% and 100% (bank), 99.4% and 99.3% (DRAM partition), 99.8% and 99.7% (whole design); one exclusion, with its reason in `signoff/fac_top.toml` | 018; CI at 0f57615 | met |
 | fac_bank setup, extracted, SS | >= 0 | +13.6 ps | 024, 86e8860 | met |
@@ -54,11 +64,12 @@ are estimates, because their Liberty views are typical only.
 | fac_dram gate simulation | every run passes | passes, after the PHY model's arming was mended | 018, 98f6679 | met |
 | fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check, 8b54725 | met, three survivors listed below |
 | DRAM partition utilisation | 54% | 54.1% placed, 56.2% routed (outside the check's 2 points) | 027, 98c3ab0 | met at placement |
-| fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 033, 4389898 | met |
+| fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (two DRAM survivors, listed below) | 035, 3709a9a | met |
 | fac_top global routing | no overflow | 1,287 gcell edges over capacity after the first route's layer assignment (1,226 on M6), two gcells in its two-dimensional report and that of the stage's last incremental route (901,193 um of wire); after one round of repair and the clock retune, setup -33.7 ps on one endpoint and hold -9.4 ps (before repair -276.7 and -43.5 ps), on the partitions' global-routing views; run 033, unfenced: no overflow, setup -330.4 ps | 034, 91a2f93 | open (overflow and setup) |
 | fac_top, routed | GDS and a whole sign-off | routed clean in eight iterations of detailed routing, no antenna violation; whole sign-off SIGNOFF FAIL on the IR drop, which had no pending row when it ran, with every other failure on a pending row; built on the partitions' global-routing views, signed off on their routed views | 034, 91a2f93 | met, sign-off open |
 | fac_top setup, extracted, SS | >= 0 | -59.0 ps on 32 endpoints (TNS -1,082 ps), inside the ring stop's eject buffer, from `pop` to `eject_data` (run 028, earlier RTL: -83.9 ps) | 034, 91a2f93 | open |
 | fac_top hold, extracted, FF | >= 0 | -41.1 ps on 87 endpoints (-22.6 ps at TT), all from the ring stop's bank 3 eject registers into `u_bank3/eject_data`, whose routed view asks 145.8 ps of hold while `u_bank3/clk` comes 68 ps before the launching register (run 028: -8.6 ps) | 034, 91a2f93 | open |
+| fac_top shift mode with `scan_en` timed | setup and hold >= 0 | run 034's layout with the present constraints: setup +915.7 ps at SS, with `scan_en` met at every SE and test-enable pin; hold -337.2 ps at SS, -277.5 ps at TT and -244.4 ps at FF on 113, 123 and 200 capture paths from the configuration node into the shadow | 034 layout, constraints of 7919ed8 | open |
 | fac_top slew and capacitance | <= 0.32 ns | 0.941 ns, 591 pins over at SS (323 at TT, 291 at FF); no pin over its capacitance limit; clock slew 505 ps at TT on 12 pins; minimum pulse width -98.2 ps at SS on one eject buffer register (run 028: 0.739 ns, 523 pins) | 034, 91a2f93 | open |
 | fac_top port skew at SS | <= 46.9 ps | 47.2 ps, 5 of 594 port registers outside the window, the earliest a west ring register (run 028: 82.0 ps) | 034, 91a2f93 | open |
 | fac_top DRC, LVS | clean | DRC clean in the judged rules, LVS clean | 034, 91a2f93 | met |
@@ -67,12 +78,12 @@ are estimates, because their Liberty views are typical only.
 | Top channels | <= 12 um | 11.988 um widest | 021, routed | met |
 | SLVT share | <= 35% | 9.0% (bank), 9.7% (DRAM), 5.7% (top), 8.0% (die) | 034, 91a2f93, routed databases | met |
 | Static IR drop per rail, flat | <= 3% | 2.967% per rail (top 2.424% plus bank 0.543%) | 034, 91a2f93 | met |
-| Flat timing, all levels, extracted | no violation | func setup -59.0 ps at SS (the top's eject buffer path), hold -48.9 ps at FF in both modes (the ring stop's bank 3 eject registers into `u_bank3`, the top's own boundary miss); DFI setup met at both corners (+366.2 and +469.9 ps) and DFI hold +15.8 ps at FF; no unconstrained endpoint; `scan_en` has no check in shift at its 37,057 SE and test-enable pins, since the top's shift SDC holds it at 1 | 034, 91a2f93 | open |
+| Flat timing, all levels, extracted | no violation | run 034's layout with the present constraints: func setup -59.0 ps at SS (the top's eject buffer path) and hold -48.9 ps at FF (the ring stop's bank 3 eject registers into `u_bank3`, the top's own boundary miss); shift hold -337.2 ps at SS and -244.4 ps at FF on the capture paths from the configuration node into the shadow, whose `cfg_clk` tree that layout built for asynchronous clocks; `scan_en` timed at every SE and test-enable pin, setup +1,660.2 ps and hold +104.3 ps at SS, +11.5 ps at FF, settling 4,301.7 ps before the capture edge; DFI setup met at both corners and DFI hold +15.8 ps at FF; no unconstrained endpoint | 034 layout, constraints of 7919ed8 | open |
 | Scan flush through every chain | every chain flushes | bank 4 chains, 3,798 flops; DRAM 4 chains, 5,774 flops (run 033); whole design 24 chains, 36,863 flops in 5,441 shifts, on the routed netlists | 033 and 034, 91a2f93 | met |
 | No control output unknown after reset | none unknown | none, in six four-state runs (RTL and synthesised netlist of every level) | 033, 354442a | met |
 | DLL supply tied only to its bumps | VDDDLL on the PHY and its two bumps only | DLL SUPPLY PASS on the routed database and the LVS netlist; fails on a via joining it to VDD (run 027) | 034, 91a2f93 | met |
 | Hand-off views read back | pins, obstructions, port timing within a few ps | HANDOFF CHECK PASS: pins, layers, sides and supply shapes agree with the routed top, and every judged port within 0.01 ps at SS, TT and FF with the late and early model of each corner; with the SDC's 4 fF loads, `scan_out[23]` differs by up to 7.1 ps at FF (listed below) | 034, 91a2f93 | met |
-| Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL: 16 optimistic in func (run 027: 21), worst `fac_bank`'s `eject_credit` output maximum (144.8 ps at SS) and `eject_valid` input minimum (79.9 ps at FF), and `fac_dram`'s DFI outputs' minimum (70.2 ps at FF); both shift runs fail, since the flat shift run has no `scan_en` check | 034, 91a2f93 | open |
+| Port budgets against the flat run | each budget no looser than the flat path | BUDGETS CHECK FAIL on run 034's layout with the present constraints: 16 optimistic in func and 14 in shift, worst `fac_bank`'s `eject_valid` input minimum (79.9 ps at FF) and `fac_dram`'s `dram_ready` output maximum (72.2 ps at SS); `scan_en` in shift within its rule at both partitions (7,663.8 ps against 8,000 ps at the banks' pins at SS) | 034 layout, constraints of 7919ed8 | open |
 
 ## RTL freeze
 
@@ -175,10 +186,14 @@ are signed off: the bank (runs 024, 026 and 027) and the DRAM partition
 roots are cleared before detailed routing; both again in run 033 with
 `scan_en` timed at every SE and clock-gate test-enable pin in their shift
 sign-off. The
-east merge bounds a local response's wait by holding its one response
-credit from forwarded flits for 16 cycles, checked by the ring model and
-the bench run `response_starvation`, and a configuration transfer brings
-into force only registers written since `cfg_rst_n`, checked by
+east merge holds a local response's one response credit from forwarded
+flits for 16 cycles, and for 255 cycles once a forwarded response has
+taken it during the same turn, and tries forwarded responses ahead of
+transit only while a local response keeps the turn, checked by the
+protocol model and the bench runs `response_starvation`,
+`response_slow_downstream`, `forward_after_hold` and
+`transit_behind_forwards`. A configuration transfer brings into force only
+registers written since `cfg_rst_n`, checked by
 `configuration_reset_rewrite`. On the mended RTL the top routes clean
 with DRC and LVS clean, its scan chains flush, and the flat drop per rail
 is within 3%, the DLL supply is tied only to its bumps, and the hand-off
@@ -199,17 +214,23 @@ Open, each with its figure in the table above and its row in
   SIGNOFF FAIL; the row is listed now. Its global routing kept 1,287
   gcell edges over capacity after layer assignment, mostly on M6, which
   detailed routing resolved.
-- `scan_en` in shift at the top and in the flat run. The partitions time
-  its switch at every SE and test-enable pin, but the top's shift SDC
-  still holds it at 1: it reaches registers of both clocks, so each path
-  would also count from the other clock's edge, and that crossing copy can
-  be bounded neither within one `clk` period (the longest `set_max_delay`
-  the limits allow, while the tester alone takes 4,000 ps) nor by a false
-  path, which the sign-off command's crossing check rejects (both tried on
-  the top's synthesised netlist with `signoff run --early`). The time that
-  `scan_en` needs to settle before a capture edge is therefore not given.
-  A mend needs one enable per clock at the top, or a limit that admits a
-  shift-period bound on these copies.
+- The top on the present RTL and constraints (run 035). Synthesis,
+  placement (+31.0 ps) and the clock tree (-0.8 ps setup, -65.2 ps hold
+  after the clock-wire repeaters, 2,484 hold buffers) ran, and global
+  routing kept 2,376 gcell edges over capacity after layer assignment
+  (2,123 on M6; run 034: 1,287), with 144 gcells of its two-dimensional
+  report at the west edge (run 034: two), and read setup -427.3 ps and hold
+  -175.2 ps before its repair (record 035). Its routing, whole sign-off and
+  the own checks on it are still to run. A first build on the RTL of
+  0b47463 was stopped in global routing when the protocol model found the
+  merge order fault that 8448828 mends.
+- The shift mode's capture paths between the clocks. With `clk` and
+  `cfg_clk` in phase in test, run 034's layout misses shift hold by
+  337.2 ps at SS from the configuration node into the shadow, because its
+  `cfg_clk` tree reaches its registers about 290 ps before the shadow's
+  `clk` registers. Run 035's tree stage delays the `cfg_clk` tree to the
+  shadow (15 buffers, 679.5 ps against 668.4 ps at SS) and its hold repair
+  covers these paths; no routed layout has been timed with them yet.
 - The top's timing ECO with its incremental route (`TOP_ECO_REPAIR=1`,
   `flow/scripts/eco.tcl`, `eco_route.tcl`, `flow/fac_top/eco_top.tcl`)
   stays in the tree outside the default build and CI; it last ran at
@@ -219,8 +240,8 @@ Open, each with its figure in the table above and its row in
   run 034) run inside the ring stop's eject buffers, where the data
   registers take the clock before their launching registers (81 ps in run
   028). The hold misses are the boundary into `u_bank3`: its routed view
-  asks more hold at its pins than the global-routing view on which the
-  top was built. The ECO stage (`TOP_ECO_REPAIR=1`, not part of the
+  asks more hold at its pins than the global-routing view on which run
+  034's top was built; run 035 builds on the routed views. The ECO stage (`TOP_ECO_REPAIR=1`, not part of the
   build) balances the register groups on extracted wires and repairs slew
   and hold with new cells, which on run 028's top closed setup (+12.2 ps)
   and hold (+6.0 ps) on its own estimates; its route, which lays the whole
@@ -234,13 +255,15 @@ Open, each with its figure in the table above and its row in
   analysis.
 - The top's VSS drop, 2.42% against its share of 2.4%, at a wire buffer
   in the west edge channel (run 034; 2.29% in run 028).
-- Flat timing (run 034): setup -59.0 ps at SS and hold -48.9 ps at FF,
-  the top's own misses; the DFI paths meet setup and hold at both
-  corners. `scan_en` has no check in the flat shift run, as above.
-- The budgets check: 16 partition budgets are looser than the flat run of
-  run 034 measures (21 in run 027), the worst the bank's `eject_credit`
-  output maximum and `eject_valid` input minimum and the DRAM partition's
-  DFI outputs' minimum. The derivation counts from the top's mean and the
+- Flat timing (run 034's layout, present constraints): setup -59.0 ps at
+  SS and hold -48.9 ps at FF, the top's own misses, and the shift hold
+  miss between the clocks above; the DFI paths meet setup and hold at both
+  corners, and `scan_en` meets setup and hold at every SE and test-enable
+  pin.
+- The budgets check: 16 partition budgets in func and 14 in shift are
+  looser than the flat run of run 034's layout measures (21 in func in run
+  027), the worst the bank's `eject_valid` input minimum and the DRAM
+  partition's `dram_ready` output maximum. The derivation counts from the top's mean and the
   check from each partition's own registers, and the partitions' clock
   pins plus their leads come before that mean (run 031). A bank built on
   budgets derived from run 028's top kept hold misses of -7.1 ps at FF on
@@ -249,29 +272,33 @@ Open, each with its figure in the table above and its row in
   meets its own timing.
 - The DRAM partition's routed utilisation, 56.2%, outside the physical
   check's band of 54% plus or minus two points.
-- The top is built on the partitions' global-routing views, now the
-  default (`TOP_PARTITION_VIEWS=grt`); a build on their routed views
-  (`TOP_PARTITION_VIEWS=routed`) starts the top again from synthesis, which
-  no run has done since run 021.
+- The top is built on the partitions' routed views by default
+  (`TOP_PARTITION_VIEWS=routed`), so a build from a clean clone routes both
+  partitions before the top's synthesis; `TOP_PARTITION_VIEWS=grt`, on
+  which runs 026 to 034 built the top, starts it after the partitions'
+  global routing.
 
 Listed misses and weaknesses:
 
-- The ring model bounds a local response's wait only where its hold is
-  long against the credit loop (section 2 of the Protocol Model Check):
-  with three entries a hold of four cycles allowed up to twelve forwarded
-  responses past a waiting local response, and with two entries a hold of
-  two did not bound it. The RTL's 16 cycles against a loop of about six
-  rests on that scaling, which no model of the RTL's latencies checks. A
-  rule that bounds the wait for any downstream timing was not found, since
-  a stop cannot tell a slow downstream from a ring that waits on it.
+- A local response's wait is bounded only while the downstream stop
+  returns each response credit within 255 cycles of the one before. A
+  slower downstream can keep it waiting without bound, since a stop that
+  sees only its own credits cannot tell such a downstream from a ring in
+  which every stop waits on the next, and a hold without a time limit
+  deadlocks that ring (Protocol Model Check, section 4). The ring model's
+  holds are scaled to its two-cycle credit loop (6 and 85 cycles), and the
+  one-stop model checks the RTL's 16 and 255 cycles with a credit returned
+  in the cycle after its entry is freed; no model has the RTL's six-cycle
+  loop.
 - `scan_en` hold at the partitions' SE pins is +21.0 ps (bank) and
   +32.6 ps (DRAM partition) at FF, with a minimum input delay of 0 ps that
   leaves out the top's tree.
 - `FLAT_TIMING_BREAK=liberty` reads the platform's clock gates, whose
-  trouble appears only with an enable held at 1. On run 034 it fails the
-  flat shift runs with 64,508 unconstrained endpoints, since the top's
-  shift SDC still holds `scan_en` at 1; once the top times `scan_en`
-  freely, no mode holds an enable at 1 and this break may no longer fail.
+  trouble appears only with an enable held at 1. With `scan_en` free in
+  shift no mode holds one, and on run 034's layout with the present
+  constraints the break reads the same figures as the normal run, so it no
+  longer shows a failure of its own; the other four breaks of the flat
+  check stand.
 - Three DRAM mutants survive in the sign-off draw (28 of 30 and 19 of 20
   caught by the mutants check at commit 8b54725, above the bars of 26 and
   14). The bench run `miss_burst` (every bank's misses released together
@@ -293,6 +320,21 @@ Listed misses and weaknesses:
   The first could be observed only at the partition's own ports, by a
   bench of its own; sign-off's bench check admits no reference into the
   design's hierarchy.
+- Two DRAM mutants survive the whole-design draw on the present RTL (29
+  of 30 and 19 of 20 at commit 3709a9a). No legal input makes either
+  visible at a port of the top, by the reasoning below, which no proof
+  backs:
+  - the write data clock gate's reset term stuck at 1
+    (`fac_dram_evict.sv:79`): `dfi_wrdata` then loads in every cycle, but
+    the two cycles that load a write's beats load the same data as before,
+    and the value differs only while `dfi_wrdata_en` is low, when the PHY
+    takes no write data;
+  - entry 14 of the miss record queue loaded whenever the write pointer
+    addresses it (`fac_dram_queue.sv:57`): that entry holds a waiting
+    record only with all 32 records queued, while the scheduler holds one
+    more and the four banks have 32 tokens between them. A probe in a
+    scratch copy saw at most 31 queued and one in the scheduler, in the
+    runs `misses` and `reset_clk`.
 - The DRAM partition's gate simulation failed in run 018 from one random
   start (seed 2) in every test, because the PHY model armed its DFI checks
   on a single idle cycle that came by chance before the synchronised reset
