@@ -61,8 +61,8 @@ about 400 ps before the launching register.
 
 The second build's global route kept 2,376 edges over capacity after its
 layer assignment (2,123 on M6) and laid 874,353 um of wire, and its
-two-dimensional report lists 144 gcells at capacity 0, all at the west
-edge (x 11 to 21 um, y 40 to 100 um), against two in run 034. Before
+two-dimensional report lists 144 gcells over capacity, all at the west
+edge (x 0 to 21 um, y 59 to 99 um), against two in run 034. Before
 repair it read setup -427.3 ps and hold -175.2 ps. repair_design put 697
 buffers on 344 nets in 1,541 s, and setup repair on estimates ended at
 -80.4 ps on 101 endpoints (worst a data register of the transit buffer).
