@@ -67,7 +67,13 @@ repair it read setup -427.3 ps and hold -175.2 ps. repair_design put 697
 buffers on 344 nets in 1,541 s, and setup repair on estimates ended at
 -80.4 ps on 101 endpoints (worst a data register of the transit buffer).
 Hold repair then started on 1,118 endpoints, the worst -213.2 ps at the
-scan input of an entry register of the bank 0 eject buffer.
+scan input of an entry register of the bank 0 eject buffer (TNS
+-19,190.9 ps). It reported no iteration after its first in 40 minutes on
+one thread, and the stage was stopped, so the second build has no
+global-routing database; its tree database (``4_cts.odb``) and its stamp
+stand. The hold misses sit where the eject buffers' gated clock trees span
+up to 213 um (record 034's probe found the same spans) and where the
+repeaters moved three registers' clocks.
 
 The first build's global route:
 
@@ -135,5 +141,8 @@ gate's enable at 1.
 5. Not done
 ===========
 
-Detailed routing, the supply and final stages, the whole sign-off of the
-top and the own checks on run 035 had not run when this record was made.
+The second build's global routing did not finish, so its detailed
+routing, the supply and final stages, the whole sign-off of the top and
+the own checks on it have not run. The hold misses at the eject buffers'
+registers on global routes need their cause mended before the stage is run
+again from the tree database.

@@ -167,4 +167,6 @@ FAIL on the VSS drop and open on slack, clocks and electrical (record 034).
 Run 035's rows are the top laid out again from synthesis on the RTL of
 8448828 and the constraints of 7919ed8, on the partitions' routed views.
 A first build on 0b47463 was stopped in global routing when the protocol
-model found a merge order fault (record 035).
+model found a merge order fault, and the second build's global routing was
+stopped in its hold repair, which made no reported progress in 40 minutes
+(record 035).

@@ -220,10 +220,13 @@ Open, each with its figure in the table above and its row in
   routing kept 2,376 gcell edges over capacity after layer assignment
   (2,123 on M6; run 034: 1,287), with 144 gcells of its two-dimensional
   report at the west edge (run 034: two), and read setup -427.3 ps and hold
-  -175.2 ps before its repair (record 035). Its routing, whole sign-off and
-  the own checks on it are still to run. A first build on the RTL of
-  0b47463 was stopped in global routing when the protocol model found the
-  merge order fault that 8448828 mends.
+  -175.2 ps before its repair. Setup repair ended at -80.4 ps on its
+  estimates, and the hold repair on 1,118 endpoints (worst -213.2 ps at the
+  bank 0 eject buffer's registers) reported no progress in 40 minutes and
+  was stopped (record 035). So the top has no global-routing database,
+  routing, sign-off or own checks on the present RTL. A first build on the
+  RTL of 0b47463 was stopped in global routing when the protocol model
+  found the merge order fault that 8448828 mends.
 - The shift mode's capture paths between the clocks. With `clk` and
   `cfg_clk` in phase in test, run 034's layout misses shift hold by
   337.2 ps at SS from the configuration node into the shadow, because its
