@@ -72,7 +72,8 @@ scan input of an entry register of the bank 0 eject buffer (TNS
 one thread, and the stage was stopped, so the second build has no
 global-routing database; its tree database (``4_cts.odb``) and its stamp
 stand. The hold misses sit where the eject buffers' gated clock trees span
-up to 213 um (record 034's probe found the same spans) and where the
+up to 213 um (a probe of run 034's tree database found the same spans)
+and where the
 repeaters moved three registers' clocks.
 
 The first build's global route:
