@@ -71,10 +71,10 @@ scan input of an entry register of the bank 0 eject buffer (TNS
 -19,190.9 ps). It reported no iteration after its first in 40 minutes on
 one thread, and the stage was stopped, so the second build has no
 global-routing database; its tree database (``4_cts.odb``) and its stamp
-stand. The hold misses sit where the eject buffers' gated clock trees span
-up to 213 um (a probe of run 034's tree database found the same spans)
-and where the
-repeaters moved three registers' clocks.
+stand. The worst misses are at the eject buffers' entry registers, whose
+gated clock nets spanned up to 213 um in the first build's tree database
+and 216 um in run 034's (a probe of each); the second build's was not
+probed.
 
 The first build's global route:
 
