@@ -1,71 +1,87 @@
 -- -----------------------------------------------------------------------------
--- ring.m : response class around the ring, cycle by cycle
+-- ring.m : response classes around the ring, cycle by cycle
 -- -----------------------------------------------------------------------------
 
 -- -----------------------------------------------------------------------------
 -- Sizes and variant
 -- -----------------------------------------------------------------------------
 
--- VARIANT 0 is the east merge as specified. 1 lets a forwarded response take
--- any credit, so a local response loses its turn whenever it holds one
--- credit, and 2 holds forwarded responses for as long as a local response
--- with the turn holds one credit. 3 restarts the short hold after every
--- forwarded grant of a turn, and 4 searches transit ahead of the forwarded
--- response while the local response has the turn.
+-- VARIANT 0 is the response flow control as specified. 1 removes the
+-- dateline, so that every response travels in class 2, and keeps the
+-- one-credit injection.
 
--- The model's credits return in the cycle after an entry is freed and its
--- flits reach the next stop in the cycle they are sent, a loop of two cycles
--- against about six in the RTL. Its holds are scaled to match (HOLD and LONG
--- for the RTL's 16 and 255). PASSED bounds the forwarded responses that may
--- pass a waiting local response, SKIPPED the cycles in which a forwarded
--- response that may send is passed over, and STALL the cycles in which no
--- response moves while one is pending. STALL must stay above LONG, so that a
--- single hold never reads as a deadlock. REQUESTS 1 offers a transit request
--- at every stop.
+-- Node IDs rise along the ring from stop 0, and the link from the last stop
+-- to stop 0 is the dateline. IDS 0 numbers the stops 0, 1, 2 and so on, and
+-- IDS 1 numbers them 1, 3, 5 and so on, so that destinations below the lowest
+-- ID and between two IDs reach stops that must drop them. The requester of a
+-- node takes the responses for it from the head of the node's class-2
+-- buffer. SLOW names the one stop whose requester does so at any pace, and
+-- the requesters of the others take theirs on arrival. With SLOW at STOPS or
+-- above, every requester takes its responses at any pace. REQUESTS 1 offers
+-- a transit request at every stop in any cycle. ARBITRATION bounds the
+-- cycles in which a local response loses the merge while a credit of its
+-- class is held.
+
+-- A flit reaches the next stop in the cycle it is sent and a freed entry's
+-- credit can be spent in the next cycle, a loop of two cycles against about
+-- six in the RTL. No property here depends on that length.
 
 const
-  STOPS    : 3;
-  DEPTH    : 3;
-  HOLD     : 6;
-  LONG     : 85;
-  PASSED   : 8;
-  SKIPPED  : 2;
-  STALL    : 87;
-  REQUESTS : 0;
-  VARIANT  : 0;
+  STOPS       : 3;
+  DEPTH       : 1;
+  QUEUE       : 1;
+  IDS         : 0;
+  SLOW        : 3;
+  REQUESTS    : 0;
+  ARBITRATION : 3;
+  VARIANT     : 0;
+
+-- output sources, in round-robin order
+const
+  TRANSIT      : 0;
+  FORWARD      : 1;
+  FORWARD_WRAP : 2;
+  LOCAL        : 3;
+  NONE         : 4;
+
+const
+  TOP_ID   : IDS = 0 ? STOPS - 1 : 2 * STOPS - 1;
+  TAKES    : STOPS = 1 ? 2 : (STOPS = 2 ? 4 : (STOPS = 3 ? 8 : 16));
+  TRANSITS : REQUESTS = 1 ? TAKES : 1;
 
 type
   StopId    : 0..STOPS-1;
-  Count     : 0..DEPTH;
-  Returned  : 0..2;
-  HoldCount : 0..LONG;
-  Source    : enum { NONE, TRANSIT, FORWARD, RESPONSE };
+  NodeId    : 0..TOP_ID;
+  Class     : 2..3;
+  SendClass : 0..3;
+  Source    : 0..NONE;
+  Mask      : 0..TAKES-1;
 
   Fifo : record
-    dest  : array [0..DEPTH-1] of StopId;
-    count : Count;
+    dest  : array [0..DEPTH-1] of NodeId;
+    count : 0..DEPTH;
+  end;
+
+  Queue : record
+    dest  : array [0..QUEUE-1] of NodeId;
+    count : 0..QUEUE;
   end;
 
   Stop : record
-    fifo     : Fifo;
-    credit   : Count;
-    returned : Returned;
-    own      : boolean;
-    own_dest : StopId;
-    emptied  : boolean;
-    pointer  : Source;
-    hold     : HoldCount;
-    long     : boolean;
-    passed   : 0..PASSED;
-    skipped  : 0..SKIPPED;
+    buffer         : array [Class] of Fifo;
+    credit         : array [Class] of 0..DEPTH;
+    queue          : Queue;
+    pointer        : 0..LOCAL;
+    prefer_local   : array [Class] of boolean;
+    head_passed    : 0..2;
+    head_late      : 0..ARBITRATION+1;
   end;
 
 var
-  stop  : array [StopId] of Stop;
-  stall : 0..STALL;
+  stop : array [StopId] of Stop;
 
 -- -----------------------------------------------------------------------------
--- Helpers
+-- Ring
 -- -----------------------------------------------------------------------------
 
 function next_stop(s : StopId) : StopId;
@@ -78,81 +94,156 @@ begin
   return (s + STOPS - 1) % STOPS;
 end;
 
--- credits that can be spent this cycle: the count and the pulse now arriving
-function credits(s : StopId) : 0..DEPTH+2;
+function node_id(s : StopId) : NodeId;
 begin
-  return stop[s].credit + stop[s].returned;
+  return IDS = 0 ? s : 2 * s + 1;
 end;
 
-function response_turn(s : StopId) : boolean;
+function bit(mask : Mask; s : StopId) : boolean;
 begin
-  return stop[s].own & stop[s].pointer = RESPONSE;
-end;
-
-function hold_limit(s : StopId) : HoldCount;
-begin
-  return stop[s].long ? LONG : HOLD;
-end;
-
-function forward_held(s : StopId) : boolean;
-begin
-  if VARIANT = 1 | !response_turn(s) | credits(s) >= 2 then
-    return false;
+  switch s
+  case 0: return mask % 2 = 1;
+  case 1: return mask / 2 % 2 = 1;
+  case 2: return mask / 4 % 2 = 1;
+  else    return mask / 8 % 2 = 1;
   end;
-  if VARIANT = 2 then
-    return true;
+end;
+
+function slow(s : StopId) : boolean;
+begin
+  return SLOW >= STOPS | SLOW = s;
+end;
+
+-- class in which stop s sends a response for t, 0 when no node can hold t
+function route(s : StopId; t : NodeId) : SendClass;
+var j : NodeId;
+var k : NodeId;
+begin
+  j := node_id(s);
+  k := node_id(next_stop(s));
+  if VARIANT = 1 then
+    return exists n : StopId do node_id(n) = t endexists ? 2 : 0;
   end;
-  return credits(s) = 1 & stop[s].hold < hold_limit(s);
+  if k > j then
+    if t <= j then
+      return 3;
+    elsif t >= k then
+      return 2;
+    end;
+    return 0;
+  end;
+  return k <= t & t <= j ? 2 : 0;
 end;
 
-function request_forward(s : StopId) : boolean;
+-- buffer of stop r that takes a response for t
+function arrival_class(r : StopId; t : NodeId) : Class;
 begin
-  return stop[s].fifo.count > 0 & credits(s) >= 1 & !forward_held(s);
+  return VARIANT = 0 & t < node_id(r) ? 3 : 2;
 end;
 
-function request_response(s : StopId) : boolean;
+-- -----------------------------------------------------------------------------
+-- East merge
+-- -----------------------------------------------------------------------------
+
+function credits(s : StopId; c : Class) : 0..DEPTH;
 begin
-  return stop[s].own & credits(s) >= 2;
+  return stop[s].credit[c];
+end;
+
+-- the requester of stop s may take the head of its class-2 buffer
+function takes(s : StopId) : boolean;
+begin
+  return stop[s].buffer[2].count > 0 & stop[s].buffer[2].dest[0] = node_id(s);
+end;
+
+-- class in which a source sends its head, 0 with nothing to send
+function send_class(s : StopId; source : Source) : SendClass;
+begin
+  switch source
+  case FORWARD:
+    if stop[s].buffer[2].count = 0 | takes(s) then
+      return 0;
+    end;
+    return route(s, stop[s].buffer[2].dest[0]);
+  case FORWARD_WRAP:
+    if stop[s].buffer[3].count = 0 then
+      return 0;
+    end;
+    return route(s, stop[s].buffer[3].dest[0]);
+  case LOCAL:
+    if stop[s].queue.count = 0 then
+      return 0;
+    end;
+    return route(s, stop[s].queue.dest[0]);
+  else
+    return 0;
+  end;
+end;
+
+function forward_waiting(s : StopId; c : Class) : boolean;
+begin
+  return send_class(s, FORWARD) = c | send_class(s, FORWARD_WRAP) = c;
+end;
+
+function allowed(s : StopId; source : Source; c : Class) : boolean;
+begin
+  if source = LOCAL then
+    return !forward_waiting(s, c) | stop[s].prefer_local[c];
+  end;
+  return send_class(s, LOCAL) != c | !stop[s].prefer_local[c];
+end;
+
+function request(s : StopId; source : Source; transit : boolean) : boolean;
+var c : SendClass;
+begin
+  if source = TRANSIT then
+    return transit;
+  end;
+  c := send_class(s, source);
+  return c != 0 & credits(s, c) >= 1 & allowed(s, source, c);
 end;
 
 -- round-robin from the pointer, passing over a source that does not request
 function grant(s : StopId; transit : boolean) : Source;
+var source : Source;
 begin
-  switch stop[s].pointer
-  case TRANSIT:
-    if transit then return TRANSIT; end;
-    if request_forward(s) then return FORWARD; end;
-    if request_response(s) then return RESPONSE; end;
-  case FORWARD:
-    if request_forward(s) then return FORWARD; end;
-    if request_response(s) then return RESPONSE; end;
-    if transit then return TRANSIT; end;
-  else
-    if request_response(s) then return RESPONSE; end;
-    if response_turn(s) & VARIANT != 4 then
-      if request_forward(s) then return FORWARD; end;
-      if transit then return TRANSIT; end;
-    else
-      if transit then return TRANSIT; end;
-      if request_forward(s) then return FORWARD; end;
+  for offset := 0 to LOCAL do
+    source := (stop[s].pointer + offset) % (LOCAL + 1);
+    if request(s, source, transit) then
+      return source;
     end;
   end;
   return NONE;
 end;
 
--- A transit grant matters when it takes the east output from a response, or
--- when it moves the pointer off the local responses, which would otherwise
--- get the turn as soon as one is offered.
-function transit_matters(s : StopId) : boolean;
+function drops_local(s : StopId) : boolean;
 begin
-  return REQUESTS = 1 & grant(s, true) = TRANSIT &
-         (grant(s, false) != NONE |
-          (stop[s].pointer = RESPONSE & !stop[s].own));
+  return stop[s].queue.count > 0 & send_class(s, LOCAL) = 0;
+end;
+
+procedure pop(var fifo : Fifo);
+begin
+  for i := 0 to DEPTH-1 do
+    if i + 1 < fifo.count then
+      fifo.dest[i] := fifo.dest[i+1];
+    end;
+  end;
+  fifo.count := fifo.count - 1;
+  undefine fifo.dest[fifo.count];
 end;
 
 function pending() : boolean;
 begin
-  return exists s : StopId do stop[s].own | stop[s].fifo.count > 0 endexists;
+  return exists s : StopId do
+    stop[s].queue.count > 0 | stop[s].buffer[2].count > 0 | stop[s].buffer[3].count > 0
+  endexists;
+end;
+
+function movable() : boolean;
+begin
+  return exists s : StopId do
+    grant(s, false) != NONE | takes(s) | drops_local(s)
+  endexists;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -164,164 +255,168 @@ startstate "reset"
 begin
   undefine stop;
   for s : StopId do
-    stop[s].fifo.count := 0;
-    stop[s].credit := DEPTH;
-    stop[s].returned := 0;
-    stop[s].own := false;
-    stop[s].emptied := false;
-    stop[s].pointer := TRANSIT;
-    stop[s].hold := 0;
-    stop[s].long := false;
-    stop[s].passed := 0;
-    stop[s].skipped := 0;
+    for c : Class do
+      stop[s].buffer[c].count := 0;
+      stop[s].credit[c] := DEPTH;
+      stop[s].prefer_local[c] := false;
+    end;
+    stop[s].queue.count := 0;
+    stop[s].pointer := REQUESTS = 0 ? FORWARD : TRANSIT;
+    stop[s].head_passed := 0;
+    stop[s].head_late := 0;
   end;
-  stall := 0;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Local responses
+-- -----------------------------------------------------------------------------
+
+-- A bank's response joins the stop's local responses for any destination,
+-- this node included, and the merge sees it from the next cycle on.
+ruleset s : StopId; t : NodeId do
+  rule "local response"
+    stop[s].queue.count < QUEUE
+  ==>
+  begin
+    stop[s].queue.dest[stop[s].queue.count] := t;
+    stop[s].queue.count := stop[s].queue.count + 1;
+  end;
 end;
 
 -- -----------------------------------------------------------------------------
 -- Cycle
 -- -----------------------------------------------------------------------------
 
--- transit[s] is a transit request at stop s, which always holds a credit of
--- its own class. It is offered only where its grant matters. A grant with the
--- pointer on transit and nothing else to send moves the pointer on to the
--- forwarded responses, and that state can do nothing that the one before it
--- could not, so leaving it out loses no trace.
-ruleset t0 : boolean; t1 : boolean; t2 : boolean do
+-- Bit s of take lets the requester of stop s take the head of its class-2
+-- buffer in this cycle, and bit s of transit offers a transit request there,
+-- which always holds a credit of its own class.
+ruleset take : Mask; transit : 0..TRANSITS-1 do
   rule "cycle"
-    (!t0 | transit_matters(0)) & (!t1 | transit_matters(1)) &
-    (!t2 | transit_matters(2))
+    forall s : StopId do
+      (!bit(take, s) | (slow(s) & takes(s))) & (!bit(transit, s) | REQUESTS = 1)
+    endforall
   ==>
   var granted  : array [StopId] of Source;
-  var turn     : array [StopId] of boolean;
-  var ready    : array [StopId] of boolean;
-  var one      : array [StopId] of boolean;
-  var sent     : array [StopId] of boolean;
-  var dest     : array [StopId] of StopId;
-  var freed    : array [StopId] of Returned;
-  var transit  : array [StopId] of boolean;
+  var sent     : array [StopId] of SendClass;
+  var dropped  : array [StopId] of boolean;
+  var dest     : array [StopId] of NodeId;
+  var freed    : array [StopId] of array [Class] of 0..2;
+  var c        : SendClass;
+  var head     : SendClass;
   var receiver : StopId;
+  var t        : NodeId;
   begin
     undefine dest;
-    transit[0] := t0;
-    transit[1] := t1;
-    transit[2] := t2;
 
     -- every stop decides from the state at the clock edge
     for s : StopId do
-      granted[s] := grant(s, transit[s]);
-      turn[s] := response_turn(s);
-      ready[s] := request_forward(s);
-      one[s] := credits(s) = 1;
-      sent[s] := granted[s] = FORWARD | granted[s] = RESPONSE;
-      freed[s] := 0;
+      granted[s] := grant(s, bit(transit, s));
+      sent[s] := granted[s] = TRANSIT | granted[s] = NONE ? 0 : send_class(s, granted[s]);
+      dropped[s] := drops_local(s);
+      for k : Class do
+        freed[s][k] := 0;
+      end;
     end;
 
-    -- hold counter and the pointer
+    -- wait bound of each stop's first local response
     for s : StopId do
-      if VARIANT = 1 | VARIANT = 2 | granted[s] = RESPONSE | !turn[s] then
-        stop[s].hold := 0;
-        stop[s].long := false;
-      elsif granted[s] = FORWARD then
-        if VARIANT != 3 & stop[s].hold = hold_limit(s) then
-          stop[s].long := true;
+      head := send_class(s, LOCAL);
+      if head != 0 then
+        if granted[s] = LOCAL then
+          stop[s].head_passed := 0;
+          stop[s].head_late := 0;
+        elsif (granted[s] = FORWARD | granted[s] = FORWARD_WRAP) & sent[s] = head then
+          stop[s].head_passed := stop[s].head_passed + 1;
+          stop[s].head_late := 0;
+        elsif credits(s, head) >= 1 then
+          stop[s].head_late := stop[s].head_late + 1;
         end;
-        stop[s].hold := 0;
-      elsif one[s] & stop[s].hold < hold_limit(s) then
-        stop[s].hold := stop[s].hold + 1;
+      end;
+    end;
+
+    -- pointer and preference flags
+    for s : StopId do
+      if granted[s] != NONE then
+        stop[s].pointer := (granted[s] + 1) % (LOCAL + 1);
       end;
 
-      if granted[s] = FORWARD & stop[s].own then
-        if stop[s].passed = PASSED then
-          error "local response waits without bound";
-        end;
-        stop[s].passed := stop[s].passed + 1;
-      end;
-
-      if granted[s] = FORWARD then
-        stop[s].skipped := 0;
-      elsif ready[s] then
-        if stop[s].skipped = SKIPPED then
-          error "forwarded response passed over with a credit";
-        end;
-        stop[s].skipped := stop[s].skipped + 1;
-      end;
-
-      if granted[s] = TRANSIT & !turn[s] then
+      -- With no transit requests a pointer on transit searches in the same
+      -- order as one on the class-2 buffer, so it is moved there to avoid
+      -- twin states.
+      if REQUESTS = 0 & stop[s].pointer = TRANSIT then
         stop[s].pointer := FORWARD;
-      elsif granted[s] = FORWARD then
-        stop[s].pointer := RESPONSE;
-      elsif granted[s] = RESPONSE then
-        stop[s].pointer := TRANSIT;
+      end;
+
+      if granted[s] = LOCAL then
+        stop[s].prefer_local[sent[s]] := false;
+      elsif granted[s] = FORWARD | granted[s] = FORWARD_WRAP then
+        stop[s].prefer_local[sent[s]] := true;
       end;
     end;
 
-    -- the flits leave and the credits are spent
+    -- the flits leave, the credits are spent and the requesters take
     for s : StopId do
-      stop[s].credit := credits(s) - (sent[s] ? 1 : 0);
-      stop[s].returned := 0;
-      stop[s].emptied := granted[s] = RESPONSE;
+      if sent[s] != 0 then
+        stop[s].credit[sent[s]] := stop[s].credit[sent[s]] - 1;
+      end;
+
       if granted[s] = FORWARD then
-        dest[s] := stop[s].fifo.dest[0];
-        for i := 0 to DEPTH-2 do
-          if i + 1 < stop[s].fifo.count then
-            stop[s].fifo.dest[i] := stop[s].fifo.dest[i+1];
+        dest[s] := stop[s].buffer[2].dest[0];
+        pop(stop[s].buffer[2]);
+        freed[s][2] := freed[s][2] + 1;
+      elsif granted[s] = FORWARD_WRAP then
+        dest[s] := stop[s].buffer[3].dest[0];
+        pop(stop[s].buffer[3]);
+        freed[s][3] := freed[s][3] + 1;
+      elsif granted[s] = LOCAL then
+        dest[s] := stop[s].queue.dest[0];
+      end;
+
+      if bit(take, s) then
+        pop(stop[s].buffer[2]);
+        freed[s][2] := freed[s][2] + 1;
+      end;
+
+      if granted[s] = LOCAL | dropped[s] then
+        for i := 0 to QUEUE-1 do
+          if i + 1 < stop[s].queue.count then
+            stop[s].queue.dest[i] := stop[s].queue.dest[i+1];
           end;
         end;
-        stop[s].fifo.count := stop[s].fifo.count - 1;
-        undefine stop[s].fifo.dest[stop[s].fifo.count];
-        freed[s] := freed[s] + 1;
-      elsif granted[s] = RESPONSE then
-        dest[s] := stop[s].own_dest;
-        stop[s].own := false;
-        undefine stop[s].own_dest;
-        stop[s].passed := 0;
+        stop[s].queue.count := stop[s].queue.count - 1;
+        undefine stop[s].queue.dest[stop[s].queue.count];
+        stop[s].head_passed := 0;
+        stop[s].head_late := 0;
       end;
     end;
 
-    -- a flit for the receiver is dropped at its west edge, any other is
-    -- buffered there
+    -- A flit is taken on arrival by a requester that keeps pace, dropped when
+    -- no node can hold its destination, or buffered in its class.
     for s : StopId do
-      if sent[s] then
+      if sent[s] != 0 then
         receiver := next_stop(s);
-        if dest[s] = receiver then
-          freed[receiver] := freed[receiver] + 1;
+        t := dest[s];
+        c := arrival_class(receiver, t);
+        assert c = sent[s] "class mismatch between sender's credit and receiver's buffer";
+        if (t = node_id(receiver) & !slow(receiver)) |
+           (t != node_id(receiver) & route(receiver, t) = 0) then
+          freed[receiver][c] := freed[receiver][c] + 1;
         else
-          assert stop[receiver].fifo.count < DEPTH "response sent without a credit";
-          stop[receiver].fifo.dest[stop[receiver].fifo.count] := dest[s];
-          stop[receiver].fifo.count := stop[receiver].fifo.count + 1;
+          assert stop[receiver].buffer[c].count < DEPTH "response sent without a credit";
+          stop[receiver].buffer[c].dest[stop[receiver].buffer[c].count] := t;
+          stop[receiver].buffer[c].count := stop[receiver].buffer[c].count + 1;
         end;
       end;
     end;
 
-    -- freed entries return their credits in the next cycle
+    -- freed entries return their credits for the next cycle
     for s : StopId do
-      stop[previous_stop(s)].returned := freed[s];
-    end;
-
-    -- a cycle in which no response is sent while one is pending
-    if exists s : StopId do sent[s] endexists | !pending() then
-      stall := 0;
-    else
-      if stall = STALL then
-        error "deadlock";
+      for k : Class do
+        if freed[s][k] != 0 then
+          stop[previous_stop(s)].credit[k] := stop[previous_stop(s)].credit[k] + freed[s][k];
+        end;
       end;
-      stall := stall + 1;
     end;
-  end;
-end;
-
--- A bank offers a local response for any destination while its entry is
--- free, from the cycle after the grant of the last one. The merge sees it
--- from the next cycle on.
-ruleset s : StopId; d : StopId do
-  rule "local response"
-    !stop[s].own & !stop[s].emptied
-  ==>
-  begin
-    stop[s].own := true;
-    stop[s].own_dest := d;
-    stop[s].passed := 0;
   end;
 end;
 
@@ -331,5 +426,18 @@ end;
 
 invariant "credits and buffered flits make up the receiver's entries"
   forall s : StopId do
-    stop[s].credit + stop[s].returned + stop[next_stop(s)].fifo.count = DEPTH
+    forall c : Class do
+      stop[s].credit[c] + stop[next_stop(s)].buffer[c].count = DEPTH
+    endforall
   endforall;
+
+invariant "deadlock"
+  !pending() | movable();
+
+invariant "local response waits without bound"
+  forall s : StopId do
+    stop[s].head_passed <= 1 & stop[s].head_late <= ARBITRATION
+  endforall;
+
+liveness "every response can leave the ring"
+  !pending();
