@@ -23,7 +23,8 @@
                  "+test=reset_cfg",
                  "+test=hazards",
                  "+test=pass_local",
-                 "+test=mixed"],
+                 "+test=mixed",
+                 "+test=response_classes"],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

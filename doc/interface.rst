@@ -45,10 +45,10 @@ Port                Dir   Width   Clock       Function
 ``cfg_rst_n``       in    1       async       reset of the ``cfg_clk`` domain
 ``ring_in_valid``   in    1       ``clk``     a flit is on ``ring_in_flit``
 ``ring_in_flit``    in    288     ``clk``     inbound flit
-``ring_in_credit``  out   3       ``clk``     one buffer freed, one bit per class
+``ring_in_credit``  out   4       ``clk``     one buffer freed, one bit per class
 ``ring_out_valid``  out   1       ``clk``     a flit is on ``ring_out_flit``
 ``ring_out_flit``   out   288     ``clk``     outbound flit
-``ring_out_credit`` in    3       ``clk``     one downstream buffer freed, per class
+``ring_out_credit`` in    4       ``clk``     one downstream buffer freed, per class
 ``cfg_in_valid``    in    1       ``cfg_clk`` configuration word valid
 ``cfg_in_data``     in    16      ``cfg_clk`` configuration word
 ``cfg_out_valid``   out   1       ``cfg_clk`` configuration word valid
@@ -90,7 +90,8 @@ be any node, this stop included, and the response always leaves on
 mask ``8'hff``, the line address of the request and the line's value before it
 was cleared. Type 3 is reserved. A flit of type 3 addressed to this node is
 dropped and counted in ``DROP_COUNT``, and so is a response addressed to this
-node, because a cache never consumes responses. A requester must therefore
+node, because a cache never consumes responses, and a response whose
+destination no node can hold (section 3.2). A requester must therefore
 take every response addressed to its ID before the response reaches the stop
 that holds that ID. A flit of type 3 addressed to another node is forwarded as
 a transit request.
@@ -108,24 +109,49 @@ Within a bank the set index is ``line[8:2]`` and the tag ``line[18:9]``.
 3.2 Credit classes
 ------------------
 
-Each ring link carries three credit classes, each with its own input buffer of
+Each ring link carries four credit classes, each with its own input buffer of
 ``RING_FIFO_DEPTH`` (6) flits at the receiver and its own credit bit. The
 class of a flit follows from its type and destination.
 
-======== ============= ================================================
-Bit      Class         Flits
-======== ============= ================================================
-0        local         requests whose destination is the receiving stop
-1        transit       requests that pass through the receiving stop
-2        response      read-and-clear responses
-======== ============= ================================================
+======== ================= ====================================================
+Bit      Class             Flits
+======== ================= ====================================================
+0        local             requests whose destination is the receiving stop
+1        transit           requests that pass through the receiving stop
+2        response          responses whose destination is at or above the
+                           receiving stop's node ID
+3        wrapping response responses whose destination is below the receiving
+                           stop's node ID
+======== ================= ====================================================
 
-The sender chooses local or transit by comparing the destination with the
-receiver's node ID, which it holds in ``NEXT_NODE_ID``. The receiver places
-a request in its local buffer when the destination equals ``NODE_ID`` and in
-its transit buffer otherwise, so the two registers must agree around the ring.
-Separate local and transit buffers keep a request for a busy bank from holding
-pass-through traffic.
+Node IDs must rise along the ring in the direction of flow, except on one
+link, the dateline, on which the receiver holds the lowest ID. A ring of one
+node is its own next node. The sender chooses the class by comparing the
+destination with the receiver's node ID, which it holds in
+``NEXT_NODE_ID``. The receiver places each flit by the same comparison with
+``NODE_ID``, so the two registers must agree around the ring. A buffered flit
+keeps the class in which it arrived, so the two registers may change only
+while the ring is idle. Separate local and transit buffers keep a request for
+a busy bank from holding pass-through traffic.
+
+A stop with node ID *j* and next node *k* sends a response for destination
+*t* as follows. A response for which no node can exist is dropped, forwarded
+ones on arrival and local ones from the head of the local responses, and is
+counted in ``DROP_COUNT``.
+
+============== ======================== ========================= ===========
+Link           Wrapping response (3)    Response (2)              Dropped
+============== ======================== ========================= ===========
+*k* > *j*      *t* ≤ *j*                *t* ≥ *k*                 *j* < *t* < *k*
+dateline       never                    *k* ≤ *t* ≤ *j*           otherwise
+============== ======================== ========================= ===========
+
+A wrapping response therefore becomes a response only on the dateline, and no
+response ever changes back, because it crosses the dateline at most once. The
+buffers of the two response classes wait on one another in one direction only,
+so neither class can deadlock while requesters take their responses, at
+whatever pace, and a stop sends a new response with one credit of its class,
+like a forwarded one.
 
 A credit bit is a one-cycle pulse that returns one buffer entry of its class.
 A sender may send a flit of a class only while it holds a credit of that class.
@@ -134,18 +160,11 @@ a cycle, and the sender's counters start at zero. A receiver returns its first
 credit no earlier than the cycle after the fourth rising edge of ``clk`` after
 ``rst_n`` rises.
 
-A stop injects a new flit into a class only while it holds at least two
-credits of that class, and it may forward a flit with the last one. At least
-one buffer of every class therefore stays free around the ring, and no class
-can deadlock. While a new flit has the turn at the stop's output and the stop
-holds exactly one credit of its class, forwarded flits may not take that
-credit until a hold of 16 cycles has run out, and of 255 cycles once a
-forwarded flit has taken the credit during the same turn (section 4.3). So
-a stream of forwarded flits cannot keep the count below two while the
-downstream stop returns a credit within 255 cycles of the one before. Every
-hold ends, because a ring in which every stop kept its one credit for good
-would deadlock. ``fac_top`` injects only responses. Requesters on the ring
-must follow the same rules for requests.
+Requests have no dateline. A requester injects a new request only while it
+holds at least two credits of its class, and it may forward a request with the
+last one, so at least one request buffer of each class stays free around the
+ring. ``fac_top`` injects only responses and forwards requests with one
+credit.
 
 4. Ring stop
 ============
@@ -177,53 +196,49 @@ cycle.
 Each bank holds ``RESP_CREDITS`` (1) response credit, which reserves an entry
 of the ring stop's response buffer. A bank issues a read-and-clear only while
 it holds that credit. The bank's response enters the response buffer, and the
-entry is returned to the bank one cycle after the east merge has granted the
-response, because nothing after the grant can stall.
+entry is returned to the bank one cycle after the east merge has granted or
+dropped the response, because nothing after the grant can stall.
 
 4.3 East merge
 --------------
 
-The east output takes, by round-robin, the transit buffer's head, the response
-buffer's head of forwarded responses and the response buffer of local
-responses, passing over a source that cannot send. A forwarded flit needs one
-downstream credit of its class, and a local response needs two (section 3.2).
+The east output takes one flit a cycle from four sources: the transit buffer,
+the response buffer, the wrapping response buffer and the local responses. A
+forwarded flit leaves in the class of its buffer, except that a wrapping
+response leaves as a response on the dateline. A local response is taken from
+the four banks' entries by round-robin, and the picked bank keeps the head
+until its response leaves. The class of a local response follows from its
+requester (section 3.2), and one that no node can hold is dropped from the
+head without taking an output cycle. A source can send when the stop holds
+one credit of the class in which its flit leaves.
 
-Once the local responses have the turn, they keep it until one of them is
-granted. While they have it, the search goes from the local responses to the
-forwarded responses and then to the transit buffer, so transit requests are
-granted in every cycle in which neither response source can send.
-
-While the local responses have the turn and the stop holds exactly one
-response credit, forwarded responses may not take that credit until the
-hold has run out. The hold counts the cycles in which the stop holds
-exactly one response credit and starts again at zero after each forwarded
-grant. The first hold of a turn lasts 16 cycles. Once a hold has run out
-and a forwarded response has taken the credit, every later hold of the
-same turn lasts 255 cycles. A granted local response ends the turn.
+For each response class a preference flag chooses between the forwarded
+responses and the local response while both wait for that class, and only the
+preferred side may take the class's credits. A grant of the class to a
+forwarded response hands the preference to the local response, and a grant to
+the local response hands it back. A side with nothing waiting for the class
+never holds the other back. The output register takes the sources that can
+send by round-robin, from a pointer that moves just past each granted source.
 
 4.4 Wait bound
 --------------
 
-A transit request waits only for downstream credits of its own class. A
-forwarded response also waits while a local response with the turn holds the
-stop's one response credit, for at most 16 cycles on the first hold of the
-turn and at most 255 cycles on each later one. A local request waits behind
-the local buffer's head, which waits for its own bank's eject buffer. A bank
-stops accepting while a read-and-clear at the head of its ingress queue
-waits for a fill, so a local request can wait for several DRAM round trips,
-one for each read-and-clear of an uncached line ahead of it, for any bank.
+The local response at the head of the local responses waits for at most one
+grant of its class to a forwarded response. From then on no other source
+takes a credit of its class, and it leaves within three cycles of holding
+one. It therefore leaves by the second credit of its class that returns
+after it reached the head, whatever the pace at which the downstream stop
+returns credits. A bank's response reaches the head after at most three other banks'
+responses. A forwarded response waits for at most one local response of its
+class in the same way, and a transit request waits only for credits of its own
+class and at most three cycles of arbitration.
 
-The local responses get the turn within two grants of the east output. A
-local response with the turn leaves as soon as the stop holds two response
-credits. When the downstream stop returns each response credit within 255
-cycles of the one before, it leaves by the third response credit that
-returns after it got the turn: a first credit that the 16-cycle hold cannot
-pair passes to a forwarded response, and the 255-cycle holds that follow
-keep the next credit until its successor returns. A downstream stop that
-takes longer than 255 cycles between credits can keep a local response
-waiting without bound, because a stop that sees only its own credits cannot
-tell such a downstream from a ring in which every stop waits for the next
-(Sweetgale-FAC Protocol Model Check, section 4).
+A local request waits behind the local buffer's head, which waits for its own
+bank's eject buffer. A bank stops accepting while a read-and-clear at the head
+of its ingress queue waits for a fill or for its response entry, so a local
+request can wait for several DRAM round trips, one for each read-and-clear of
+an uncached line ahead of it, for any bank, and for the wait bound of the
+response ahead of each read-and-clear.
 
 5. Bank partition
 =================
@@ -590,12 +605,10 @@ miss records of two banks          round-robin between banks; each bank's
 at the arbiter                     records stay in order
 refresh against commands           the refresh waits for open banks to close;
                                    later commands wait for ``T_RFC``
-response against forwarded flit    round-robin; a local response needs two
-at the east output                 response credits and keeps the turn until
-                                   it is sent, forwarded responses come
-                                   before transit meanwhile, and they may
-                                   not take its one credit for 16 cycles,
-                                   or 255 once one has taken it in the turn
+response against forwarded flit    each needs one credit of its class; the
+at the east output                 class's credits alternate between the two
+                                   while both wait, and the output takes the
+                                   sources that can send by round-robin
 a full eject buffer                local requests wait; transit and response
                                    traffic does not
 configuration write against a      in chain order; the read returns the

@@ -5,6 +5,7 @@
 module fac_cases_tb;
 
   import fac_pkg::*;
+  import fac_ring_class_pkg::*;
   import fac_ref_pkg::*;
 
   // ===========================================================================
@@ -39,10 +40,10 @@ module fac_cases_tb;
 
   logic                ring_in_valid   = 1'b0;
   logic [FLIT_W-1:0]   ring_in_flit    = '0;
-  logic [CLASSES-1:0]  ring_in_credit;
+  logic [RING_CLASSES-1:0] ring_in_credit;
   logic                ring_out_valid;
   logic [FLIT_W-1:0]   ring_out_flit;
-  logic [CLASSES-1:0]  ring_out_credit = '0;
+  logic [RING_CLASSES-1:0] ring_out_credit = '0;
   logic                cfg_in_valid    = 1'b0;
   logic [CFG_W-1:0]    cfg_in_data     = '0;
   logic                cfg_out_valid;
@@ -97,6 +98,9 @@ module fac_cases_tb;
   // extra 300 cover an all-bank refresh (T_RFC 299) falling inside it.
   localparam int MISS_WAIT = 600;
 
+  // The four-phase crossing of a write, with margin.
+  localparam int COPY_WAIT = 600;
+
   // ===========================================================================
   // Reporting
   // ===========================================================================
@@ -135,8 +139,8 @@ module fac_cases_tb;
   // Upstream stop
   // ===========================================================================
 
-  int     west_credits [CLASSES]  = '{0, 0, 0};
-  int     west_returned [CLASSES] = '{0, 0, 0};
+  int     west_credits [RING_CLASSES]  = '{0, 0, 0, 0};
+  int     west_returned [RING_CLASSES] = '{0, 0, 0, 0};
   flit_t  west_queue [$];
   longint west_sent [$];
   longint clear_sent [address_t];
@@ -144,6 +148,20 @@ module fac_cases_tb;
   bit     west_forwards  = 1'b0;
   int     forward_count  = 0;
   flit_t  forward_expect [$];
+
+  // Destinations of the forwarded stream, drawn at random. Empty means any
+  // node but this stop and the requester.
+  logic [2:0] stream_nodes [$];
+  int         dropped_sent   = 0;
+
+  // With stream_transit set, every stream_transit-th cycle of the stream
+  // carries a transit request instead.
+  int         stream_transit = 0;
+
+  // ring_in cycle of every forwarded response in the block, by its class
+  // there, and of every request passing through
+  longint     forward_in [RING_CLASSES][$];
+  longint     transit_in [$];
 
   function automatic line_t random_lanes();
     line_t lanes;
@@ -161,38 +179,79 @@ module fac_cases_tb;
     return flit;
   endfunction
 
+  // A destination for the forwarded stream, drawn among those whose class
+  // at this stop has an upstream credit when held is set, so that a class
+  // without credits does not stop the other.
+  function automatic bit stream_destination(input bit held, output logic [2:0] destination);
+    logic [2:0] nodes [$];
+    logic [2:0] choices [$];
+    if (stream_nodes.size() != 0) begin
+      nodes = stream_nodes;
+    end else begin
+      for (int node = 0; node < 8; node++) begin
+        if (3'(node) != this_node && 3'(node) != requester) begin
+          nodes.push_back(3'(node));
+        end
+      end
+    end
+    foreach (nodes[i]) begin
+      if (!held || west_credits[(nodes[i] < this_node) ? CLASS_WRAP : CLASS_RESPONSE] >= 1) begin
+        choices.push_back(nodes[i]);
+      end
+    end
+    if (choices.size() == 0) begin
+      return 1'b0;
+    end
+    destination = choices[$urandom % choices.size()];
+    return 1'b1;
+  endfunction
+
   // forwarded responses, numbered in lane 0
-  function automatic flit_t stream_flit();
-    logic [2:0] destination;
-    line_t      lanes;
-    do begin
-      destination = 3'($urandom);
-    end while (destination == this_node || destination == requester);
+  function automatic flit_t stream_flit(input logic [2:0] destination);
+    line_t lanes;
     lanes             = random_lanes();
     lanes[LANE_W-1:0] = LANE_W'(forward_count);
     forward_count++;
     return make_flit(FLIT_RESPONSE, destination, 8'hff, address_t'($urandom), lanes);
   endfunction
 
-  // Queued flits are injected here and need two credits of their class, or
-  // one while west_forwards is set, because the upstream then forwards them.
-  // The forwarded stream takes any cycle that they leave free while a
-  // response credit is held, because a forwarded flit may take the last one.
+  // A response that no node past the block can hold is dropped on arrival.
+  function automatic bit dropped_here(input flit_t flit);
+    return kind_of(flit) == FLIT_RESPONSE
+        && (destination_of(flit) == this_node
+            || send_class(destination_of(flit), this_node, next_node) == NO_CLASS);
+  endfunction
+
+  // the cycle in which a flit reaches ring_in
+  function automatic void note_sent(input flit_t flit);
+    if (kind_of(flit) == FLIT_RESPONSE && !dropped_here(flit)) begin
+      forward_in[class_of(flit, this_node)].push_back(cycle + 1);
+    end else if (kind_of(flit) != FLIT_RESPONSE && destination_of(flit) != this_node) begin
+      transit_in.push_back(cycle + 1);
+    end
+  endfunction
+
+  // Requests queued here are injected and need two credits of their class,
+  // or one while west_forwards is set, because the upstream then forwards
+  // them. Responses need one. The forwarded stream takes any cycle that the
+  // queue leaves free while a credit of its flit's class is held.
   always @(posedge clk) begin
-    int    class_index;
-    bit    sent;
-    flit_t flit;
+    int         class_index;
+    int         needed;
+    bit         sent;
+    flit_t      flit;
+    logic [2:0] destination;
 
     ring_in_valid <= 1'b0;
     ring_in_flit  <= random_flit();
     sent          = 1'b0;
 
     if (!rst_n) begin
-      for (int c = 0; c < CLASSES; c++) begin
+      for (int c = 0; c < RING_CLASSES; c++) begin
         west_credits[c] = 0;
       end
     end else begin
-      for (int c = 0; c < CLASSES; c++) begin
+      for (int c = 0; c < RING_CLASSES; c++) begin
         if (ring_in_credit[c]) begin
           west_credits[c]++;
           west_returned[c]++;
@@ -204,7 +263,8 @@ module fac_cases_tb;
 
       if (west_queue.size() != 0) begin
         class_index = class_of(west_queue[0], this_node);
-        if (west_credits[class_index] >= (west_forwards ? 1 : 2)) begin
+        needed      = (west_forwards || kind_of(west_queue[0]) == FLIT_RESPONSE) ? 1 : 2;
+        if (west_credits[class_index] >= needed) begin
           flit = west_queue.pop_front();
           ring_in_valid <= 1'b1;
           ring_in_flit  <= flit;
@@ -213,16 +273,35 @@ module fac_cases_tb;
           if (kind_of(flit) == FLIT_READ_CLEAR) begin
             clear_sent[line_address_of(flit)] = cycle;
           end
+          note_sent(flit);
           sent = 1'b1;
         end
       end
 
-      if (!sent && forward_stream && west_credits[CLASS_RESPONSE] >= 1) begin
-        flit = stream_flit();
+      if (!sent && forward_stream && stream_transit != 0 && cycle % stream_transit == 0
+          && west_credits[CLASS_TRANSIT] >= 1) begin
+        flit = make_flit(FLIT_ACCUMULATE, transit_node(), 8'($urandom), address_t'($urandom),
+                         random_lanes());
         ring_in_valid <= 1'b1;
         ring_in_flit  <= flit;
-        west_credits[CLASS_RESPONSE]--;
-        forward_expect.push_back(flit);
+        west_credits[CLASS_TRANSIT]--;
+        pass_expect.push_back(flit);
+        note_sent(flit);
+        sent = 1'b1;
+      end
+
+      if (!sent && forward_stream && stream_destination(1'b1, destination)) begin
+        flit        = stream_flit(destination);
+        class_index = class_of(flit, this_node);
+        ring_in_valid <= 1'b1;
+        ring_in_flit  <= flit;
+        west_credits[class_index]--;
+        if (dropped_here(flit)) begin
+          dropped_sent++;
+        end else begin
+          forward_expect.push_back(flit);
+        end
+        note_sent(flit);
       end
     end
   end
@@ -231,21 +310,48 @@ module fac_cases_tb;
   // Downstream stop
   // ===========================================================================
 
-  int       east_held [CLASSES]         = '{0, 0, 0};
-  int       east_owed [CLASSES]         = '{0, 0, 0};
-  bit       east_drain [CLASSES]        = '{1, 1, 1};
-  bit       east_paced [CLASSES]        = '{0, 0, 0};
-  int       east_period [CLASSES]       = '{2, 2, 2};
-  bit       east_refill [CLASSES]       = '{0, 0, 0};
-  longint   east_credit_cycle [CLASSES] = '{0, 0, 0};
-  int       east_stored [CLASSES]       = '{0, 0, 0};
-  int       east_received [CLASSES]     = '{0, 0, 0};
+  int       east_held [RING_CLASSES]         = '{0, 0, 0, 0};
+  int       east_owed [RING_CLASSES]         = '{0, 0, 0, 0};
+  bit       east_drain [RING_CLASSES]        = '{1, 1, 1, 1};
+  bit       east_paced [RING_CLASSES]        = '{0, 0, 0, 0};
+  int       east_period [RING_CLASSES]       = '{2, 2, 2, 2};
+  longint   east_phase [RING_CLASSES]        = '{0, 0, 0, 0};
+  bit       east_refill [RING_CLASSES]       = '{0, 0, 0, 0};
+  longint   east_credit_cycle [RING_CLASSES] = '{0, 0, 0, 0};
+  int       east_stored [RING_CLASSES]       = '{0, 0, 0, 0};
+  int       east_received [RING_CLASSES]     = '{0, 0, 0, 0};
   flit_t    pass_expect [$];
   flit_t    response_expect [$];
   int       forwarded_seen              = 0;
   int       responses_seen              = 0;
   longint   response_left_cycle         = 0;
   address_t response_left_line          = '0;
+
+  // A credit returned in cycle n can carry a flit seen on ring_out in cycle
+  // n + 4, a flit seen on ring_in in cycle n can leave in n + 3, and the
+  // round robin over the four sources grants a waiting one within four
+  // cycles.
+  localparam int CREDIT_TO_FLIT = 4;
+  localparam int PASS_CYCLES    = 3;
+  localparam int MERGE_SOURCES  = 4;
+
+  // merge state as seen from the ports
+  longint   credit_times [RING_CLASSES][$];
+  longint   last_departure [RING_CLASSES] = '{0, 0, 0, 0};
+  longint   forward_left [RING_CLASSES]   = '{0, 0, 0, 0};
+  longint   transit_left                  = 0;
+  int       locals_passing [RING_CLASSES] = '{0, 0, 0, 0};
+  bit       idle_reported [RING_CLASSES]  = '{0, 0, 0, 0};
+
+  // While local_watch is set, every local response of local_watch_class
+  // must leave by the second credit of its class that returns after the
+  // local response before it left, or after local_watch_start.
+  bit       local_watch       = 1'b0;
+  int       local_watch_class = CLASS_RESPONSE;
+  longint   local_watch_start = 0;
+  longint   local_watch_from  = 0;
+  longint   local_watch_credits [$];
+  bit       local_watch_late  = 1'b0;
 
   function automatic string describe(input flit_t flit);
     string kind;
@@ -260,12 +366,8 @@ module fac_cases_tb;
 
   // Responses of one bank leave in the order of their requests, and the
   // order between banks is free.
-  function automatic void check_response(input flit_t flit, input int visible);
+  function automatic void check_response(input flit_t flit);
     int index;
-    if (visible < 2) begin
-      error($sformatf("local response for line %05h left with %0d response credits",
-                      line_address_of(flit), visible));
-    end
     index = -1;
     for (int i = 0; i < response_expect.size(); i++) begin
       if (bank_of(line_address_of(response_expect[i])) == bank_of(line_address_of(flit))) begin
@@ -285,8 +387,11 @@ module fac_cases_tb;
     responses_seen++;
   endfunction
 
-  function automatic void check_forward(input flit_t flit);
+  // Forwarded responses keep their order within their class at this stop.
+  // Returns that class, or -1 for a flit that was not forwarded.
+  function automatic int check_forward(input flit_t flit);
     int index;
+    int arrival;
     index = -1;
     for (int i = 0; i < forward_expect.size(); i++) begin
       if (flit === forward_expect[i]) begin
@@ -295,16 +400,19 @@ module fac_cases_tb;
       end
     end
     if (index < 0) begin
-      error($sformatf("forwarded response %0d (%s) changed or sent twice",
-                      flit[LANE_W-1:0], describe(flit)));
-      return;
+      return -1;
     end
-    if (index > 0) begin
-      error($sformatf("forwarded response %0d left ahead of %0d earlier ones",
-                      flit[LANE_W-1:0], index));
+    arrival = class_of(flit, this_node);
+    for (int i = 0; i < index; i++) begin
+      if (class_of(forward_expect[i], this_node) == arrival) begin
+        error($sformatf("forwarded response %0d left ahead of %0d (%s)", flit[LANE_W-1:0],
+                        forward_expect[i][LANE_W-1:0], describe(forward_expect[i])));
+        break;
+      end
     end
     forward_expect.delete(index);
     forwarded_seen++;
+    return arrival;
   endfunction
 
   // Requests that pass through keep their order.
@@ -318,12 +426,83 @@ module fac_cases_tb;
     end
   endfunction
 
+  // class in which the forwarded responses of a class at this stop leave
+  function automatic int leaving_class(input int arrival);
+    return (next_node <= this_node) ? CLASS_RESPONSE : arrival;
+  endfunction
+
+  function automatic longint ready_cycle(input longint arrived, input longint ahead_left);
+    return (ahead_left + 1 > arrived + PASS_CYCLES) ? ahead_left + 1 : arrived + PASS_CYCLES;
+  endfunction
+
+  // A head that can leave and a credit of its class must meet at the east
+  // output within the round robin. A local response with the preference can
+  // take the credit instead, which also counts as a grant of the class.
+  // Each class reports this once until the next reset.
+  function automatic void check_credit_use(input int class_index, input longint ready, input string name);
+    longint since;
+    if (credit_times[class_index].size() == 0 || idle_reported[class_index]) begin
+      return;
+    end
+    since = ready;
+    if (credit_times[class_index][0] + CREDIT_TO_FLIT > since) begin
+      since = credit_times[class_index][0] + CREDIT_TO_FLIT;
+    end
+    if (last_departure[class_index] + 1 > since) begin
+      since = last_departure[class_index] + 1;
+    end
+    if (cycle - since >= MERGE_SOURCES) begin
+      idle_reported[class_index] = 1'b1;
+      error($sformatf("%s waits in class %0d with a credit of its class since cycle %0d, and no flit of the class left",
+                      name, class_index, since));
+    end
+  endfunction
+
+  // After a local response of a class, the class goes to a forwarded
+  // response that waits for it.
+  function automatic void count_passing(input int class_index, input flit_t flit);
+    for (int c = CLASS_RESPONSE; c < RING_CLASSES; c++) begin
+      if (forward_in[c].size() != 0 && leaving_class(c) == class_index
+          && ready_cycle(forward_in[c][0], forward_left[c]) <= cycle) begin
+        locals_passing[class_index]++;
+        if (locals_passing[class_index] > 1) begin
+          error($sformatf("local response for line %05h left in class %0d, the second while a forwarded response waited",
+                          line_address_of(flit), class_index));
+        end
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void clear_merge_state();
+    for (int c = 0; c < RING_CLASSES; c++) begin
+      credit_times[c].delete();
+      forward_in[c].delete();
+      last_departure[c] = 0;
+      forward_left[c]   = 0;
+      locals_passing[c] = 0;
+      idle_reported[c]  = 1'b0;
+    end
+    transit_in.delete();
+    transit_left = 0;
+  endfunction
+
+  task automatic watch_locals(input int class_index, input longint start);
+    local_watch_class = class_index;
+    local_watch_start = start;
+    local_watch_from  = start;
+    local_watch_late  = 1'b0;
+    local_watch_credits.delete();
+    local_watch       = 1'b1;
+  endtask
+
   // A credit on ring_out_credit in this cycle has not yet reached the
   // design, so it is left out of the count that the design may spend.
   always @(posedge clk) begin
-    logic [CLASSES-1:0] credit;
-    int                 class_index;
-    int                 visible;
+    logic [RING_CLASSES-1:0] credit;
+    int                      class_index;
+    int                      arrival;
+    int                      visible;
 
     credit = '0;
 
@@ -341,25 +520,54 @@ module fac_cases_tb;
       end else if (east_drain[class_index]) begin
         east_owed[class_index]++;
       end
+      if (credit_times[class_index].size() != 0) begin
+        void'(credit_times[class_index].pop_front());
+      end
+      last_departure[class_index] = cycle;
+
       if (kind_of(ring_out_flit) != FLIT_RESPONSE) begin
         check_request(ring_out_flit);
-      end else if (destination_of(ring_out_flit) != requester) begin
-        check_forward(ring_out_flit);
+        if (transit_in.size() != 0) begin
+          void'(transit_in.pop_front());
+        end
+        transit_left = cycle;
       end else begin
-        check_response(ring_out_flit, visible);
-        response_left_cycle = cycle;
-        response_left_line  = line_address_of(ring_out_flit);
+        if (send_class(destination_of(ring_out_flit), this_node, next_node) == NO_CLASS) begin
+          error($sformatf("ring_out %s, which no node past node %0d (next node %0d) can hold",
+                          describe(ring_out_flit), this_node, next_node));
+        end
+        arrival = check_forward(ring_out_flit);
+        if (arrival >= 0) begin
+          if (forward_in[arrival].size() != 0) begin
+            void'(forward_in[arrival].pop_front());
+          end
+          forward_left[arrival]       = cycle;
+          locals_passing[class_index] = 0;
+        end else begin
+          count_passing(class_index, ring_out_flit);
+          check_response(ring_out_flit);
+          response_left_cycle = cycle;
+          response_left_line  = line_address_of(ring_out_flit);
+          if (local_watch && class_index == local_watch_class) begin
+            local_watch_from = (cycle - CREDIT_TO_FLIT > local_watch_start) ? cycle - CREDIT_TO_FLIT
+                                                                           : local_watch_start;
+            while (local_watch_credits.size() != 0 && local_watch_credits[0] <= local_watch_from) begin
+              void'(local_watch_credits.pop_front());
+            end
+            local_watch_late = 1'b0;
+          end
+        end
       end
     end
 
     // A paced class frees one entry every east_period cycles. A refilled
     // class frees one only once the block holds none of its credits.
-    for (int c = 0; c < CLASSES; c++) begin
+    for (int c = 0; c < RING_CLASSES; c++) begin
       if (east_owed[c] > 0) begin
         credit[c] = 1'b1;
         east_owed[c]--;
         east_held[c]++;
-      end else if (east_paced[c] && east_stored[c] > 0 && cycle % east_period[c] == 0) begin
+      end else if (east_paced[c] && east_stored[c] > 0 && (cycle - east_phase[c]) % east_period[c] == 0) begin
         credit[c] = 1'b1;
         east_stored[c]--;
         east_held[c]++;
@@ -370,9 +578,36 @@ module fac_cases_tb;
       end
       if (credit[c]) begin
         east_credit_cycle[c] = cycle;
+        credit_times[c].push_back(cycle);
+        if (local_watch && c == local_watch_class && cycle > local_watch_from) begin
+          local_watch_credits.push_back(cycle);
+        end
       end
     end
     ring_out_credit <= credit;
+
+    // heads that may leave
+    for (int c = CLASS_RESPONSE; c < RING_CLASSES; c++) begin
+      if (forward_in[c].size() != 0) begin
+        check_credit_use(leaving_class(c), ready_cycle(forward_in[c][0], forward_left[c]),
+                         "forwarded response");
+      end
+    end
+    if (transit_in.size() != 0 && pass_expect.size() != 0) begin
+      check_credit_use(class_of(pass_expect[0], next_node), ready_cycle(transit_in[0], transit_left),
+                       "transit request");
+    end
+
+    // local responses against their bound
+    if (local_watch && !local_watch_late && response_expect.size() != 0
+        && local_watch_credits.size() >= 2
+        && local_watch_credits[1] <= cycle - CREDIT_TO_FLIT - MERGE_SOURCES) begin
+      local_watch_late = 1'b1;
+      error({$sformatf("%0d local responses wait, and none left by the second class %0d credit ",
+                       response_expect.size(), local_watch_class),
+             $sformatf("returned after cycle %0d (credits in cycles %0d and %0d)", local_watch_from,
+                       local_watch_credits[0], local_watch_credits[1])});
+    end
   end
 
   // ===========================================================================
@@ -450,19 +685,27 @@ module fac_cases_tb;
     west_queue.push_back(make_flit(FLIT_ACCUMULATE, THIS_NODE, 8'h01, line, lanes));
   endtask
 
-  task automatic read_clear(input address_t line, input int expected);
+  task automatic read_clear_for(input address_t line, input int expected, input logic [2:0] node);
     line_t lanes;
     lanes      = random_lanes();
-    lanes[2:0] = REQUESTER;
+    lanes[2:0] = node;
     west_queue.push_back(make_flit(FLIT_READ_CLEAR, THIS_NODE, 8'($urandom), line, lanes));
-    response_expect.push_back(make_flit(FLIT_RESPONSE, REQUESTER, 8'hff, line, lane_zero(expected)));
+    response_expect.push_back(make_flit(FLIT_RESPONSE, node, 8'hff, line, lane_zero(expected)));
+  endtask
+
+  task automatic read_clear(input address_t line, input int expected);
+    read_clear_for(line, expected, REQUESTER);
   endtask
 
   task automatic forward_response(input logic [2:0] destination);
     flit_t flit;
     flit = make_flit(FLIT_RESPONSE, destination, 8'hff, address_t'($urandom), random_lanes());
     west_queue.push_back(flit);
-    forward_expect.push_back(flit);
+    if (dropped_here(flit)) begin
+      dropped_sent++;
+    end else begin
+      forward_expect.push_back(flit);
+    end
   endtask
 
   task automatic sent_all();
@@ -553,7 +796,7 @@ module fac_cases_tb;
   endtask
 
   function automatic bit west_full();
-    for (int c = 0; c < CLASSES; c++) begin
+    for (int c = 0; c < RING_CLASSES; c++) begin
       if (west_credits[c] != RING_FIFO_DEPTH) begin
         return 1'b0;
       end
@@ -567,7 +810,7 @@ module fac_cases_tb;
 
   // The downstream credits are returned only once the ring stop grants its
   // own, because a pulse that reaches it in reset is lost.
-  task automatic bring_up(input int response_credits);
+  task automatic bring_up(input int response_credits, input int wrap_credits = RING_FIFO_DEPTH);
     logic [15:0] status;
     int          attempts;
 
@@ -576,8 +819,7 @@ module fac_cases_tb;
     rst_n     = 1'b1;
 
     attempts = 0;
-    while (west_credits[0] != RING_FIFO_DEPTH || west_credits[1] != RING_FIFO_DEPTH
-           || west_credits[2] != RING_FIFO_DEPTH) begin
+    while (!west_full()) begin
       @(negedge clk);
       attempts++;
       if (attempts > 5000) begin
@@ -588,6 +830,7 @@ module fac_cases_tb;
     east_owed[CLASS_LOCAL]    = RING_FIFO_DEPTH;
     east_owed[CLASS_TRANSIT]  = RING_FIFO_DEPTH;
     east_owed[CLASS_RESPONSE] = response_credits;
+    east_owed[CLASS_WRAP]     = wrap_credits;
 
     // STATUS: copy complete and DRAM ready
     attempts = 0;
@@ -611,7 +854,10 @@ module fac_cases_tb;
     forward_expect.delete();
     pass_expect.delete();
     response_expect.delete();
-    for (int c = 0; c < CLASSES; c++) begin
+    local_watch  = 1'b0;
+    dropped_sent = 0;
+    clear_merge_state();
+    for (int c = 0; c < RING_CLASSES; c++) begin
       east_held[c]   = 0;
       east_owed[c]   = 0;
       east_stored[c] = 0;
@@ -625,7 +871,7 @@ module fac_cases_tb;
   // credits back to full once the ring is idle
   task automatic check_idle();
     wait_cycles(20);
-    for (int c = 0; c < CLASSES; c++) begin
+    for (int c = 0; c < RING_CLASSES; c++) begin
       if (west_credits[c] != RING_FIFO_DEPTH) begin
         error($sformatf("west credits of class %0d at %0d, expected %0d", c, west_credits[c],
                         RING_FIFO_DEPTH));
@@ -688,12 +934,17 @@ module fac_cases_tb;
   // response_one_credit
   // ---------------------------------------------------------------------------
 
+  // Every response, forwarded or made here, leaves on one credit of its
+  // class. A requester at this stop gets its response round the ring in the
+  // wrapping class, since it lies behind the dateline.
   task automatic run_response_one_credit();
     east_drain[CLASS_RESPONSE] = 1'b0;
-    bring_up(1);
+    east_drain[CLASS_WRAP]     = 1'b0;
+    bring_up(1, 1);
 
     accumulate(LINE_A, 1);
     accumulate(LINE_B, 1);
+    accumulate(LINE_C, 1);
     settle();
 
     read_clear(LINE_A, 1);
@@ -707,21 +958,38 @@ module fac_cases_tb;
       error("forwarded response held with one response credit downstream");
     end
 
-    // responses of this node wait for two credits
+    // no credit, no response
     wait_cycles(400);
     if (responses_seen != 0) begin
-      error($sformatf("%0d local responses left without two response credits", responses_seen));
+      error($sformatf("%0d local responses left with no response credit downstream", responses_seen));
     end
     if (response_expect.size() != 2) begin
       error("read-and-clear responses lost");
     end
 
-    east_owed[CLASS_RESPONSE] = 3;
+    // one credit, one response
+    east_owed[CLASS_RESPONSE] = 1;
+    wait_cycles(40);
+    if (responses_seen != 1) begin
+      error($sformatf("%0d local responses left on one returned response credit, expected 1",
+                      responses_seen));
+    end
+
+    east_owed[CLASS_RESPONSE] = 2;
     wait_responses(200);
     wait_cycles(4);
     if (east_held[CLASS_RESPONSE] != 1) begin
       error($sformatf("%0d response credits left downstream, expected 1",
                       east_held[CLASS_RESPONSE]));
+    end
+
+    // requester at this stop, on the one wrapping credit
+    read_clear_for(LINE_C, 1, this_node);
+    wait_responses(200);
+    wait_cycles(4);
+    if (east_received[CLASS_WRAP] != 1 || east_held[CLASS_WRAP] != 0) begin
+      error($sformatf("%0d flits left in class %0d and %0d of its credits are left, expected 1 and 0",
+                      east_received[CLASS_WRAP], CLASS_WRAP, east_held[CLASS_WRAP]));
     end
   endtask
 
@@ -872,6 +1140,9 @@ module fac_cases_tb;
   localparam int LATE_LIMIT       = 5000;
   localparam int LATE_ACCUMULATES = 50;
 
+  // downstream pace of the response class in response_any_pace, in cycles
+  localparam int PACES [2] = '{259, 441};
+
   // Each local response must leave within gap cycles of the one before, and
   // the first within gap cycles of its own read-and-clear on ring_in.
   task automatic wait_spaced_responses(input int total, input int gap, input string phase);
@@ -919,28 +1190,51 @@ module fac_cases_tb;
     end
   endtask
 
-  // One phase from both resets. Each phase takes lines of its own, so that
-  // no value from the phase before can come back from DRAM.
-  task automatic slow_downstream(input int period, input int tag);
+  // Both resets, sixteen cached lines, four in each bank, and from cycle 0 a
+  // downstream that frees one entry of the responses' class every period
+  // cycles, a forwarded stream in every cycle with a credit of its class,
+  // and eight read-and-clears. The stop is node_id with next_id downstream.
+  // late_after cycles later, a read-and-clear and 50 accumulates for each
+  // bank follow. Each phase takes lines of its own, so that no value from
+  // the phase before can come back from DRAM.
+  task automatic paced_downstream(input int period, input int tag, input logic [2:0] node_id,
+                                  input logic [2:0] next_id, input logic [2:0] requester_id,
+                                  input longint late_after, input int taken_limit,
+                                  input int answer_limit, input string phase);
     address_t lines [BANKS][4];
-    string    phase;
+    int       paced;
     int       gap;
     longint   start;
     longint   late_start;
+    longint   taken_cycle;
     int       taken_before;
     int       seen_before;
     int       late_requests;
     int       late_responses;
     int       taken;
 
-    phase = $sformatf("P = %0d", period);
-    gap   = 4 * period + 100;
-
     power_cycle();
-    east_paced[CLASS_RESPONSE]  = 1'b0;
-    east_period[CLASS_RESPONSE] = period;
-    forward_stream              = 1'b0;
+    shown          = 0;
+    forward_stream = 1'b0;
     bring_up(RING_FIFO_DEPTH);
+    if (node_id != this_node || next_id != next_node) begin
+      cfg_write(REG_NODE_ID, 16'(node_id));
+      cfg_write(REG_NEXT_NODE_ID, 16'(next_id));
+      cfg_wait();
+      wait_cycles(COPY_WAIT);
+      this_node = node_id;
+      next_node = next_id;
+    end
+    requester = requester_id;
+    paced     = send_class(requester, this_node, next_node);
+
+    // A local response waits for at most one forwarded grant and then takes
+    // the next credit, so it leaves within two periods and the pin-to-pin
+    // latency of the one before. The first also waits for its bank, which
+    // answers a hit in under 40 cycles.
+    gap = 2 * period + 40;
+    east_paced[paced]  = 1'b0;
+    east_period[paced] = period;
 
     // four lines in each bank, cached by a first read-and-clear
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -952,19 +1246,21 @@ module fac_cases_tb;
     wait_responses(3000);
 
     // cycle 0: paced downstream, forwarded stream and eight read-and-clears
-    east_paced[CLASS_RESPONSE] = 1'b1;
-    forward_stream             = 1'b1;
-    start                      = cycle;
+    start              = cycle;
+    east_phase[paced]  = start;
+    east_paced[paced]  = 1'b1;
+    forward_stream     = 1'b1;
     for (int bank = 0; bank < BANKS; bank++) begin
       clear_line(lines[bank][0]);
       clear_line(lines[bank][1]);
     end
+    watch_locals(paced, start + 60);
     sent_all();
     check_back_to_back(2 * BANKS, "eight read-and-clears");
     wait_spaced_responses(2 * BANKS, gap, phase);
 
     // a read-and-clear and 50 accumulates for each bank
-    while (cycle < start + LATE_START) begin
+    while (cycle < start + late_after) begin
       @(negedge clk);
     end
     taken_before = west_returned[CLASS_LOCAL];
@@ -978,30 +1274,39 @@ module fac_cases_tb;
     end
     late_requests  = west_queue.size();
     late_responses = response_expect.size();
+    watch_locals(paced, late_start + 60);
 
     // Every one of them returns its local credit once the block takes it.
-    taken = 0;
+    taken       = 0;
+    taken_cycle = 0;
     while (taken < late_requests || response_expect.size() != 0) begin
       @(negedge clk);
       taken = west_returned[CLASS_LOCAL] - taken_before;
-      if (cycle - late_start > LATE_LIMIT) begin
+      if (taken == late_requests && taken_cycle == 0) begin
+        taken_cycle = cycle;
+      end
+      if (cycle - late_start > answer_limit || (taken_cycle == 0 && cycle - late_start > taken_limit)) begin
         error({$sformatf("%s: %0d cycles after the late requests began, the block had taken ",
-                         phase, LATE_LIMIT),
-               $sformatf("%0d of %0d (%0d read-and-clears and %0d accumulates) ", taken,
-                         late_requests, BANKS, BANKS * LATE_ACCUMULATES),
-               $sformatf("and %0d of %0d responses had left, ", responses_seen - seen_before,
-                         late_responses),
-               $sformatf("and the check gave up at cycle %0d", cycle)});
+                         phase, cycle - late_start),
+               $sformatf("%0d of %0d (%0d read-and-clears and %0d accumulates, limit %0d cycles) ",
+                         taken, late_requests, BANKS, BANKS * LATE_ACCUMULATES, taken_limit),
+               $sformatf("and %0d of %0d responses had left", responses_seen - seen_before,
+                         late_responses)});
         break;
       end
     end
+    if (taken_cycle != 0) begin
+      $display("%s: %0d late requests taken in %0d cycles, their responses out in %0d", phase,
+               late_requests, taken_cycle - late_start, cycle - late_start);
+    end
+    local_watch = 1'b0;
 
     // stream off, downstream drained, then every line read back
     forward_stream = 1'b0;
     wait_answers(3000);
-    east_paced[CLASS_RESPONSE]   = 1'b0;
-    east_owed[CLASS_RESPONSE]   += east_stored[CLASS_RESPONSE];
-    east_stored[CLASS_RESPONSE]  = 0;
+    east_paced[paced]   = 1'b0;
+    east_owed[paced]   += east_stored[paced];
+    east_stored[paced]  = 0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int set = 0; set < 4; set++) begin
         clear_line(lines[bank][set]);
@@ -1012,16 +1317,242 @@ module fac_cases_tb;
 
   task automatic run_response_slow_downstream();
     watchdog_cycles = 40000;
-    slow_downstream(18, 30);
-    slow_downstream(29, 31);
+    stream_nodes.delete();
+    paced_downstream(18, 30, THIS_NODE, NEXT_NODE, REQUESTER, LATE_START, LATE_LIMIT, LATE_LIMIT,
+                     "P = 18");
+    paced_downstream(29, 31, THIS_NODE, NEXT_NODE, REQUESTER, LATE_START, LATE_LIMIT, LATE_LIMIT,
+                     "P = 29");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // response_any_pace
+  // ---------------------------------------------------------------------------
+
+  // The late requests go round the banks, so each bank gets one every fourth
+  // cycle against its rate of one a two-cycle slot, its response entry is
+  // free and its lines are cached. The local buffer therefore never waits,
+  // and the 204 requests are taken at the ring rate of one a cycle, which
+  // the upstream keeps up on its six local credits over a three-cycle credit
+  // loop. Eight cycles cover the west register and the credit's way back.
+  localparam int LATE_PERIODS     = 100;
+  localparam int LATE_TAKEN_LIMIT = BANKS * (LATE_ACCUMULATES + 1) + 8;
+
+  task automatic run_response_any_pace();
+    watchdog_cycles = 120000;
+    stream_nodes.delete();
+    foreach (PACES[index]) begin
+      paced_downstream(PACES[index], 32 + index, THIS_NODE, NEXT_NODE, REQUESTER,
+                       LATE_PERIODS * PACES[index], LATE_TAKEN_LIMIT, 10 * PACES[index],
+                       $sformatf("P = %0d", PACES[index]));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // response_dateline
+  // ---------------------------------------------------------------------------
+
+  // Node 5 sends to node 1, so its output link is the dateline. Forwarded
+  // responses for nodes 1 to 4 arrive in the wrapping class and leave in the
+  // response class, in which the local responses for node 3 leave too.
+  // Responses for nodes 0, 6 and 7 have no node to go to and are dropped
+  // where they arrive, and so is one for node 5. Transit requests in the
+  // stream move the output's pointer between the response grants.
+  localparam logic [2:0] DATELINE_NODE = 3'd5;
+  localparam logic [2:0] DATELINE_NEXT = 3'd1;
+
+  // DROP_COUNT once the status snapshot has crossed
+  task automatic poll_drops(input int expected, input string when);
+    logic [15:0] value;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      cfg_read(REG_DROP_COUNT, value);
+      if (value === 16'(expected)) begin
+        return;
+      end
+      wait_cycles(300);
+    end
+    error($sformatf("DROP_COUNT reads %0d %s, expected %0d", value, when, expected));
+  endtask
+
+  task automatic run_response_dateline();
+    address_t line;
+    line_t    lanes;
+    line_t    result;
+    bit       known;
+
+    watchdog_cycles = 60000;
+    stream_nodes   = '{3'd1, 3'd2, 3'd4, 3'd1, 3'd2, 3'd4, 3'd0, 3'd5, 3'd7};
+    stream_transit = 8;
+    paced_downstream(PACES[0], 34, DATELINE_NODE, DATELINE_NEXT, REQUESTER,
+                     LATE_PERIODS * PACES[0], LATE_TAKEN_LIMIT, 10 * PACES[0],
+                     $sformatf("dateline, P = %0d", PACES[0]));
+    stream_transit = 0;
+    if (east_received[CLASS_WRAP] != 0) begin
+      error($sformatf("%0d flits left the dateline in class %0d", east_received[CLASS_WRAP],
+                      CLASS_WRAP));
+    end
+    $display("%0d forwarded responses dropped on arrival", dropped_sent);
+
+    // A response for node 7 is dropped at the head of the local responses
+    // and frees its bank's entry for the next read-and-clear.
+    line = line_of(2'd0, SET_W'(1), TAG_W'(34));
+    add_line(line);
+    model.read_clear(int'(line), result, known);
+    lanes      = random_lanes();
+    lanes[2:0] = 3'd7;
+    west_queue.push_back(make_flit(FLIT_READ_CLEAR, this_node, 8'($urandom), line, lanes));
+    dropped_sent++;
+    add_line(line);
+    clear_line(line);
+    wait_answers(3000);
+    poll_drops(dropped_sent, "at the dateline");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // response_classes_apart
+  // ---------------------------------------------------------------------------
+
+  // Node 3 forwards responses for nodes 0 to 2 in the wrapping class and
+  // sends its own for node 6 in the response class. Neither class may hold
+  // the other. With the wrapping class held downstream, the local responses
+  // must leave as fast as they do alone, within a cycle of the banks' slot
+  // phase. With the response class held, the forwarded stream must keep one
+  // flit a cycle apart from the upstream's credit loop. With forwarded
+  // responses in both classes and the response class paced, a wrapping grant
+  // between two local responses must not let the second pass a forwarded
+  // response that waits in the response class.
+  localparam int APART_SLACK    = 2;
+  localparam int APART_WINDOW   = 600;
+  localparam int APART_FORWARDS = APART_WINDOW * 9 / 10;
+  localparam int APART_PERIOD   = 16;
+
+  task automatic eight_answers(input address_t lines [$], input int limit, output longint took);
+    longint start;
+    start = cycle;
+    foreach (lines[i]) begin
+      clear_line(lines[i]);
+    end
+    while (response_expect.size() != 0 && cycle - start < limit) begin
+      @(negedge clk);
+    end
+    took = response_left_cycle - start;
+    if (response_expect.size() != 0) begin
+      error($sformatf("%0d of %0d local responses had not left %0d cycles after their read-and-clears",
+                      response_expect.size(), lines.size(), limit));
+    end
+  endtask
+
+  task automatic run_response_classes_apart();
+    address_t lines [$];
+    longint   alone;
+    longint   held;
+    longint   start;
+    int       forwarded_before;
+    int       seen_before;
+
+    watchdog_cycles = 30000;
+    bring_up(RING_FIFO_DEPTH);
+    cfg_write(REG_NODE_ID, 16'd3);
+    cfg_write(REG_NEXT_NODE_ID, 16'd4);
+    cfg_wait();
+    wait_cycles(COPY_WAIT);
+    this_node    = 3'd3;
+    next_node    = 3'd4;
+    requester    = 3'd6;
+    stream_nodes = '{3'd0, 3'd1, 3'd2};
+
+    // two lines in each bank, cached, then eight answers alone
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 1; set <= 2; set++) begin
+        lines.push_back(line_of(2'(bank), SET_W'(set), TAG_W'(13)));
+      end
+    end
+    foreach (lines[i]) begin
+      clear_line(lines[i]);
+    end
+    wait_responses(3000);
+    eight_answers(lines, 1000, alone);
+
+    // wrapping class held: six forwarded responses leave, six wait
+    east_drain[CLASS_WRAP] = 1'b0;
+    forwarded_before       = forwarded_seen;
+    forward_stream         = 1'b1;
+    wait_cycles(100);
+    if (forwarded_seen - forwarded_before != RING_FIFO_DEPTH) begin
+      error($sformatf("%0d forwarded responses left on %0d credits of class %0d",
+                      forwarded_seen - forwarded_before, RING_FIFO_DEPTH, CLASS_WRAP));
+    end
+    eight_answers(lines, 1000, held);
+    $display("eight local responses out in %0d cycles alone, %0d behind held forwarded responses",
+             alone, held);
+    if (held > alone + APART_SLACK) begin
+      error($sformatf("local responses took %0d cycles behind forwarded responses held in class %0d, %0d alone",
+                      held, CLASS_WRAP, alone));
+    end
+
+    // response class held: two local responses wait, the stream flows
+    east_drain[CLASS_RESPONSE] = 1'b0;
+    east_drain[CLASS_WRAP]     = 1'b1;
+    east_owed[CLASS_WRAP]      = RING_FIFO_DEPTH - east_held[CLASS_WRAP];
+    wait_cycles(50);
+    forwarded_before = forwarded_seen;
+    seen_before      = responses_seen;
+    foreach (lines[i]) begin
+      clear_line(lines[i]);
+    end
+    wait_cycles(APART_WINDOW);
+    $display("%0d forwarded responses in %0d cycles while local responses waited",
+             forwarded_seen - forwarded_before, APART_WINDOW);
+    if (responses_seen - seen_before != RING_FIFO_DEPTH) begin
+      error($sformatf("%0d local responses left on %0d credits of class %0d",
+                      responses_seen - seen_before, RING_FIFO_DEPTH, CLASS_RESPONSE));
+    end
+    if (forwarded_seen - forwarded_before < APART_FORWARDS) begin
+      error($sformatf("%0d forwarded responses in %0d cycles while local responses waited in class %0d, expected %0d",
+                      forwarded_seen - forwarded_before, APART_WINDOW, CLASS_RESPONSE, APART_FORWARDS));
+    end
+
+    // both free
+    forward_stream             = 1'b0;
+    east_drain[CLASS_RESPONSE] = 1'b1;
+    east_owed[CLASS_RESPONSE]  = RING_FIFO_DEPTH - east_held[CLASS_RESPONSE];
+    wait_responses(2000);
+
+    // forwarded responses of both classes, the response class paced
+    stream_nodes                = '{3'd0, 3'd1, 3'd2, 3'd4, 3'd5, 3'd7};
+    start                       = cycle;
+    east_period[CLASS_RESPONSE] = APART_PERIOD;
+    east_phase[CLASS_RESPONSE]  = start;
+    east_paced[CLASS_RESPONSE]  = 1'b1;
+    forward_stream              = 1'b1;
+    foreach (lines[i]) begin
+      clear_line(lines[i]);
+    end
+    watch_locals(CLASS_RESPONSE, start + 60);
+    sent_all();
+    wait_spaced_responses(lines.size(), 2 * APART_PERIOD + 40, "both classes forwarded");
+    local_watch                  = 1'b0;
+    forward_stream               = 1'b0;
+    east_paced[CLASS_RESPONSE]   = 1'b0;
+    east_owed[CLASS_RESPONSE]   += east_stored[CLASS_RESPONSE];
+    east_stored[CLASS_RESPONSE]  = 0;
+    wait_responses(2000);
+
+    // every line read back
+    foreach (lines[i]) begin
+      clear_line(lines[i]);
+    end
+    wait_responses(2000);
   endtask
 
   // ---------------------------------------------------------------------------
   // forward_after_hold
   // ---------------------------------------------------------------------------
 
+  // A forwarded response can leave on ring_out four cycles after it reached
+  // ring_in or after a credit returned, and the round robin takes at most
+  // three others first. One cycle of margin makes eight.
   localparam int TRANSIT_STREAM = 2000;
-  localparam int FORWARD_BOUND  = 300;
+  localparam int FORWARD_BOUND  = 8;
 
   function automatic logic [2:0] transit_node();
     logic [2:0] node;
@@ -1032,9 +1563,11 @@ module fac_cases_tb;
   endfunction
 
   task automatic send_forwarded(input int count);
-    flit_t flit;
+    flit_t      flit;
+    logic [2:0] destination;
     repeat (count) begin
-      flit = stream_flit();
+      void'(stream_destination(1'b0, destination));
+      flit = stream_flit(destination);
       west_queue.push_back(flit);
       forward_expect.push_back(flit);
     end
@@ -1075,12 +1608,20 @@ module fac_cases_tb;
                       east_held[CLASS_RESPONSE], "expected 1"));
     end
 
-    // local response waiting for a second credit
+    // a local response leaves on the one credit
     clear_line(lines[0]);
     sent_all();
     wait_cycles(60);
+    if (response_expect.size() != 0) begin
+      error("local response held with one response credit downstream");
+    end
 
-    // three forwarded responses, then a transit request every cycle
+    // A local response that contends with three forwarded responses, then a
+    // transit request every cycle. The forwarded responses follow the
+    // read-and-clear by about the bank's answer time.
+    clear_line(lines[1]);
+    sent_all();
+    wait_cycles(12);
     first_sent  = west_sent.size();
     seen_before = forwarded_seen;
     send_forwarded(3);
@@ -1092,7 +1633,7 @@ module fac_cases_tb;
     end
 
     // The wait of a forwarded response starts once it has reached ring_in and
-    // the block holds its one response credit, whichever comes later.
+    // the downstream has returned a credit, whichever comes later.
     left = 0;
     while (left < 3) begin
       @(negedge clk);
@@ -1112,7 +1653,7 @@ module fac_cases_tb;
       if (cycle - waiting_since > FORWARD_BOUND) begin
         error({$sformatf("forwarded response %0d (%0d of 3) had not left on ring_out ",
                          forward_expect[0][LANE_W-1:0], left + 1),
-               $sformatf("%0d cycles after the block held its one response credit (cycle %0d), ",
+               $sformatf("%0d cycles after it arrived or a response credit returned (cycle %0d), ",
                          FORWARD_BOUND, waiting_since),
                $sformatf("while %0d transit requests passed",
                          east_received[CLASS_TRANSIT] - passed_before)});
@@ -1189,21 +1730,18 @@ module fac_cases_tb;
         transit_arrival.push_back(cycle);
         transit_waiting.push_back(ring_in_flit);
       end
-      if (ring_in_valid && class_of(ring_in_flit, this_node) == CLASS_RESPONSE
-          && destination_of(ring_in_flit) != this_node) begin
+      if (ring_in_valid && kind_of(ring_in_flit) == FLIT_RESPONSE && !dropped_here(ring_in_flit)) begin
         forward_arrival.push_back(cycle);
       end
 
-      if (ring_out_valid && class_of(ring_out_flit, next_node) != CLASS_RESPONSE
-          && transit_arrival.size() != 0) begin
+      if (ring_out_valid && kind_of(ring_out_flit) != FLIT_RESPONSE && transit_arrival.size() != 0) begin
         latency = int'(cycle - transit_arrival.pop_front());
         void'(transit_waiting.pop_front());
         if (latency > transit_longest) begin
           transit_longest = latency;
         end
       end
-      if (ring_out_valid && class_of(ring_out_flit, next_node) == CLASS_RESPONSE
-          && forward_arrival.size() != 0) begin
+      if (ring_out_valid && kind_of(ring_out_flit) == FLIT_RESPONSE && forward_arrival.size() != 0) begin
         latency = int'(cycle - forward_arrival.pop_front());
         if (latency > forward_longest) begin
           forward_longest = latency;
@@ -1284,9 +1822,6 @@ module fac_cases_tb;
   localparam logic [2:0] RING_NEXT     = 3'd4;
   localparam logic [2:0] RING_FAR      = 3'd6;
   localparam logic [7:0] T_RCD_WRITTEN = 8'd200;
-
-  // The four-phase crossing of a write, with margin.
-  localparam int COPY_WAIT = 600;
 
   bit traffic_on = 1'b0;
 
@@ -1513,6 +2048,9 @@ module fac_cases_tb;
       "forward_after_hold":          run_forward_after_hold();
       "transit_behind_forwards":     run_transit_behind_forwards();
       "configuration_reset_rewrite": run_configuration_reset_rewrite();
+      "response_any_pace":           run_response_any_pace();
+      "response_dateline":           run_response_dateline();
+      "response_classes_apart":      run_response_classes_apart();
       default:                       error($sformatf("unknown test %s", test_name));
     endcase
     check_idle();

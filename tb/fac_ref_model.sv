@@ -5,6 +5,7 @@
 package fac_ref_pkg;
 
   import fac_pkg::*;
+  import fac_ring_class_pkg::*;
 
   typedef logic [FLIT_W-1:0] flit_t;
   typedef logic [LINE_W-1:0] line_t;
@@ -44,12 +45,34 @@ package fac_ref_pkg;
   // credit class as the receiving stop sees it
   function automatic int class_of(input flit_t flit, input logic [2:0] receiver);
     if (kind_of(flit) == FLIT_RESPONSE) begin
-      return CLASS_RESPONSE;
+      return (destination_of(flit) < receiver) ? CLASS_WRAP : CLASS_RESPONSE;
     end
     if (destination_of(flit) == receiver) begin
       return CLASS_LOCAL;
     end
     return CLASS_TRANSIT;
+  endfunction
+
+  // Sending class of a response at a stop. Node IDs rise along the ring
+  // except on the dateline, so no node can hold a destination outside the
+  // IDs that the response still has to pass, and the stop drops it.
+  localparam int NO_CLASS = -1;
+
+  function automatic int send_class(input logic [2:0] destination, input logic [2:0] node,
+                                    input logic [2:0] next);
+    if (next > node) begin
+      if (destination <= node) begin
+        return CLASS_WRAP;
+      end
+      if (destination >= next) begin
+        return CLASS_RESPONSE;
+      end
+      return NO_CLASS;
+    end
+    if (destination >= next && destination <= node) begin
+      return CLASS_RESPONSE;
+    end
+    return NO_CLASS;
   endfunction
 
   function automatic line_t masked_add(input line_t      base,

@@ -5,6 +5,7 @@
 module fac_tb;
 
   import fac_pkg::*;
+  import fac_ring_class_pkg::*;
   import fac_ref_pkg::*;
 
   // ===========================================================================
@@ -92,10 +93,10 @@ module fac_tb;
 
   logic                ring_in_valid;
   logic [FLIT_W-1:0]   ring_in_flit;
-  logic [CLASSES-1:0]  ring_in_credit;
+  logic [RING_CLASSES-1:0] ring_in_credit;
   logic                ring_out_valid;
   logic [FLIT_W-1:0]   ring_out_flit;
-  logic [CLASSES-1:0]  ring_out_credit;
+  logic [RING_CLASSES-1:0] ring_out_credit;
   logic                cfg_in_valid;
   logic [CFG_W-1:0]    cfg_in_data;
   logic                cfg_out_valid;
@@ -156,12 +157,11 @@ module fac_tb;
     longint in_cycle;
   } response_item_t;
 
-  send_item_t     up_local [$];
-  send_item_t     up_transit [$];
-  send_item_t     up_response [$];
+  // queued upstream, and expected downstream, by class at this stop
+  send_item_t     up_queue [RING_CLASSES][$];
   int             up_turn = 0;
   pass_item_t     transit_expect [$];
-  pass_item_t     forward_expect [$];
+  pass_item_t     forward_expect [RING_CLASSES][$];
   response_item_t response_expect [$];
 
   int  transit_serial   = 0;
@@ -172,6 +172,7 @@ module fac_tb;
   int  sent_transit     = 0;
   int  sent_forward     = 0;
   int  sent_dropped     = 0;
+  int  response_drops   = 0;
   int  checked_transit  = 0;
   int  checked_forward  = 0;
   int  checked_response = 0;
@@ -207,8 +208,8 @@ module fac_tb;
   realtime accumulate_entry [$];
 
   // back-pressure seen, per class
-  longint west_blocked [CLASSES];
-  longint east_empty   [CLASSES];
+  longint west_blocked [RING_CLASSES];
+  longint east_empty   [RING_CLASSES];
   longint credits_in_cfg_reset = 0;
 
   function automatic void error(input string text);
@@ -219,8 +220,8 @@ module fac_tb;
   endfunction
 
   function automatic void conclude();
-    $display("counts: local %0d transit %0d forwarded %0d dropped %0d", sent_local, sent_transit,
-             sent_forward, sent_dropped);
+    $display("counts: local %0d transit %0d forwarded %0d dropped %0d, local responses dropped %0d",
+             sent_local, sent_transit, sent_forward, sent_dropped, response_drops);
     $display("checked: responses %0d transit %0d forwarded %0d lost in reset %0d",
              checked_response, checked_transit, checked_forward, lost_in_reset);
     $display("model: accumulates %0d read-and-clears %0d first touches %0d", model.accumulates,
@@ -260,8 +261,11 @@ module fac_tb;
     pass.responses_before = response_history[(cycle - 12) % 64];
 
     if (destination_of(flit) != dut_node) begin
-      if (kind == FLIT_RESPONSE) begin
-        forward_expect.push_back(pass);
+      if (kind == FLIT_RESPONSE && send_class(destination_of(flit), dut_node, next_node) == NO_CLASS) begin
+        model.drops++;
+        sent_dropped++;
+      end else if (kind == FLIT_RESPONSE) begin
+        forward_expect[class_of(flit, dut_node)].push_back(pass);
         sent_forward++;
       end else begin
         transit_expect.push_back(pass);
@@ -290,7 +294,12 @@ module fac_tb;
         response.requester = flit[2:0];
         response.in_cycle  = cycle + 1;
         model.read_clear(line, response.result, response.known);
-        response_expect.push_back(response);
+        if (send_class(response.requester, dut_node, next_node) == NO_CLASS) begin
+          model.drops++;
+          response_drops++;
+        end else begin
+          response_expect.push_back(response);
+        end
         sent_local++;
       end
       default: begin
@@ -304,7 +313,7 @@ module fac_tb;
   // Upstream neighbour
   // ===========================================================================
 
-  int up_credits [CLASSES];
+  int up_credits [RING_CLASSES];
 
   function automatic flit_t random_flit();
     flit_t flit;
@@ -315,26 +324,23 @@ module fac_tb;
   endfunction
 
   function automatic int queued();
-    return up_local.size() + up_transit.size() + up_response.size();
+    int total;
+    total = 0;
+    for (int c = 0; c < RING_CLASSES; c++) begin
+      total += up_queue[c].size();
+    end
+    return total;
   endfunction
 
+  // Responses need one credit of their class. Requests that the neighbour
+  // injects need two.
   function automatic bit head_ready(input int class_index, output send_item_t item);
     int needed;
-    case (class_index)
-      CLASS_LOCAL: begin
-        if (up_local.size() == 0) return 1'b0;
-        item = up_local[0];
-      end
-      CLASS_TRANSIT: begin
-        if (up_transit.size() == 0) return 1'b0;
-        item = up_transit[0];
-      end
-      default: begin
-        if (up_response.size() == 0) return 1'b0;
-        item = up_response[0];
-      end
-    endcase
-    needed = item.forwarded ? 1 : 2;
+    if (up_queue[class_index].size() == 0) begin
+      return 1'b0;
+    end
+    item   = up_queue[class_index][0];
+    needed = (item.forwarded || kind_of(item.flit) == FLIT_RESPONSE) ? 1 : 2;
     if (up_credits[class_index] < needed) begin
       west_blocked[class_index]++;
       return 1'b0;
@@ -355,7 +361,7 @@ module fac_tb;
     end
 
     if (!neighbour_rst_n) begin
-      for (int c = 0; c < CLASSES; c++) begin
+      for (int c = 0; c < RING_CLASSES; c++) begin
         up_credits[c] = 0;
       end
       credit_seen = 1'b0;
@@ -364,7 +370,7 @@ module fac_tb;
         credit_seen  = 1'b1;
         credit_cycle = cycle;
       end
-      for (int c = 0; c < CLASSES; c++) begin
+      for (int c = 0; c < RING_CLASSES; c++) begin
         if (ring_in_credit[c]) begin
           up_credits[c]++;
           if (!cfg_node_rst_q) begin
@@ -376,20 +382,15 @@ module fac_tb;
         end
       end
 
-      // Classes take turns. A flit that the neighbour forwards may take the
-      // last credit, a flit that it injects needs two.
+      // classes take turns
       sent = 1'b0;
-      for (int offset = 0; offset < CLASSES && rst_n && !sent; offset++) begin
-        class_index = (up_turn + offset) % CLASSES;
+      for (int offset = 0; offset < RING_CLASSES && rst_n && !sent; offset++) begin
+        class_index = (up_turn + offset) % RING_CLASSES;
         if (head_ready(class_index, item)) begin
           ring_in_valid <= 1'b1;
           ring_in_flit  <= item.flit;
           up_credits[class_index]--;
-          case (class_index)
-            CLASS_LOCAL:   void'(up_local.pop_front());
-            CLASS_TRANSIT: void'(up_transit.pop_front());
-            default:       void'(up_response.pop_front());
-          endcase
+          void'(up_queue[class_index].pop_front());
           record_sent(item.flit);
           up_turn = class_index + 1;
           sent    = 1'b1;
@@ -402,29 +403,45 @@ module fac_tb;
   // Downstream neighbour
   // ===========================================================================
 
-  int  down_held    [CLASSES];
-  int  down_fill    [CLASSES];
-  int  down_initial [CLASSES];
-  int  drain_percent [CLASSES] = '{100, 100, 100};
-  bit  flushed      = 1'b0;
+  int  down_held     [RING_CLASSES];
+  int  down_fill     [RING_CLASSES];
+  int  down_initial  [RING_CLASSES];
+  int  drain_percent [RING_CLASSES] = '{100, 100, 100, 100};
+  bit  flushed       = 1'b0;
+
+  // A credit returned in cycle n can carry a flit seen on ring_out in cycle
+  // n + 4, a flit seen on ring_in in cycle n can leave in n + 3, and the
+  // round robin over the four sources grants a waiting one within four
+  // cycles.
+  localparam int CREDIT_TO_FLIT = 4;
+  localparam int PASS_CYCLES    = 3;
+  localparam int MERGE_SOURCES  = 4;
+
+  // merge state as seen from the ports
+  longint credit_times   [RING_CLASSES][$];
+  longint last_departure [RING_CLASSES];
+  longint forward_left   [RING_CLASSES];
+  longint transit_left   = 0;
+  int     locals_passing [RING_CLASSES];
+  bit     idle_reported  [RING_CLASSES];
 
   function automatic void flush_expectations();
-    lost_in_reset += transit_expect.size() + forward_expect.size() + response_expect.size();
+    lost_in_reset += transit_expect.size() + response_expect.size();
     transit_expect.delete();
-    forward_expect.delete();
     response_expect.delete();
+    for (int c = 0; c < RING_CLASSES; c++) begin
+      lost_in_reset += forward_expect[c].size();
+      forward_expect[c].delete();
+    end
     model.lose_cache();
   endfunction
 
-  function automatic void check_response(input flit_t flit, input int visible);
+  function automatic void check_response(input flit_t flit);
     int    line;
     int    index;
     flit_t expected;
     line  = int'(line_address_of(flit));
     index = -1;
-    if (visible < 2) begin
-      error($sformatf("local response sent with %0d response credits", visible));
-    end
     for (int i = 0; i < response_expect.size(); i++) begin
       if (response_expect[i].line == line) begin
         index = i;
@@ -450,19 +467,16 @@ module fac_tb;
     responses_out++;
   endfunction
 
-  function automatic void check_pass(input flit_t flit, ref pass_item_t queue [$], input string name);
+  // the head of a pass-through queue against the flit that left
+  function automatic void check_pass(input flit_t flit, input pass_item_t head, input string name);
     int latency;
     int allowance;
-    if (queue.size() == 0) begin
-      error($sformatf("unexpected %s flit %072h", name, flit));
-      return;
-    end
-    if (flit !== queue[0].flit) begin
+    if (flit !== head.flit) begin
       error($sformatf("%s flit out of order or changed: expected %072h seen %072h", name,
-                      queue[0].flit, flit));
+                      head.flit, flit));
     end
-    latency      = int'(cycle - queue[0].in_cycle);
-    allowance    = int'(responses_out - queue[0].responses_before);
+    latency      = int'(cycle - head.in_cycle);
+    allowance    = int'(responses_out - head.responses_before);
     latency_last = latency;
     if (latency > latency_max) begin
       latency_max = latency;
@@ -470,13 +484,78 @@ module fac_tb;
     if (latency_check && latency > latency_base + allowance) begin
       error($sformatf("%s flit took %0d cycles pin to pin, idle %0d", name, latency, latency_base));
     end
-    void'(queue.pop_front());
+  endfunction
+
+  // arrival class and place of a forwarded response, or -1
+  function automatic int forward_class(input flit_t flit, output int index);
+    for (int c = CLASS_RESPONSE; c < RING_CLASSES; c++) begin
+      for (int i = 0; i < forward_expect[c].size(); i++) begin
+        if (forward_expect[c][i].flit === flit) begin
+          index = i;
+          return c;
+        end
+      end
+    end
+    index = -1;
+    return -1;
+  endfunction
+
+  // A buffer's head can leave once it has passed the stop and the flit
+  // ahead of it has left.
+  function automatic longint ready_cycle(input pass_item_t item, input longint ahead_left);
+    longint ready;
+    ready = item.in_cycle + PASS_CYCLES;
+    if (ahead_left + 1 > ready) begin
+      ready = ahead_left + 1;
+    end
+    return ready;
+  endfunction
+
+  // A head that can leave and a credit of its class must meet at the east
+  // output within the round robin. A local response with the preference can
+  // take the credit instead, which also counts as a grant of the class.
+  // Each class reports this once until the next reset.
+  function automatic void check_credit_use(input int class_index, input longint ready, input string name);
+    longint since;
+    if (credit_times[class_index].size() == 0 || idle_reported[class_index]) begin
+      return;
+    end
+    since = ready;
+    if (credit_times[class_index][0] + CREDIT_TO_FLIT > since) begin
+      since = credit_times[class_index][0] + CREDIT_TO_FLIT;
+    end
+    if (last_departure[class_index] + 1 > since) begin
+      since = last_departure[class_index] + 1;
+    end
+    if (cycle - since >= MERGE_SOURCES) begin
+      idle_reported[class_index] = 1'b1;
+      error($sformatf("%s waits in class %0d with a credit of its class since cycle %0d, and no flit of the class left",
+                      name, class_index, since));
+    end
+  endfunction
+
+  // After a local response of a class, the class goes to a forwarded
+  // response that waits for it.
+  function automatic void count_passing(input int class_index, input flit_t flit);
+    for (int c = CLASS_RESPONSE; c < RING_CLASSES; c++) begin
+      if (forward_expect[c].size() != 0 && class_of(forward_expect[c][0].flit, next_node) == class_index
+          && ready_cycle(forward_expect[c][0], forward_left[c]) <= cycle) begin
+        locals_passing[class_index]++;
+        if (locals_passing[class_index] > 1) begin
+          error($sformatf("local response for line %05h left in class %0d, the second while a forwarded response waited",
+                          line_address_of(flit), class_index));
+        end
+        return;
+      end
+    end
   endfunction
 
   always @(posedge clk) begin
-    logic [CLASSES-1:0] credit;
-    int                 class_index;
-    int                 visible;
+    logic [RING_CLASSES-1:0] credit;
+    int                      class_index;
+    int                      arrival;
+    int                      index;
+    int                      visible;
 
     credit = '0;
 
@@ -487,11 +566,17 @@ module fac_tb;
     end
 
     if (!neighbour_rst_n) begin
-      for (int c = 0; c < CLASSES; c++) begin
-        down_held[c]    = 0;
-        down_fill[c]    = 0;
-        down_initial[c] = RING_FIFO_DEPTH;
+      for (int c = 0; c < RING_CLASSES; c++) begin
+        down_held[c]      = 0;
+        down_fill[c]      = 0;
+        down_initial[c]   = RING_FIFO_DEPTH;
+        last_departure[c] = 0;
+        forward_left[c]   = 0;
+        locals_passing[c] = 0;
+        idle_reported[c]  = 1'b0;
+        credit_times[c].delete();
       end
+      transit_left = 0;
       if (!flushed) begin
         flush_expectations();
         flushed = 1'b1;
@@ -499,6 +584,7 @@ module fac_tb;
     end else begin
       flushed = 1'b0;
 
+      // every flit in a class of which the stop holds a credit
       if (ring_out_valid) begin
         class_index = class_of(ring_out_flit, next_node);
         visible     = down_held[class_index] - int'(ring_out_credit[class_index]);
@@ -507,21 +593,43 @@ module fac_tb;
         end
         down_held[class_index]--;
         down_fill[class_index]++;
+        if (credit_times[class_index].size() != 0) begin
+          void'(credit_times[class_index].pop_front());
+        end
+        last_departure[class_index] = cycle;
+
         if (kind_of(ring_out_flit) == FLIT_RESPONSE) begin
-          if (forward_expect.size() != 0 && forward_expect[0].flit === ring_out_flit) begin
-            check_pass(ring_out_flit, forward_expect, "forwarded response");
+          if (send_class(destination_of(ring_out_flit), dut_node, next_node) == NO_CLASS) begin
+            error($sformatf("response for node %0d left node %0d (next node %0d), and no node can hold it",
+                            destination_of(ring_out_flit), dut_node, next_node));
+          end
+          arrival = forward_class(ring_out_flit, index);
+          if (arrival >= 0) begin
+            if (index != 0) begin
+              error($sformatf("forwarded response left ahead of %0d earlier ones of class %0d",
+                              index, arrival));
+              forward_expect[arrival].delete(index);
+            end else begin
+              check_pass(ring_out_flit, forward_expect[arrival].pop_front(), "forwarded response");
+            end
+            forward_left[arrival]       = cycle;
+            locals_passing[class_index] = 0;
             checked_forward++;
             responses_out++;
           end else begin
-            check_response(ring_out_flit, visible);
+            count_passing(class_index, ring_out_flit);
+            check_response(ring_out_flit);
           end
+        end else if (transit_expect.size() == 0) begin
+          error($sformatf("unexpected transit flit %072h", ring_out_flit));
         end else begin
-          check_pass(ring_out_flit, transit_expect, "transit");
+          check_pass(ring_out_flit, transit_expect.pop_front(), "transit");
+          transit_left = cycle;
           checked_transit++;
         end
       end
 
-      for (int c = 0; c < CLASSES; c++) begin
+      for (int c = 0; c < RING_CLASSES; c++) begin
         if (down_initial[c] > 0) begin
           credit[c] = 1'b1;
           down_initial[c]--;
@@ -531,9 +639,24 @@ module fac_tb;
           down_fill[c]--;
           down_held[c]++;
         end
+        if (credit[c]) begin
+          credit_times[c].push_back(cycle);
+        end
         if (down_held[c] == 0) begin
           east_empty[c]++;
         end
+      end
+
+      // heads that may leave
+      for (int c = CLASS_RESPONSE; c < RING_CLASSES; c++) begin
+        if (forward_expect[c].size() != 0) begin
+          check_credit_use(class_of(forward_expect[c][0].flit, next_node),
+                           ready_cycle(forward_expect[c][0], forward_left[c]), "forwarded response");
+        end
+      end
+      if (transit_expect.size() != 0) begin
+        check_credit_use(class_of(transit_expect[0].flit, next_node),
+                         ready_cycle(transit_expect[0], transit_left), "transit request");
       end
     end
 
@@ -646,6 +769,29 @@ module fac_tb;
     return node;
   endfunction
 
+  // Share of responses, in percent, addressed to a node that no node past
+  // this stop can hold. The stop must drop them.
+  int drop_percent = 0;
+
+  function automatic logic [2:0] response_node(input bit forwarded);
+    logic [2:0] held [$];
+    logic [2:0] lost [$];
+    for (int node = 0; node < 8; node++) begin
+      if (forwarded && 3'(node) == dut_node) begin
+        continue;
+      end
+      if (send_class(3'(node), dut_node, next_node) == NO_CLASS) begin
+        lost.push_back(3'(node));
+      end else begin
+        held.push_back(3'(node));
+      end
+    end
+    if (lost.size() != 0 && (held.size() == 0 || $urandom % 100 < drop_percent)) begin
+      return lost[$urandom % lost.size()];
+    end
+    return held[$urandom % held.size()];
+  endfunction
+
   function automatic line_t same_lanes(input logic [31:0] lane_value);
     return {LANES{lane_value}};
   endfunction
@@ -654,11 +800,7 @@ module fac_tb;
     send_item_t item;
     item.flit      = flit;
     item.forwarded = forwarded;
-    case (class_of(flit, dut_node))
-      CLASS_LOCAL:   up_local.push_back(item);
-      CLASS_TRANSIT: up_transit.push_back(item);
-      default:       up_response.push_back(item);
-    endcase
+    up_queue[class_of(flit, dut_node)].push_back(item);
   endtask
 
   task automatic accumulate(input int line, input logic [7:0] mask, input line_t lanes);
@@ -668,7 +810,7 @@ module fac_tb;
   task automatic read_clear(input int line);
     line_t lanes;
     lanes        = random_lanes();
-    lanes[2:0]   = other_node();
+    lanes[2:0]   = response_node(1'b0);
     push(make_flit(FLIT_READ_CLEAR, dut_node, 8'($urandom), address_t'(line), lanes), 1'b0);
   endtask
 
@@ -690,7 +832,7 @@ module fac_tb;
     lanes             = random_lanes();
     lanes[255:224]    = {8'h5a, 24'(forward_serial)};
     forward_serial++;
-    push(make_flit(FLIT_RESPONSE, other_node(), 8'hff, address_t'($urandom), lanes), 1'b1);
+    push(make_flit(FLIT_RESPONSE, response_node(1'b1), 8'hff, address_t'($urandom), lanes), 1'b1);
   endtask
 
   task automatic dropped_flit(input bit reserved);
@@ -698,8 +840,12 @@ module fac_tb;
                    address_t'($urandom), random_lanes()), 1'b1);
   endtask
 
+  function automatic int forwards_outstanding();
+    return forward_expect[CLASS_RESPONSE].size() + forward_expect[CLASS_WRAP].size();
+  endfunction
+
   function automatic bit idle();
-    return queued() == 0 && transit_expect.size() == 0 && forward_expect.size() == 0
+    return queued() == 0 && transit_expect.size() == 0 && forwards_outstanding() == 0
         && response_expect.size() == 0;
   endfunction
 
@@ -711,7 +857,7 @@ module fac_tb;
       waited++;
       if (waited > limit) begin
         error($sformatf("no progress: %0d queued, %0d transit, %0d forwarded, %0d responses outstanding",
-                        queued(), transit_expect.size(), forward_expect.size(),
+                        queued(), transit_expect.size(), forwards_outstanding(),
                         response_expect.size()));
         for (int i = 0; i < response_expect.size() && i < 4; i++) begin
           $display("  response outstanding for line %05h", response_expect[i].line);
@@ -725,7 +871,7 @@ module fac_tb;
   // credits back to full on both ports once the ring is idle
   task automatic check_credits_full();
     wait_cycles(20);
-    for (int c = 0; c < CLASSES; c++) begin
+    for (int c = 0; c < RING_CLASSES; c++) begin
       if (up_credits[c] != RING_FIFO_DEPTH) begin
         error($sformatf("west credits of class %0d at %0d, expected %0d", c, up_credits[c],
                         RING_FIFO_DEPTH));
@@ -736,16 +882,24 @@ module fac_tb;
     end
   endtask
 
+  function automatic bit west_full();
+    for (int c = 0; c < RING_CLASSES; c++) begin
+      if (up_credits[c] != RING_FIFO_DEPTH) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   task automatic wait_credits_full(input int limit);
     int waited;
     waited = 0;
-    while (up_credits[0] != RING_FIFO_DEPTH || up_credits[1] != RING_FIFO_DEPTH
-           || up_credits[2] != RING_FIFO_DEPTH) begin
+    while (!west_full()) begin
       @(negedge clk);
       waited++;
       if (waited > limit) begin
-        error($sformatf("ring_in_credit not back to full after %0d cycles: %0d %0d %0d", limit,
-                        up_credits[0], up_credits[1], up_credits[2]));
+        error($sformatf("ring_in_credit not back to full after %0d cycles: %0d %0d %0d %0d", limit,
+                        up_credits[0], up_credits[1], up_credits[2], up_credits[3]));
         conclude();
       end
     end
@@ -1210,12 +1364,32 @@ module fac_tb;
   // credits: back-pressure in every class at both ports
   // ---------------------------------------------------------------------------
 
+  task automatic check_pressure(input int first_class);
+    for (int c = first_class; c < RING_CLASSES; c++) begin
+      if (west_blocked[c] == 0) begin
+        error($sformatf("no back-pressure seen at the west port in class %0d", c));
+      end
+      if (east_empty[c] == 0) begin
+        error($sformatf("credits of class %0d never ran out at the east port", c));
+      end
+    end
+    $display("west blocked cycles %0d %0d %0d %0d, east empty cycles %0d %0d %0d %0d", west_blocked[0],
+             west_blocked[1], west_blocked[2], west_blocked[3], east_empty[0], east_empty[1],
+             east_empty[2], east_empty[3]);
+  endtask
+
   task automatic run_credits();
     int lines [$];
     int resident [$];
     int responses;
 
     watchdog_cycles = 150000;
+
+    // Node 3 gets responses of both classes from both neighbours.
+    cfg_write(REG_NODE_ID, 16'd3);
+    cfg_write(REG_NEXT_NODE_ID, 16'd4);
+    cfg_settle();
+
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int set = 0; set < 8; set++) begin
         for (int tag = 0; tag < 3; tag++) begin
@@ -1246,9 +1420,11 @@ module fac_tb;
     drain_percent[CLASS_TRANSIT] = 100;
     quiesce(20000);
 
-    // responses held at the east port while forwarded responses arrive
+    // Responses held at the east port while forwarded responses arrive, more
+    // than the block and the downstream can hold in both classes together.
     drain_percent[CLASS_RESPONSE] = 0;
-    for (int i = 0; i < 20; i++) begin
+    drain_percent[CLASS_WRAP]     = 0;
+    for (int i = 0; i < 48; i++) begin
       forward_response();
       if (i < 12) begin
         read_clear(resident[i]);
@@ -1259,18 +1435,19 @@ module fac_tb;
     end
     wait_cycles(400);
     drain_percent[CLASS_RESPONSE] = 100;
+    drain_percent[CLASS_WRAP]     = 100;
     quiesce(20000);
 
     // random back-pressure in every class while mixed traffic runs
     for (int phase = 0; phase < 12; phase++) begin
-      for (int c = 0; c < CLASSES; c++) begin
+      for (int c = 0; c < RING_CLASSES; c++) begin
         drain_percent[c] = ($urandom % 3 == 0) ? 0 : $urandom_range(100, 10);
       end
       fork
         random_traffic(180, lines, 15, 30, 15, 0, 4);
         begin
           wait_cycles(250);
-          for (int c = 0; c < CLASSES; c++) begin
+          for (int c = 0; c < RING_CLASSES; c++) begin
             drain_percent[c] = 100;
           end
         end
@@ -1279,16 +1456,7 @@ module fac_tb;
     end
     quiesce(60000);
 
-    for (int c = 0; c < CLASSES; c++) begin
-      if (west_blocked[c] == 0) begin
-        error($sformatf("no back-pressure seen at the west port in class %0d", c));
-      end
-      if (east_empty[c] == 0) begin
-        error($sformatf("credits of class %0d never ran out at the east port", c));
-      end
-    end
-    $display("west blocked cycles %0d %0d %0d, east empty cycles %0d %0d %0d", west_blocked[0],
-             west_blocked[1], west_blocked[2], east_empty[0], east_empty[1], east_empty[2]);
+    check_pressure(CLASS_LOCAL);
     sweep(60000);
   endtask
 
@@ -1755,7 +1923,7 @@ module fac_tb;
     end
 
     for (int phase = 0; phase < 16; phase++) begin
-      for (int c = 0; c < CLASSES; c++) begin
+      for (int c = 0; c < RING_CLASSES; c++) begin
         drain_percent[c] = ($urandom % 4 == 0) ? $urandom_range(60, 5) : 100;
       end
       if (phase % 4 == 3) begin
@@ -1763,7 +1931,7 @@ module fac_tb;
       end
       random_traffic(160, lines, 20, 20, 10, phase % 3, 6);
     end
-    for (int c = 0; c < CLASSES; c++) begin
+    for (int c = 0; c < RING_CLASSES; c++) begin
       drain_percent[c] = 100;
     end
     quiesce(60000);
@@ -1779,6 +1947,136 @@ module fac_tb;
       error($sformatf("MISS_COUNT %0d outside %0d to %0d", misses, model.first_touches,
                       local_operations));
     end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // response_classes: both response classes, the dateline and drops
+  // ---------------------------------------------------------------------------
+
+  // Each response class is held, slowed or left free in turn while the
+  // other drains, with responses of both classes in both directions and a
+  // share that no node can take.
+  task automatic class_phases(input logic [2:0] node, input logic [2:0] next, input int lines [$]);
+    cfg_write(REG_NODE_ID, 16'(node));
+    cfg_write(REG_NEXT_NODE_ID, 16'(next));
+    cfg_settle();
+    $display("node %0d, next node %0d", dut_node, next_node);
+
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int c = 0; c < RING_CLASSES; c++) begin
+        drain_percent[c] = 100;
+      end
+      case (phase % 4)
+        0:       drain_percent[CLASS_RESPONSE] = 0;
+        1:       drain_percent[CLASS_WRAP]     = 0;
+        2: begin
+          drain_percent[CLASS_RESPONSE] = $urandom_range(40, 5);
+          drain_percent[CLASS_WRAP]     = $urandom_range(40, 5);
+        end
+        default: drain_percent[CLASS_LOCAL]    = $urandom_range(60, 10);
+      endcase
+      dropped_flit(phase == 5);
+      fork
+        random_traffic(150, lines, 25, 10, 35, phase % 2, 6);
+        begin
+          wait_cycles(300);
+          for (int c = 0; c < RING_CLASSES; c++) begin
+            drain_percent[c] = 100;
+          end
+        end
+      join
+    end
+    quiesce(40000);
+
+    stream_past_locals(CLASS_RESPONSE, lines);
+    stream_past_locals(CLASS_WRAP, lines);
+  endtask
+
+  function automatic logic [2:0] node_in_class(input int class_index, input bit forwarded,
+                                               output bit found);
+    logic [2:0] nodes [$];
+    for (int node = 0; node < 8; node++) begin
+      if (forwarded && 3'(node) == dut_node) begin
+        continue;
+      end
+      if (send_class(3'(node), dut_node, next_node) == class_index) begin
+        nodes.push_back(3'(node));
+      end
+    end
+    found = nodes.size() != 0;
+    return found ? nodes[$urandom % nodes.size()] : dut_node;
+  endfunction
+
+  // A long stream of forwarded responses in one class, with the downstream
+  // slow in that class, must let the local responses of the class through.
+  // All eight leave before the stream has left the upstream, since each
+  // waits for at most one forwarded grant once it is at the head.
+  localparam int STREAM_LENGTH = 400;
+
+  task automatic stream_past_locals(input int class_index, input int lines [$]);
+    line_t lanes;
+    bit    found;
+    void'(node_in_class(class_index, 1'b1, found));
+    if (!found) begin
+      return;
+    end
+    drain_percent[class_index] = 25;
+    for (int i = 0; i < 8; i++) begin
+      lanes      = random_lanes();
+      lanes[2:0] = node_in_class(class_index, 1'b0, found);
+      push(make_flit(FLIT_READ_CLEAR, dut_node, 8'($urandom), address_t'(lines[i * 3]), lanes), 1'b0);
+    end
+    for (int i = 0; i < STREAM_LENGTH; i++) begin
+      lanes          = random_lanes();
+      lanes[255:224] = {8'h5a, 24'(forward_serial)};
+      forward_serial++;
+      push(make_flit(FLIT_RESPONSE, node_in_class(class_index, 1'b1, found), 8'hff,
+                     address_t'($urandom), lanes), 1'b1);
+    end
+    while ((up_queue[CLASS_LOCAL].size() != 0 || response_expect.size() != 0)
+           && up_queue[CLASS_RESPONSE].size() + up_queue[CLASS_WRAP].size() != 0) begin
+      @(negedge clk);
+    end
+    if (up_queue[CLASS_LOCAL].size() != 0 || response_expect.size() != 0) begin
+      error($sformatf("%0d local responses in class %0d still waited when %0d forwarded ones had passed",
+                      response_expect.size(), class_index, STREAM_LENGTH));
+    end
+    drain_percent[class_index] = 100;
+    quiesce(40000);
+  endtask
+
+  task automatic run_response_classes();
+    int lines [$];
+
+    watchdog_cycles = 150000;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int set = 0; set < 6; set++) begin
+        lines.push_back(line_at(bank, 30 + set, set % 2));
+      end
+    end
+    warm(lines);
+
+    // node IDs with a gap ahead, the dateline, and a ring of one
+    drop_percent = 20;
+    class_phases(3'd2, 3'd5, lines);
+    class_phases(3'd6, 3'd1, lines);
+    class_phases(3'd3, 3'd3, lines);
+    drop_percent = 0;
+    $display("forwarded responses dropped %0d, local responses dropped %0d", sent_dropped,
+             response_drops);
+    if (sent_dropped == 0 || response_drops == 0) begin
+      error("no forwarded or no local response was addressed to a node that cannot exist");
+    end
+
+    // counters, then every line read back at a stop whose responses all leave
+    cfg_write(REG_NODE_ID, 16'd0);
+    cfg_write(REG_NEXT_NODE_ID, 16'd1);
+    cfg_settle();
+    cfg_poll(REG_DROP_COUNT, 16'(model.drops), "DROP_COUNT");
+    cfg_poll(REG_RDC_COUNT, 16'(model.read_clears), "RDC_COUNT");
+    cfg_poll(REG_ACC_COUNT, 16'(model.accumulates), "ACC_COUNT");
+    check_pressure(CLASS_RESPONSE);
+    sweep(40000);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2297,7 +2595,7 @@ module fac_tb;
     ring_out_credit = '0;
     cfg_in_valid    = 1'b0;
     cfg_in_data     = '0;
-    for (int c = 0; c < CLASSES; c++) begin
+    for (int c = 0; c < RING_CLASSES; c++) begin
       west_blocked[c] = 0;
       east_empty[c]   = 0;
     end
@@ -2324,6 +2622,7 @@ module fac_tb;
       "refresh":    run_refresh();
       "dram_start": run_dram_start();
       "miss_burst": run_miss_burst();
+      "response_classes": run_response_classes();
       default:      error($sformatf("unknown test %s", test_name));
     endcase
     quiesce(40000);

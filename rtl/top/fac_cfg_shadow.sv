@@ -26,7 +26,7 @@ module fac_cfg_shadow
   input  logic                   accumulate_event,
   input  logic                   read_clear_event,
   input  logic                   miss_event,
-  input  logic                   drop_event,
+  input  logic [1:0]             drops,
   input  logic                   dram_ready,
 
   // applied copy
@@ -190,7 +190,7 @@ module fac_cfg_shadow
   logic         accumulate_q;
   logic         read_clear_q;
   logic         miss_q;
-  logic         drop_q;
+  logic [1:0]   drop_q;
   logic [15:0]  acc_count;
   logic [15:0]  rdc_count;
   logic [15:0]  miss_count;
@@ -202,7 +202,7 @@ module fac_cfg_shadow
       accumulate_q <= 1'b0;
       read_clear_q <= 1'b0;
       miss_q       <= 1'b0;
-      drop_q       <= 1'b0;
+      drop_q       <= '0;
       acc_count    <= '0;
       rdc_count    <= '0;
       miss_count   <= '0;
@@ -211,7 +211,7 @@ module fac_cfg_shadow
       accumulate_q <= accumulate_event;
       read_clear_q <= read_clear_event;
       miss_q       <= miss_event;
-      drop_q       <= drop_event;
+      drop_q       <= drops;
       acc_count    <= acc_count + 16'(accumulate_q);
       rdc_count    <= rdc_count + 16'(read_clear_q);
       miss_count   <= miss_count + 16'(miss_q);

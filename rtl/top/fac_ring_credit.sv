@@ -9,18 +9,16 @@ module fac_ring_credit
   input  logic  rst_n,
   input  logic  credit_in,
   input  logic  take,
-  output logic  can_send_one,
-  output logic  can_send_two
+  output logic  can_send
 );
 
   localparam int COUNT_W = $clog2(RING_FIFO_DEPTH + 1);
 
   logic [COUNT_W-1:0] count;
 
-  // The flags use the registered count and the registered credit pulse only,
+  // The flag uses the registered count and the registered credit pulse only,
   // so that a returned credit can be spent in the cycle after it arrives.
-  assign can_send_one = (count != '0) || credit_in;
-  assign can_send_two = (count > COUNT_W'(1)) || ((count != '0) && credit_in);
+  assign can_send = (count != '0) || credit_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,24 +4,25 @@
 
 module fac_ring_east
   import fac_pkg::*;
+  import fac_ring_class_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
   // ring stop side
-  input  logic                 stop_valid,
-  input  logic [FLIT_W-1:0]    stop_flit,
-  output logic [CLASSES-1:0]   downstream_credit,
+  input  logic                    stop_valid,
+  input  logic [FLIT_W-1:0]       stop_flit,
+  output logic [RING_CLASSES-1:0] downstream_credit,
 
   // ring pins
-  output logic                 ring_out_valid,
-  output logic [FLIT_W-1:0]    ring_out_flit,
-  input  logic [CLASSES-1:0]   ring_out_credit
+  output logic                    ring_out_valid,
+  output logic [FLIT_W-1:0]       ring_out_flit,
+  input  logic [RING_CLASSES-1:0] ring_out_credit
 );
 
-  logic                 out_valid_q;
-  logic [FLIT_W-1:0]    out_flit_q;
-  logic [CLASSES-1:0]   out_credit_q;
+  logic                    out_valid_q;
+  logic [FLIT_W-1:0]       out_flit_q;
+  logic [RING_CLASSES-1:0] out_credit_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,25 +4,31 @@
 
 module fac_ring_stop
   import fac_pkg::*;
+  import fac_ring_class_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
 
   input  logic                          cfg_ready,
+  input  logic [NODE_W-1:0]             node_id,
+  input  logic [NODE_W-1:0]             next_node_id,
 
   // west edge
   input  logic                          west_valid,
   input  logic [FLIT_W-1:0]             west_flit,
   input  logic                          west_for_node,
   input  logic                          west_next_local,
+  input  logic                          west_below_node,
+  input  logic                          west_next_wrap,
+  input  logic                          west_no_node,
   input  logic [1:0]                    west_bank,
-  output logic [CLASSES-1:0]            credit_return,
+  output logic [RING_CLASSES-1:0]       credit_return,
 
   // east edge
   output logic                          stop_valid,
   output logic [FLIT_W-1:0]             stop_flit,
-  input  logic [CLASSES-1:0]            downstream_credit,
+  input  logic [RING_CLASSES-1:0]       downstream_credit,
 
   // bank links
   output logic [BANKS-1:0]              eject_valid,
@@ -35,21 +41,14 @@ module fac_ring_stop
   // status events
   output logic                          accumulate_event,
   output logic                          read_clear_event,
-  output logic                          drop_event
+  output logic [1:0]                    drops
 );
 
   localparam int SOURCE_TRANSIT  = 0;
   localparam int SOURCE_FORWARD  = 1;
-  localparam int SOURCE_RESPONSE = 2;
-  localparam int SOURCES         = 3;
-
-  // A local response with the turn keeps its one response credit from
-  // forwarded flits for RESPONSE_HOLD cycles, waiting for a second. Once a
-  // hold has run out and a forwarded response has taken the credit, every
-  // later hold of the same turn lasts up to RESPONSE_HOLD_LONG cycles.
-  localparam int RESPONSE_HOLD      = 16;
-  localparam int RESPONSE_HOLD_LONG = 255;
-  localparam int HOLD_W             = $clog2(RESPONSE_HOLD_LONG + 1);
+  localparam int SOURCE_WRAP     = 2;
+  localparam int SOURCE_RESPONSE = 3;
+  localparam int SOURCES         = 4;
 
   // ---------------------------------------------------------------------------
   // Inbound class
@@ -60,7 +59,9 @@ module fac_ring_stop
   logic               west_is_reserved;
   logic               west_local;
   logic               west_transit;
+  logic               west_response;
   logic               west_forward;
+  logic               west_wrap_forward;
   logic               west_drop_local;
   logic               west_drop_response;
 
@@ -69,9 +70,11 @@ module fac_ring_stop
   assign west_is_reserved   = west_type == FLIT_RESERVED;
   assign west_local         = west_valid && west_for_node && !west_is_response && !west_is_reserved;
   assign west_transit       = west_valid && !west_for_node && !west_is_response;
-  assign west_forward       = west_valid && !west_for_node && west_is_response;
+  assign west_response      = west_valid && west_is_response;
   assign west_drop_local    = west_valid && west_for_node && west_is_reserved;
-  assign west_drop_response = west_valid && west_for_node && west_is_response;
+  assign west_drop_response = west_response && (west_for_node || west_no_node);
+  assign west_forward       = west_response && !west_drop_response && !west_below_node;
+  assign west_wrap_forward  = west_response && !west_drop_response && west_below_node;
 
   // ---------------------------------------------------------------------------
   // Local buffer and bank ejection
@@ -173,6 +176,10 @@ module fac_ring_stop
   // Transit and forwarded response buffers
   // ---------------------------------------------------------------------------
 
+  // The response buffer holds forwarded responses of class CLASS_RESPONSE,
+  // which always leave in that class. The wrap buffer holds those of class
+  // CLASS_WRAP, which change to CLASS_RESPONSE on the dateline.
+
   logic               transit_nonempty;
   logic               transit_head_next_local;
   logic               transit_valid;
@@ -188,6 +195,14 @@ module fac_ring_stop
   logic               forward_through;
   logic               forward_push;
   logic [FLIT_W-1:0]  forward_head_data;
+  logic               wrap_nonempty;
+  logic               wrap_head_next_wrap;
+  logic               wrap_valid;
+  logic               wrap_next_wrap;
+  logic               wrap_pop;
+  logic               wrap_through;
+  logic               wrap_push;
+  logic [FLIT_W-1:0]  wrap_head_data;
   logic [SOURCES-1:0] grant;
 
   fac_ring_fifo #(
@@ -235,6 +250,29 @@ module fac_ring_stop
   assign forward_through = grant[SOURCE_FORWARD] && !forward_nonempty;
   assign forward_push    = west_forward && !forward_through;
 
+  fac_ring_fifo #(
+    .DEPTH  (RING_FIFO_DEPTH),
+    .WIDTH  (FLIT_W),
+    .SIDE_W (1)
+  ) u_wrap_fifo (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (wrap_push),
+    .push_data   (west_flit),
+    .push_side   (west_next_wrap),
+    .pop         (wrap_pop),
+    .nonempty    (wrap_nonempty),
+    .head_side   (wrap_head_next_wrap),
+    .head_data   (wrap_head_data)
+  );
+
+  assign wrap_valid     = wrap_nonempty || west_wrap_forward;
+  assign wrap_next_wrap = wrap_nonempty ? wrap_head_next_wrap : west_next_wrap;
+  assign wrap_pop       = grant[SOURCE_WRAP] && wrap_nonempty;
+  assign wrap_through   = grant[SOURCE_WRAP] && !wrap_nonempty;
+  assign wrap_push      = west_wrap_forward && !wrap_through;
+
   // ---------------------------------------------------------------------------
   // Local response buffer
   // ---------------------------------------------------------------------------
@@ -247,9 +285,14 @@ module fac_ring_stop
   logic [1:0]                    response_pointer_q;
   logic [1:0]                    response_index;
   logic                          response_found;
+  logic                          response_valid;
+  logic                          response_wrap;
+  logic                          response_no_node;
+  logic                          response_sendable;
+  logic                          response_discard;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_response
-    assign response_select[bank] = grant[SOURCE_RESPONSE] && response_pick[bank];
+    assign response_select[bank] = (grant[SOURCE_RESPONSE] || response_discard) && response_pick[bank];
 
     fac_ring_response u_response (
       .clk         (clk),
@@ -287,13 +330,25 @@ module fac_ring_stop
     end
   end
 
+  // A response whose requester no node can be is dropped from the head.
+  always_comb begin
+    {response_wrap, response_no_node} = response_route(response_line[DEST_HI:DEST_LO],
+                                                       node_id, next_node_id);
+  end
+
+  assign response_valid    = response_full != '0;
+  assign response_sendable = response_valid && !response_no_node;
+  assign response_discard  = response_valid && response_no_node;
+
+  // The pointer stands on the picked bank until its response leaves, so
+  // that a bank which fills nearer the pointer cannot take the head from it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_pointer_q <= '0;
-    end else if (grant[SOURCE_RESPONSE]) begin
+    end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
         if (response_pick[bank]) begin
-          response_pointer_q <= 2'(bank + 1);
+          response_pointer_q <= (grant[SOURCE_RESPONSE] || response_discard) ? 2'(bank + 1) : 2'(bank);
         end
       end
     end
@@ -303,24 +358,26 @@ module fac_ring_stop
   // Downstream credits
   // ---------------------------------------------------------------------------
 
-  logic [CLASSES-1:0] can_send_one;
-  logic [CLASSES-1:0] can_send_two;
-  logic [CLASSES-1:0] credit_take;
+  logic [RING_CLASSES-1:0] can_send;
+  logic [RING_CLASSES-1:0] credit_take;
 
-  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_credit
+  for (genvar class_index = 0; class_index < RING_CLASSES; class_index++) begin : g_credit
     fac_ring_credit u_credit (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .credit_in    (downstream_credit[class_index]),
-      .take         (credit_take[class_index]),
-      .can_send_one (can_send_one[class_index]),
-      .can_send_two (can_send_two[class_index])
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .credit_in (downstream_credit[class_index]),
+      .take      (credit_take[class_index]),
+      .can_send  (can_send[class_index])
     );
   end
 
   assign credit_take[CLASS_LOCAL]    = grant[SOURCE_TRANSIT] && transit_next_local;
   assign credit_take[CLASS_TRANSIT]  = grant[SOURCE_TRANSIT] && !transit_next_local;
-  assign credit_take[CLASS_RESPONSE] = grant[SOURCE_FORWARD] || grant[SOURCE_RESPONSE];
+  assign credit_take[CLASS_RESPONSE] = grant[SOURCE_FORWARD]
+                                       || (grant[SOURCE_WRAP] && !wrap_next_wrap)
+                                       || (grant[SOURCE_RESPONSE] && !response_wrap);
+  assign credit_take[CLASS_WRAP]     = (grant[SOURCE_WRAP] && wrap_next_wrap)
+                                       || (grant[SOURCE_RESPONSE] && response_wrap);
 
   // ---------------------------------------------------------------------------
   // East merge
@@ -330,56 +387,49 @@ module fac_ring_stop
   logic [1:0]          merge_pointer_q;
   logic [1:0]          merge_index;
   logic                merge_found;
-  logic                response_turn;
-  logic                one_credit;
-  logic                forward_held;
-  logic                hold_done;
-  logic                hold_long_q;
-  logic [HOLD_W-1:0]   hold_limit;
-  logic [HOLD_W-1:0]   hold_count_q;
+  logic [1:0]          forward_wants;
+  logic [1:0]          response_wants;
+  logic [1:0]          prefer_response_q;
+  logic [1:0]          forward_allowed;
+  logic [1:0]          response_allowed;
+  logic [1:0]          response_credit_held;
   logic                stop_valid_q;
   logic [FLIT_W-1:0]   stop_flit_q;
   logic [FLIT_W-1:0]   transit_flit;
   logic [FLIT_W-1:0]   forward_flit;
+  logic [FLIT_W-1:0]   wrap_flit;
   logic [FLIT_W-1:0]   stop_flit_next;
 
-  // A forwarded flit needs one credit of its class, a local response two.
-  // While a local response has the turn and the stop holds one response
-  // credit, forwarded flits may not take it until the hold has run out, so
-  // that a stream of forwarded responses cannot keep the count below two.
-  // The first hold of a turn lasts RESPONSE_HOLD cycles. A downstream that
-  // returns its credits more slowly lets a forwarded response take the one
-  // credit once; from then on each hold of the turn lasts until the next
-  // credit returns or RESPONSE_HOLD_LONG cycles pass, so the local response
-  // leaves with the second credit that returns within that time. Every hold
-  // ends, because a stop that kept its credit for good would deadlock a ring
-  // in which every stop waits for a second one.
-  assign response_turn = (response_full != '0) && (merge_pointer_q == 2'(SOURCE_RESPONSE));
-  assign one_credit    = can_send_one[CLASS_RESPONSE] && !can_send_two[CLASS_RESPONSE];
-  assign hold_limit    = hold_long_q ? HOLD_W'(RESPONSE_HOLD_LONG) : HOLD_W'(RESPONSE_HOLD);
-  assign hold_done     = hold_count_q == hold_limit;
-  assign forward_held  = response_turn && one_credit && !hold_done;
+  // Every flit, new or forwarded, needs one credit of the class it is sent
+  // in. Index 0 of the two-bit vectors below is CLASS_RESPONSE and index 1
+  // CLASS_WRAP. While forwarded and local responses both wait for a class,
+  // only the side that the class's flag prefers may take its credits, and
+  // each grant in the class hands the preference to the other side.
+  assign response_credit_held = {can_send[CLASS_WRAP], can_send[CLASS_RESPONSE]};
+
+  assign forward_wants[0]  = forward_valid || (wrap_valid && !wrap_next_wrap);
+  assign forward_wants[1]  = wrap_valid && wrap_next_wrap;
+  assign response_wants[0] = response_sendable && !response_wrap;
+  assign response_wants[1] = response_sendable && response_wrap;
+  assign forward_allowed   = ~(response_wants & prefer_response_q);
+  assign response_allowed  = ~(forward_wants & ~prefer_response_q);
 
   assign request[SOURCE_TRANSIT]  = transit_valid
-                                    && (transit_next_local ? can_send_one[CLASS_LOCAL]
-                                                           : can_send_one[CLASS_TRANSIT]);
-  assign request[SOURCE_FORWARD]  = forward_valid && can_send_one[CLASS_RESPONSE] && !forward_held;
-  assign request[SOURCE_RESPONSE] = (response_full != '0) && can_send_two[CLASS_RESPONSE];
+                                    && (transit_next_local ? can_send[CLASS_LOCAL]
+                                                           : can_send[CLASS_TRANSIT]);
+  assign request[SOURCE_FORWARD]  = forward_valid && response_credit_held[0] && forward_allowed[0];
+  assign request[SOURCE_WRAP]     = wrap_valid && response_credit_held[wrap_next_wrap]
+                                    && forward_allowed[wrap_next_wrap];
+  assign request[SOURCE_RESPONSE] = response_sendable && response_credit_held[response_wrap]
+                                    && response_allowed[response_wrap];
 
-  // Round-robin from the pointer. While the local responses keep the turn,
-  // the search goes from them to the forwarded responses and then to
-  // transit, so a forwarded response whose hold has run out takes the one
-  // credit whatever the transit load.
+  // round-robin from the pointer
   always_comb begin
     grant       = '0;
     merge_found = 1'b0;
     merge_index = '0;
     for (int offset = 0; offset < SOURCES; offset++) begin
-      if (response_turn) begin
-        merge_index = 2'(SOURCE_RESPONSE - offset);
-      end else begin
-        merge_index = 2'((int'(merge_pointer_q) + offset) % SOURCES);
-      end
+      merge_index = merge_pointer_q + 2'(offset);
       if (!merge_found && request[merge_index]) begin
         grant[merge_index] = 1'b1;
         merge_found        = 1'b1;
@@ -387,36 +437,32 @@ module fac_ring_stop
     end
   end
 
-  // A local response keeps the turn until it is granted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       merge_pointer_q <= '0;
     end else begin
-      if (grant[SOURCE_TRANSIT] && !response_turn) begin
-        merge_pointer_q <= 2'(SOURCE_FORWARD);
-      end
-      if (grant[SOURCE_FORWARD]) begin
-        merge_pointer_q <= 2'(SOURCE_RESPONSE);
-      end
-      if (grant[SOURCE_RESPONSE]) begin
-        merge_pointer_q <= 2'(SOURCE_TRANSIT);
+      for (int source = 0; source < SOURCES; source++) begin
+        if (grant[source]) begin
+          merge_pointer_q <= 2'(source + 1);
+        end
       end
     end
   end
 
-  // Hold counter, and the long holds once a hold of the turn has run out
+  // class preference between forwarded and local responses
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold_count_q <= '0;
-      hold_long_q  <= 1'b0;
-    end else if (grant[SOURCE_RESPONSE] || !response_turn) begin
-      hold_count_q <= '0;
-      hold_long_q  <= 1'b0;
-    end else if (grant[SOURCE_FORWARD]) begin
-      hold_count_q <= '0;
-      hold_long_q  <= hold_long_q || hold_done;
-    end else if (one_credit && !hold_done) begin
-      hold_count_q <= hold_count_q + HOLD_W'(1);
+      prefer_response_q <= '1;
+    end else begin
+      if (grant[SOURCE_FORWARD]) begin
+        prefer_response_q[0] <= 1'b1;
+      end
+      if (grant[SOURCE_WRAP]) begin
+        prefer_response_q[wrap_next_wrap] <= 1'b1;
+      end
+      if (grant[SOURCE_RESPONSE]) begin
+        prefer_response_q[response_wrap] <= 1'b0;
+      end
     end
   end
 
@@ -424,8 +470,10 @@ module fac_ring_stop
   // the data in one AND-OR level at the ring-stop register.
   assign transit_flit   = transit_nonempty ? transit_head_data : west_flit;
   assign forward_flit   = forward_nonempty ? forward_head_data : west_flit;
+  assign wrap_flit      = wrap_nonempty ? wrap_head_data : west_flit;
   assign stop_flit_next = (transit_flit & {FLIT_W{grant[SOURCE_TRANSIT]}})
                         | (forward_flit & {FLIT_W{grant[SOURCE_FORWARD]}})
+                        | (wrap_flit & {FLIT_W{grant[SOURCE_WRAP]}})
                         | (response_line & {FLIT_W{grant[SOURCE_RESPONSE]}});
 
   always_ff @(posedge clk) begin
@@ -445,13 +493,14 @@ module fac_ring_stop
   // Upstream credit return
   // ---------------------------------------------------------------------------
 
-  logic [CLASSES-1:0][1:0] freed;
+  logic [RING_CLASSES-1:0][1:0] freed;
 
   assign freed[CLASS_LOCAL]    = 2'(local_take) + 2'(west_drop_local);
   assign freed[CLASS_TRANSIT]  = 2'(grant[SOURCE_TRANSIT]);
-  assign freed[CLASS_RESPONSE] = 2'(grant[SOURCE_FORWARD]) + 2'(west_drop_response);
+  assign freed[CLASS_RESPONSE] = 2'(grant[SOURCE_FORWARD]) + 2'(west_drop_response && !west_below_node);
+  assign freed[CLASS_WRAP]     = 2'(grant[SOURCE_WRAP]) + 2'(west_drop_response && west_below_node);
 
-  for (genvar class_index = 0; class_index < CLASSES; class_index++) begin : g_return
+  for (genvar class_index = 0; class_index < RING_CLASSES; class_index++) begin : g_return
     fac_ring_credit_return u_return (
       .clk          (clk),
       .rst_n        (rst_n),
@@ -467,6 +516,6 @@ module fac_ring_stop
 
   assign accumulate_event = local_take && !local_head_read_clear;
   assign read_clear_event = local_take && local_head_read_clear;
-  assign drop_event       = west_drop_local || west_drop_response;
+  assign drops            = 2'(west_drop_local || west_drop_response) + 2'(response_discard);
 
 endmodule

@@ -4,33 +4,34 @@
 
 module fac_top
   import fac_pkg::*;
+  import fac_ring_class_pkg::*;
 (
-  input  logic                clk,
-  input  logic                cfg_clk,
-  input  logic                rst_n,
-  input  logic                cfg_rst_n,
+  input  logic                    clk,
+  input  logic                    cfg_clk,
+  input  logic                    rst_n,
+  input  logic                    cfg_rst_n,
 
   // ring, west
-  input  logic                ring_in_valid,
-  input  logic [FLIT_W-1:0]   ring_in_flit,
-  output logic [CLASSES-1:0]  ring_in_credit,
+  input  logic                    ring_in_valid,
+  input  logic [FLIT_W-1:0]       ring_in_flit,
+  output logic [RING_CLASSES-1:0] ring_in_credit,
 
   // ring, east
-  output logic                ring_out_valid,
-  output logic [FLIT_W-1:0]   ring_out_flit,
-  input  logic [CLASSES-1:0]  ring_out_credit,
+  output logic                    ring_out_valid,
+  output logic [FLIT_W-1:0]       ring_out_flit,
+  input  logic [RING_CLASSES-1:0] ring_out_credit,
 
   // configuration ring
-  input  logic                cfg_in_valid,
-  input  logic [CFG_W-1:0]    cfg_in_data,
-  output logic                cfg_out_valid,
-  output logic [CFG_W-1:0]    cfg_out_data,
+  input  logic                    cfg_in_valid,
+  input  logic [CFG_W-1:0]        cfg_in_data,
+  output logic                    cfg_out_valid,
+  output logic [CFG_W-1:0]        cfg_out_data,
 
   // test
-  input  logic                scan_en,
-  input  logic                test_mode,
-  input  logic [23:0]         scan_in,
-  output logic [23:0]         scan_out
+  input  logic                    scan_en,
+  input  logic                    test_mode,
+  input  logic [23:0]             scan_in,
+  output logic [23:0]             scan_out
 );
 
   localparam int TRANSFER_W = int'(REG_T_RP) + 1 + 2 * NODE_W + DRAM_CFG_W;
@@ -73,7 +74,7 @@ module fac_top
   logic                   accumulate_event;
   logic                   read_clear_event;
   logic                   miss_event;
-  logic                   drop_event;
+  logic [1:0]             drops;
   logic                   dram_ready;
   logic [NODE_W-1:0]      node_id;
   logic [NODE_W-1:0]      next_node_id;
@@ -119,7 +120,7 @@ module fac_top
     .accumulate_event     (accumulate_event),
     .read_clear_event     (read_clear_event),
     .miss_event           (miss_event),
-    .drop_event           (drop_event),
+    .drops                (drops),
     .dram_ready           (dram_ready),
     .node_id              (node_id),
     .next_node_id         (next_node_id),
@@ -135,11 +136,14 @@ module fac_top
   logic [FLIT_W-1:0]             west_flit;
   logic                          west_for_node;
   logic                          west_next_local;
+  logic                          west_below_node;
+  logic                          west_next_wrap;
+  logic                          west_no_node;
   logic [1:0]                    west_bank;
-  logic [CLASSES-1:0]            credit_return;
+  logic [RING_CLASSES-1:0]       credit_return;
   logic                          stop_valid;
   logic [FLIT_W-1:0]             stop_flit;
-  logic [CLASSES-1:0]            downstream_credit;
+  logic [RING_CLASSES-1:0]       downstream_credit;
   logic [BANKS-1:0]              eject_valid;
   logic [BANKS-1:0][BEAT_W-1:0]  eject_data;
   logic [BANKS-1:0]              eject_credit;
@@ -159,6 +163,9 @@ module fac_top
     .west_flit       (west_flit),
     .west_for_node   (west_for_node),
     .west_next_local (west_next_local),
+    .west_below_node (west_below_node),
+    .west_next_wrap  (west_next_wrap),
+    .west_no_node    (west_no_node),
     .west_bank       (west_bank),
     .credit_return   (credit_return)
   );
@@ -168,10 +175,15 @@ module fac_top
     .rst_n             (clk_rst_n),
     .scan_en           (scan_en),
     .cfg_ready         (cfg_ready),
+    .node_id           (node_id),
+    .next_node_id      (next_node_id),
     .west_valid        (west_valid),
     .west_flit         (west_flit),
     .west_for_node     (west_for_node),
     .west_next_local   (west_next_local),
+    .west_below_node   (west_below_node),
+    .west_next_wrap    (west_next_wrap),
+    .west_no_node      (west_no_node),
     .west_bank         (west_bank),
     .credit_return     (credit_return),
     .stop_valid        (stop_valid),
@@ -185,7 +197,7 @@ module fac_top
     .resp_credit       (resp_credit),
     .accumulate_event  (accumulate_event),
     .read_clear_event  (read_clear_event),
-    .drop_event        (drop_event)
+    .drops             (drops)
   );
 
   fac_ring_east u_ring_east (

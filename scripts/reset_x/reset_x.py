@@ -98,7 +98,11 @@ def run_level(level, view, break_mode, work, models, report):
     with open(command_file, "w") as stream:
         stream.write("+timescale+1ns/1ps\n")
     defines = [f"-DRESET_X_BREAK_{break_mode.upper()}"] if break_mode else []
-    sources = [package, bench] + [path for path in design if path != package] + \
+    # the top's bench and RTL also import the ring class package, netlist or not
+    packages = [package]
+    if level == "fac_top":
+        packages.append(os.path.join(ROOT, "rtl", "top", "fac_ring_class_pkg.sv"))
+    sources = packages + [bench] + [path for path in design if path not in packages] + \
               sorted(glob.glob(os.path.join(ROOT, "macros", "*.sv"))) + \
               [os.path.join(ROOT, "macros", "dram_phy", "dram_phy_model.sv"),
                os.path.join(HERE, "reset_x_watch.sv"), os.path.join(MODELS, "clock_gate_model.sv"), models]

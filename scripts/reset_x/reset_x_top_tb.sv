@@ -7,6 +7,7 @@
 module reset_x_top_tb;
 
   import fac_pkg::*;
+  import fac_ring_class_pkg::*;
 
   localparam realtime CLK_PERIOD   = 0.9375;
   localparam realtime CFG_PERIOD   = 5.0;
@@ -60,7 +61,7 @@ module reset_x_top_tb;
 
   logic                ring_in_valid;
   logic [FLIT_W-1:0]   ring_in_flit    = '0;
-  logic [CLASSES-1:0]  ring_out_credit = '0;
+  logic [RING_CLASSES-1:0] ring_out_credit = '0;
   logic                cfg_in_valid    = 1'b0;
   logic [CFG_W-1:0]    cfg_in_data     = '0;
 
@@ -83,7 +84,7 @@ module reset_x_top_tb;
   // Top
   // ---------------------------------------------------------------------------
 
-  logic [CLASSES-1:0]  ring_in_credit;
+  logic [RING_CLASSES-1:0] ring_in_credit;
   logic                ring_out_valid;
   logic [FLIT_W-1:0]   ring_out_flit;
   logic                cfg_out_valid;
@@ -143,7 +144,7 @@ module reset_x_top_tb;
       if (dut.u_dram.dfi_cs === 1'b1) begin
         commands++;
       end
-      for (int index = 0; index < CLASSES; index++) begin
+      for (int index = 0; index < RING_CLASSES; index++) begin
         credits_back += ring_in_credit[index] === 1'b1;
       end
     end
@@ -159,7 +160,7 @@ module reset_x_top_tb;
   // Watched outputs and partition links
   // ---------------------------------------------------------------------------
 
-  reset_x_watch #(.NAME("ring_in_credit"), .WIDTH(CLASSES)) u_ring_in_credit (clk, clk_checking, ring_in_credit);
+  reset_x_watch #(.NAME("ring_in_credit"), .WIDTH(RING_CLASSES)) u_ring_in_credit (clk, clk_checking, ring_in_credit);
   reset_x_watch #(.NAME("ring_out_valid")) u_ring_out_valid (clk, clk_checking, ring_out_valid);
   reset_x_watch #(.NAME("cfg_out_valid"))  u_cfg_out_valid  (cfg_clk, cfg_checking, cfg_out_valid);
 
