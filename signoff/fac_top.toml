@@ -321,7 +321,7 @@ sources.VSS = [
 top       = "fac_cases_tb"
 files     = ["tb/fac_ref_model.sv", "tb/fac_cases_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=fill_before_eviction", "+test=token_reuse", "+test=response_one_credit", "+test=clear_forwards_value", "+test=victim_forwarding", "+test=response_starvation", "+test=configuration_reset_rewrite", "+test=response_slow_downstream", "+test=forward_after_hold", "+test=transit_behind_forwards", "+test=response_any_pace", "+test=response_dateline", "+test=response_classes_apart"]
+plusargs  = ["+test=fill_before_eviction", "+test=token_reuse", "+test=response_one_credit", "+test=clear_forwards_value", "+test=victim_forwarding", "+test=response_starvation", "+test=configuration_reset_rewrite", "+test=response_slow_downstream", "+test=forward_after_hold", "+test=transit_behind_forwards", "+test=response_any_pace", "+test=response_dateline", "+test=response_classes_apart", "+test=response_head_held"]
 
 # -----------------------------------------------------------------------------
 # Coverage

@@ -1545,6 +1545,117 @@ module fac_cases_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // response_head_held
+  // ---------------------------------------------------------------------------
+
+  // Node 3 sends B's response for node 1 in the wrapping class and Y's for
+  // node 6 in the response class. A's response leaves the bank pointer past
+  // bank 0, so B is picked from there, and Y's bank fills nearer the pointer
+  // while B waits. The pick must stay on B, so that B leaves by the second
+  // wrapping credit while the response class stays held.
+  //
+  // The lines take the reference model's values instead of 1. The twelve
+  // forwarded responses that spend the held credits are queued at once, and
+  // the bench then checks that the block holds no credit of either class.
+  // No wrapping credit returns between B reaching the head and the first
+  // paced credit, so the bound counts from that credit.
+  localparam int HEAD_SPACING = 60;
+  localparam int HEAD_PERIOD  = 10;
+  localparam int HEAD_CREDITS = 20;
+
+  task automatic run_response_head_held();
+    address_t line_a;
+    address_t line_b;
+    address_t line_y;
+    longint   start;
+    int       seen_before;
+    int       forwarded_before;
+
+    bring_up(RING_FIFO_DEPTH);
+    cfg_write(REG_NODE_ID, 16'd3);
+    cfg_write(REG_NEXT_NODE_ID, 16'd4);
+    cfg_wait();
+    wait_cycles(COPY_WAIT);
+    this_node = 3'd3;
+    next_node = 3'd4;
+
+    // A and B in bank 0, Y in bank 1
+    line_a = line_of(2'd0, SET_W'(1), TAG_W'(14));
+    line_b = line_of(2'd0, SET_W'(2), TAG_W'(14));
+    line_y = line_of(2'd1, SET_W'(1), TAG_W'(14));
+    add_line(line_a);
+    add_line(line_b);
+    add_line(line_y);
+    settle();
+
+    // pointer moves to bank 1
+    requester = 3'd6;
+    clear_line(line_a);
+    wait_responses(1000);
+
+    // both response classes held and spent
+    east_drain[CLASS_RESPONSE] = 1'b0;
+    east_drain[CLASS_WRAP]     = 1'b0;
+    repeat (RING_FIFO_DEPTH) begin
+      forward_response(3'd5);
+      forward_response(3'd1);
+    end
+    wait_responses(200);
+    wait_cycles(4);
+    if (east_held[CLASS_RESPONSE] != 0 || east_held[CLASS_WRAP] != 0) begin
+      error($sformatf("the block holds %0d credits of class %0d and %0d of class %0d, expected none",
+                      east_held[CLASS_RESPONSE], CLASS_RESPONSE, east_held[CLASS_WRAP], CLASS_WRAP));
+    end
+
+    // B for node 1, then Y for node 6
+    requester = 3'd1;
+    clear_line(line_b);
+    sent_all();
+    wait_cycles(HEAD_SPACING);
+    requester = 3'd6;
+    clear_line(line_y);
+    sent_all();
+    wait_cycles(HEAD_SPACING);
+
+    // paced wrapping credits, forwarded responses for node 1
+    start                   = cycle;
+    seen_before             = responses_seen;
+    forwarded_before        = forwarded_seen;
+    stream_nodes            = '{3'd1};
+    east_stored[CLASS_WRAP] = RING_FIFO_DEPTH;
+    east_period[CLASS_WRAP] = HEAD_PERIOD;
+    east_phase[CLASS_WRAP]  = start;
+    east_paced[CLASS_WRAP]  = 1'b1;
+    forward_stream          = 1'b1;
+    watch_locals(CLASS_WRAP, start - 1);
+    while (responses_seen == seen_before && cycle - start < HEAD_CREDITS * HEAD_PERIOD) begin
+      @(negedge clk);
+    end
+    local_watch = 1'b0;
+    if (responses_seen == seen_before) begin
+      error({$sformatf("the response for line %05h (node 1) had not left on ring_out after ", line_b),
+             $sformatf("%0d class %0d credits, while %0d forwarded responses left", HEAD_CREDITS,
+                       CLASS_WRAP, forwarded_seen - forwarded_before)});
+    end else if (response_left_line != line_b) begin
+      error($sformatf("the response for line %05h left first, with class %0d still held",
+                      response_left_line, CLASS_RESPONSE));
+    end else begin
+      $display("response for line %05h out %0d cycles after the first class %0d credit",
+               line_b, response_left_cycle - start, CLASS_WRAP);
+    end
+
+    // downstream frees both classes
+    forward_stream              = 1'b0;
+    east_paced[CLASS_WRAP]      = 1'b0;
+    east_drain[CLASS_WRAP]      = 1'b1;
+    east_owed[CLASS_WRAP]      += east_stored[CLASS_WRAP];
+    east_stored[CLASS_WRAP]     = 0;
+    east_drain[CLASS_RESPONSE]  = 1'b1;
+    east_owed[CLASS_RESPONSE]   = RING_FIFO_DEPTH - east_held[CLASS_RESPONSE];
+    wait_responses(2000);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // forward_after_hold
   // ---------------------------------------------------------------------------
 
@@ -2051,6 +2162,7 @@ module fac_cases_tb;
       "response_any_pace":           run_response_any_pace();
       "response_dateline":           run_response_dateline();
       "response_classes_apart":      run_response_classes_apart();
+      "response_head_held":          run_response_head_held();
       default:                       error($sformatf("unknown test %s", test_name));
     endcase
     check_idle();
