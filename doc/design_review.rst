@@ -128,4 +128,11 @@ L2    The PHY's 45 mW counts from the centre of    high     An M9 landing per ra
       reached 6.68% (VDD) and 7.01% (VSS) in run            the nearest VDD bump and 30 um from the
       026 against 2.4%.                                     nearest VSS bump. The VDD strap at x = 185
                                                             um is cut back beside both landings.
+L3    A local response needed two credits, so      high     Node IDs rise along the ring except on one   ring and stop models (east_merge,        pass: models at 8dc9182,
+      forwarded responses that took each credit of          dateline link, and responses still to cross  stop_any_pace, stop_dateline and their   bench and coverage of
+      a downstream slower than the 255-cycle hold           it travel in a fourth class, so a new        variants); bench runs response_any_pace, commit baa98fb
+      kept it waiting without bound, and a stop of          response needs one credit of its class. Each response_dateline,
+      this design is such a downstream. No hold             class's credits alternate between forwarded  response_classes_apart and
+      that sees only its own credits can end in             and local responses, and the picked bank     response_classes
+      time and keep the ring free of deadlock.              keeps the head of the local responses.
 ===== ============================================ ======== ============================================ ======================================== ==========================

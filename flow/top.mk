@@ -49,7 +49,7 @@ TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/place.mk $(TOP_FLOW
                       $(FLOW_ROOT)/flow/scripts/scan_order.tcl
 TOP_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,fence_release.tcl place_repair.tcl)
 TOP_CTS_HOOKS       = $(FLOW_ROOT)/flow/backend.mk $(TOP_FLOW)/backend.mk \
-                      $(addprefix $(TOP_FLOW)/,cts_repair.tcl cfg_clock.tcl clock_reach.tcl) \
+                      $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl cfg_clock.tcl clock_reach.tcl) \
                       $(addprefix $(FLOW_ROOT)/flow/scripts/,$(CTS_HOOKS)) \
                       $(addprefix $(TOP_ABSTRACT)/,fac_bank_fast.lib fac_dram_fast.lib fac_bank.clock fac_dram.clock)
 

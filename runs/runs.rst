@@ -68,6 +68,8 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 034   fac_top   global route    -33.7       -33.7        35,422 / \-       \-      \-          -9.4   1,287    \-    91a2f93
 034   fac_top   routed, GDS     -59.0       -1,082       35,422 / 42,242   \-      86,019      -41.1  0        0     91a2f93
 035   fac_top   placement       +31.0       0            35,212 / \-       \-      \-          \-     \-       \-    8448828
+036   fac_top   placement       +28.5       0            38,268 / \-       \-      \-          \-     \-       \-    baa98fb
+036   fac_top   clock tree      -50.3       -309.9       38,268 / \-       \-      \-          -9.9   \-       \-    baa98fb
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -170,3 +172,9 @@ A first build on 0b47463 was stopped in global routing when the protocol
 model found a merge order fault, and the second build's global routing was
 stopped in its hold repair, which made no reported progress in 40 minutes
 (record 035).
+
+Run 036's rows are the top laid out again from synthesis on the RTL of
+baa98fb (the response dateline and the wrapping response class), with the
+tree stage's legalisation reach of ``flow/fac_top/cts_prepare.tcl``. A first
+build, before the held pick of the local responses, stopped in the tree
+stage on DPL-0036; global routing has not run (record 036).

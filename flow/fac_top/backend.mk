@@ -47,8 +47,10 @@ export CLOCK_BALANCE_GATES      = 1
 
 include $(PROJECT_DIR)/flow/backend.mk
 
-# The tree stage delays the cfg_clk tree to the shadow's clk registers
-# before the common repair (cfg_clock.tcl).
+# The tree stage legalises with a wider reach (cts_prepare.tcl) and delays
+# the cfg_clk tree to the shadow's clk registers before the common repair
+# (cfg_clock.tcl).
+export PRE_CTS_TCL  = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_repair.tcl
 
 # ------------------------------------------------------------------------------

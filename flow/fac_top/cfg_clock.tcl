@@ -9,6 +9,12 @@
 # BUFx4 buffers are put at the tree's root, one at a time, until the mean
 # cfg_clk arrival at the registers is within half a buffer of the shadow's
 # clk registers. Hold repair takes what is left.
+#
+# The target is read once the balance and the block pin taps have moved the
+# clk registers (cts_repair.tcl). Read before them in run 035, it left the
+# cfg_clk registers 53 ps after the shadow's at SS (684.5 against 631.4 ps),
+# and scan_en, whose hold counts from the clk mean, lost that much at every
+# cfg_clk scan flop.
 
 set block        [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -29,16 +35,40 @@ proc cfg_mean_arrival { pins } {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffer
+# ------------------------------------------------------------------------------
+
+# The SDC's BUFx2 at the port drove the wire from the north edge to the
+# tree's root, which read 89 ps at SS on placement and 186 ps on global
+# routes in run 035. One BUFx12f at the pin drives that wire instead, as
+# the clk port buffer does.
+set port        [$block findBTerm cfg_clk]
+set pin_net     [$port getNet]
+set pin_box     [[lindex [$port getBPins] 0] getBBox]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] cfg_clk_port_buffer]
+set port_net    [odb::dbNet_create $block cfg_clk_port_buffered]
+$port_net setSigType CLOCK
+foreach iterm [$pin_net getITerms] {
+  $iterm disconnect
+  $iterm connect $port_net
+}
+[$port_buffer findITerm A] connect $pin_net
+[$port_buffer findITerm Y] connect $port_net
+$port_buffer setLocation [$pin_box xMin] [$pin_box yMin]
+$port_buffer setPlacementStatus PLACED
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Root chain
 # ------------------------------------------------------------------------------
 
-set port_net [[$block findBTerm cfg_clk] getNet]
-set root_box [[lindex [[$block findBTerm cfg_clk] getBPins] 0] getBBox]
-set root_x   [$root_box xMin]
-set root_y   [$root_box yMin]
+set root_x [$pin_box xMin]
+set root_y [$pin_box yMin]
 foreach iterm [$port_net getITerms] {
-  lassign [[$iterm getInst] getLocation] root_x root_y
-  break
+  if { ![$iterm isOutputSignal] } {
+    lassign [[$iterm getInst] getLocation] root_x root_y
+    break
+  }
 }
 
 set target [cfg_mean_arrival $shadow_sinks]
@@ -53,8 +83,10 @@ while { $target - $mean > $step / 2 && $inserted < 40 } {
   set net    [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
+    if { ![$iterm isOutputSignal] } {
+      $iterm disconnect
+      $iterm connect $net
+    }
   }
   [$buffer findITerm A] connect $port_net
   [$buffer findITerm Y] connect $net

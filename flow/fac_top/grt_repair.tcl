@@ -28,19 +28,39 @@
 # legalisation moves. The legaliser may move a buffer up to 1,500 sites
 # and 400 rows, so that one placed over a partition reaches a row (run
 # 019, DPL-0036).
-proc repair_round { round hold } {
-  estimate_parasitics -global_routing
-  repair_design_helper
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp
-  if { $hold } {
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
-  }
+#
+# Each repair is legalised before the next one starts, and the hold repair
+# follows a new global route of the whole block. Hold repair legalises by
+# itself at the default reach, and every buffer it adds makes the router
+# pass over its whole grid again (updateDirtyRoutes), a pass that grows
+# slower with each incremental route that the session has made. In run 035
+# it followed repair_design and setup repair in the routing session and
+# reported no iteration after its first in 40 minutes. On that database,
+# its legalisation stopped on 164 of repair_design's buffers over the
+# partitions (DPL-0036), and after a new global route it worked through
+# 27 endpoints a minute.
+proc repair_legalise { report } {
   global_route -start_incremental
   detailed_placement -max_displacement {1500 400}
   global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/$report.rpt
   estimate_parasitics -global_routing
+}
+
+proc repair_round { round hold } {
+  estimate_parasitics -global_routing
+  repair_design_helper
+  repair_legalise congestion_repair_design_$round
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp
+  if { $hold } {
+    detailed_placement -max_displacement {1500 400}
+    global_route -congestion_iterations 30 -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_setup_$round.rpt
+    estimate_parasitics -global_routing
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+  }
+  repair_legalise congestion_repair_$round
   puts "repair round $round"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1

@@ -27,13 +27,16 @@ same figures in runs 032 and 033, the last with `scan_en` timed in shift);
 the top is not. The top's figures below are those of run 034, routed on
 the RTL with the east-merge and configuration-copy mends and with the
 configuration shadow's status counters fenced below the DRAM partition;
-rows from earlier runs name them. Since run 034 the east merge has its long
-holds and its merge order while a local response keeps the turn, and the
-shift mode times `scan_en` at the top with both clocks in phase. Run 035
-lays the top out again on that RTL and those constraints, on the
-partitions' routed views, and has not reached sign-off (record 035); the
-flat-timing and budgets rows below are run 034's layout timed with the
-present constraints. Figures through the SRAMs and the PHY
+rows from earlier runs name them. Since run 034 the ring's responses travel
+in two credit classes with a dateline, so the ring ports carry four credit
+bits and a local response needs one credit (Interface Specification,
+section 3.2), and the shift mode times `scan_en` at the top with both clocks
+in phase. Run 036 lays the top out again on that RTL and those
+constraints, on the partitions' routed views, and has reached only its
+clock tree (record 036); the flat-timing and budgets rows below are run
+034's layout timed with the present constraints, and the pin map and port
+times of the integration notes are those of earlier layouts, with three
+credit bits. Figures through the SRAMs and the PHY
 are estimates, because their Liberty views are typical only.
 
 | Target | Limit | Measured | Run, commit | State |
@@ -41,13 +44,15 @@ are estimates, because their Liberty views are typical only.
 | Accumulates per 1,000 cycles, lines resident | >= 1000 | 1000 | bench `workload`, 018, 720d04a | met |
 | One bank, accumulates per 1,000 cycles | >= 500 | 502 | bench `workload`, 018, 720d04a | met |
 | Ring pass-through, west pin to east pin | <= 4 cycles | 3 | bench `workload`, 018, 720d04a | met |
-| Local responses while forwarded responses take every returned credit | each leaves, bounded | eight of eight within 400 cycles of their requests | bench `response_starvation`, 035, 8448828 | met |
-| Local responses behind a downstream that returns a response credit every P cycles | each leaves, bounded, for every pace | at P = 18 and 29, eight of eight, each 3 x P after the one before, and every later request taken; bounded for any pace up to 255 cycles between credits, not beyond (listed below) | bench `response_slow_downstream`, 035, 8448828 | met up to 255 cycles |
-| Transit requests behind a stream of forwarded responses | each leaves, bounded | every transit request within 15 cycles of arriving (longest 4), while 1,494 forwarded responses passed | bench `transit_behind_forwards`, model `transit_behind_forwards` (counterexample on the order of 0b47463), 035, 8448828 | met |
-| East merge in the protocol model | no deadlock, every local response bounded | ring of three stops with transit: no deadlock and at most 8 forwarded responses past a waiting local response; one stop at the RTL's holds (16 and 255) against a downstream of any pace up to 255 cycles: every local response out by the third returned credit of its turn; counterexample at 256 | models `east_merge`, `east_merge_transit`, `stop_any_pace`, `pace_beyond_long_hold`, 035, 6b10573 | met up to 255 cycles |
-| Forwarded responses while a local response holds the turn and transit flows | each takes the one credit once the hold has run out | three of three, 4, 259 and 259 cycles after the block held its credit, while 2,000 transit requests passed | bench `forward_after_hold`, 035, 8448828 | met |
+| Local responses while forwarded responses take every returned credit | each leaves, bounded | eight of eight within 400 cycles of their requests | bench `response_starvation`, baa98fb | met |
+| Local responses behind a downstream that returns a response credit every P cycles | each leaves, bounded, for every pace | at P = 259 and 441, eight of eight, each by the second credit of its class after it reached the head of the local responses, and the 204 later requests taken in 207 cycles (limit 212); at P = 18 and 29 within 2 x P + 40 cycles and two credits; on the previous RTL one of eight left at P = 259 | bench `response_any_pace`, `response_slow_downstream`, baa98fb | met |
+| Responses on both sides of the dateline, and responses that no node can hold | each in its class, each leaves or is dropped and counted | a stop at the dateline sends its wrapping responses as responses, the two classes do not hold each other back, and `DROP_COUNT` counts every undeliverable response, with a gap in the IDs and on a ring of one | bench `response_dateline`, `response_classes_apart`, `response_classes`, baa98fb | met |
+| Head of the local responses | the picked bank keeps it until its response leaves | the response at the head leaves 4 cycles after the first credit of its class while another bank's response of the other class fills; fails when the pick is made afresh every cycle | bench `response_head_held`, model `local_head_displaced`, 8160246 | met |
+| Transit requests behind a stream of forwarded responses | each leaves, bounded | every transit request within 15 cycles of arriving while forwarded responses pass | bench `transit_behind_forwards`, model `transit_behind_forwards`, baa98fb | met |
+| Response class in the protocol model | no deadlock, every local response bounded | ring of three stops with the dateline, requesters at any pace: no deadlock, the sender's class always that of the receiver's buffer, every local response bounded; one stop against a downstream of any pace in each class: every local response by the second credit of its class after it first reached the head; without the dateline the ring deadlocks, and the earlier merge starves at a pace of 256 | models `east_merge`, `east_merge_gaps`, `east_merge_slow_requester`, `stop_any_pace`, `stop_dateline`, `response_no_dateline`, `pace_beyond_long_hold`, 8dc9182 | met |
+| Forwarded responses while local responses of their class wait | each bounded | each forwarded response within 8 cycles of its credit, at most one local response of its class ahead | bench `forward_after_hold`, baa98fb | met |
 | Register rewrite after `cfg_rst_n` alone during traffic | no value in force that software has not written since | every flit in its class, every credit back and `T_RCD` kept, in both rewrite orders | bench `configuration_reset_rewrite`, 033, 4389898 | met |
-| Line and branch coverage of the bench | >= 90% | 100% and 100% (bank), 99.4% and 99.3% (DRAM partition), 99.8% and 99.7% (whole design); one exclusion, with its reason in `signoff/fac_top.toml` | 018; CI at 0f57615 | met |
+| Line and branch coverage of the bench | >= 90% | 100% and 100% (bank), 99.4% and 99.3% (DRAM partition), 99.8% and 99.8% (whole design); one exclusion, with its reason in `signoff/fac_top.toml` | 018; CI at baa98fb | met |
 | fac_bank setup, extracted, SS | >= 0 | +13.6 ps | 024, 86e8860 | met |
 | fac_bank hold, extracted, FF | >= 0 | +5.8 ps, with the derived port budgets (run 018: -0.9 ps on 4 eject_data_q registers) | 024, 86e8860 | met |
 | fac_bank DRC, LVS | clean | clean (the kit has no antenna rules) | 024, 86e8860 | met |
@@ -64,7 +69,7 @@ are estimates, because their Liberty views are typical only.
 | fac_dram gate simulation | every run passes | passes, after the PHY model's arming was mended | 018, 98f6679 | met |
 | fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check, 8b54725 | met, three survivors listed below |
 | DRAM partition utilisation | 54% | 54.1% placed, 56.2% routed (outside the check's 2 points) | 027, 98c3ab0 | met at placement |
-| fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (two DRAM survivors, listed below) | 035, 3709a9a | met |
+| fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two DRAM survivors listed below) | CI at baa98fb | met |
 | fac_top global routing | no overflow | 1,287 gcell edges over capacity after the first route's layer assignment (1,226 on M6), two gcells in its two-dimensional report and that of the stage's last incremental route (901,193 um of wire); after one round of repair and the clock retune, setup -33.7 ps on one endpoint and hold -9.4 ps (before repair -276.7 and -43.5 ps), on the partitions' global-routing views; run 033, unfenced: no overflow, setup -330.4 ps | 034, 91a2f93 | open (overflow and setup) |
 | fac_top, routed | GDS and a whole sign-off | routed clean in eight iterations of detailed routing, no antenna violation; whole sign-off SIGNOFF FAIL on the IR drop, which had no pending row when it ran, with every other failure on a pending row; built on the partitions' global-routing views, signed off on their routed views | 034, 91a2f93 | met, sign-off open |
 | fac_top setup, extracted, SS | >= 0 | -59.0 ps on 32 endpoints (TNS -1,082 ps), inside the ring stop's eject buffer, from `pop` to `eject_data` (run 028, earlier RTL: -83.9 ps) | 034, 91a2f93 | open |
@@ -186,13 +191,13 @@ are signed off: the bank (runs 024, 026 and 027) and the DRAM partition
 roots are cleared before detailed routing; both again in run 033 with
 `scan_en` timed at every SE and clock-gate test-enable pin in their shift
 sign-off. The
-east merge holds a local response's one response credit from forwarded
-flits for 16 cycles, and for 255 cycles once a forwarded response has
-taken it during the same turn, and tries forwarded responses ahead of
-transit only while a local response keeps the turn, checked by the
-protocol model and the bench runs `response_starvation`,
-`response_slow_downstream`, `forward_after_hold` and
-`transit_behind_forwards`. A configuration transfer brings into force only
+ring's responses travel in two classes with a dateline, so a stop sends a
+new response with one credit of its class, and each class's credits
+alternate between forwarded and local responses while both wait, checked
+by the protocol model and the bench runs `response_any_pace`,
+`response_dateline`, `response_classes_apart`, `response_classes`,
+`response_starvation`, `response_slow_downstream`, `forward_after_hold`
+and `transit_behind_forwards`. A configuration transfer brings into force only
 registers written since `cfg_rst_n`, checked by
 `configuration_reset_rewrite`. On the mended RTL the top routes clean
 with DRC and LVS clean, its scan chains flush, and the flat drop per rail
@@ -214,19 +219,23 @@ Open, each with its figure in the table above and its row in
   SIGNOFF FAIL; the row is listed now. Its global routing kept 1,287
   gcell edges over capacity after layer assignment, mostly on M6, which
   detailed routing resolved.
-- The top on the present RTL and constraints (run 035). Synthesis,
-  placement (+31.0 ps) and the clock tree (-0.8 ps setup, -65.2 ps hold
-  after the clock-wire repeaters, 2,484 hold buffers) ran, and global
-  routing kept 2,376 gcell edges over capacity after layer assignment
-  (2,123 on M6; run 034: 1,287), with 144 gcells of its two-dimensional
-  report at the west edge (run 034: two), and read setup -427.3 ps and hold
-  -175.2 ps before its repair. Setup repair ended at -80.4 ps on its
-  estimates, and the hold repair on 1,118 endpoints (worst -213.2 ps at the
-  bank 0 eject buffer's registers) reported no progress in 40 minutes and
-  was stopped (record 035). So the top has no global-routing database,
-  routing, sign-off or own checks on the present RTL. A first build on the
-  RTL of 0b47463 was stopped in global routing when the protocol model
-  found the merge order fault that 8448828 mends.
+- The top on the present RTL and constraints (run 036). Synthesis (38,268
+  cells of its own, 3,056 more than run 035 for the wrap buffer),
+  placement (+28.5 ps) and the clock tree (setup -50.3 ps, hold -9.9 ps,
+  2,591 hold buffers) ran, after the tree stage's legalisation was given
+  the wider reach that a clock inverter in the west spine needed
+  (DPL-0036 in the first build). Global and detailed routing, the whole
+  sign-off and the own checks have not run on this RTL, so the routed
+  figures above are still run 034's. On the previous RTL (run 035) global routing kept
+  2,376 gcell edges over capacity (2,123 on M6) with 144 gcells at the
+  west edge, and its hold repair on 1,118 endpoints (worst -213.2 ps at
+  the bank 0 eject buffer's registers, which spread west along the spine)
+  made no progress in 40 minutes (record 035). That repair now legalises
+  and routes the block again before its hold repair, and the tree stage
+  runs the `cfg_clk` delay and the clock repeaters ahead of its own repair
+  (record 036); on run 035's placement this left hold at -34.6 ps on
+  global routes (from -175.2 ps), and neither change has run to its end on
+  the present RTL.
 - The shift mode's capture paths between the clocks. With `clk` and
   `cfg_clk` in phase in test, run 034's layout misses shift hold by
   337.2 ps at SS from the configuration node into the shadow, because its
@@ -283,16 +292,31 @@ Open, each with its figure in the table above and its row in
 
 Listed misses and weaknesses:
 
-- A local response's wait is bounded only while the downstream stop
-  returns each response credit within 255 cycles of the one before. A
-  slower downstream can keep it waiting without bound, since a stop that
-  sees only its own credits cannot tell such a downstream from a ring in
-  which every stop waits on the next, and a hold without a time limit
-  deadlocks that ring (Protocol Model Check, section 4). The ring model's
-  holds are scaled to its two-cycle credit loop (6 and 85 cycles), and the
-  one-stop model checks the RTL's 16 and 255 cycles with a credit returned
-  in the cycle after its entry is freed; no model has the RTL's six-cycle
-  loop.
+- The response class is free of deadlock only on a ring whose node IDs
+  rise except on one dateline link and whose requesters take their
+  responses; a stop cannot check either, and a buffered response keeps the
+  class in which it arrived, so `NODE_ID` and `NEXT_NODE_ID` may change
+  only on an idle ring (Interface Specification, section 3.2). No test
+  changes them under traffic.
+- The head of the local responses is picked whatever its class, so a
+  local response that waits for a held class holds back the other banks'
+  responses of the other class. The rule bounds this by the credits of the
+  held class; no directed case mixes the two classes among local
+  responses.
+- The models are cut down (Protocol Model Check, section 3): three stops
+  with one entry a class, or two and two stops with up to four, a credit
+  loop of two cycles against the RTL's six, and two banks at a stop that is
+  not at the dateline.
+- The main bench cannot see a local response's wait at the head of the
+  local responses, which is not visible at the ports; only the directed
+  cases and the stream phase of `response_classes` check that bound. In
+  `response_head_held`, which fails when the pick is made afresh every
+  cycle, the response leaves with the first credit of its class, so the
+  wait for one forwarded grant first is not exercised there.
+- `fac_pkg` still defines the three ring classes of the earlier rule
+  (`CLASSES`), unused since the top's four classes moved to
+  `fac_ring_class_pkg`, because a change to that package rebuilds both
+  partitions.
 - `scan_en` hold at the partitions' SE pins is +21.0 ps (bank) and
   +32.6 ps (DRAM partition) at FF, with a minimum input delay of 0 ps that
   leaves out the top's tree.
@@ -324,7 +348,7 @@ Listed misses and weaknesses:
   bench of its own; sign-off's bench check admits no reference into the
   design's hierarchy.
 - Two DRAM mutants survive the whole-design draw on the present RTL (29
-  of 30 and 19 of 20 at commit 3709a9a). No legal input makes either
+  of 30 and 19 of 20 in CI at commit baa98fb, as at 3709a9a). No legal input makes either
   visible at a port of the top, by the reasoning below, which no proof
   backs:
   - the write data clock gate's reset term stuck at 1
