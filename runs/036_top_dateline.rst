@@ -62,7 +62,7 @@ The second build's stage then placed every cell:
    clock repeaters    none (no register clock wire over 40 um)
 
 The stage's log was overwritten when the stage was started again (section
-3), so the ``cfg_clk`` delay that the stage inserted and its result are not
+4), so the ``cfg_clk`` delay that the stage inserted and its result are not
 on record; the figures above are the lines read from the log while it
 stood.
 
@@ -120,11 +120,26 @@ to 99 um) comes from the west ring registers' outputs, their hold and
 place buffers and bank 0's eject data in the west channel, and is still
 open.
 
-4. Not done
+4. Tree stage with the clock changes
+====================================
+
+The second build's tree stage was run again with the changes of section 3
+(31.8 min at twelve threads):
+
+.. code-block:: text
+
+                         before the change        with it
+   cfg_clk delay         not on record            10 BUFx4, 569.1 ps against 574.1 ps at SS
+                                                  (313.5 ps before the chain)
+   clock repeaters       none                     none
+   hold repair           1,708 endpoints,         1,761 endpoints, 2,613 buffers
+                         2,591 buffers
+   after the stage       -50.3 / -9.9 ps          -49.9 / +4.8 ps (setup TNS -320.1 ps)
+
+5. Not done
 ===========
 
-The tree stage of the second build is being run again with these changes
-(``cfg_clk``: 10 delay buffers, 569.1 ps against the shadow's 574.1 ps at
-SS), followed by the new repair on global routes; neither had finished
-when this record was written. Detailed routing, the final stages, the
-whole sign-off of the top and the own checks have not run on this RTL.
+Global routing with the new repair order was started on this tree
+database and had not finished when this record was written. Detailed
+routing, the final stages, the whole sign-off of the top and the own checks
+have not run on this RTL.

@@ -70,6 +70,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 035   fac_top   placement       +31.0       0            35,212 / \-       \-      \-          \-     \-       \-    8448828
 036   fac_top   placement       +28.5       0            38,268 / \-       \-      \-          \-     \-       \-    baa98fb
 036   fac_top   clock tree      -50.3       -309.9       38,268 / \-       \-      \-          -9.9   \-       \-    baa98fb
+036   fac_top   clock tree      -49.9       -320.1       38,268 / \-       \-      \-          +4.8   \-       \-    6c6deff
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -175,6 +176,8 @@ stopped in its hold repair, which made no reported progress in 40 minutes
 
 Run 036's rows are the top laid out again from synthesis on the RTL of
 baa98fb (the response dateline and the wrapping response class), with the
-tree stage's legalisation reach of ``flow/fac_top/cts_prepare.tcl``. A first
-build, before the held pick of the local responses, stopped in the tree
-stage on DPL-0036; global routing has not run (record 036).
+tree stage's legalisation reach of ``flow/fac_top/cts_prepare.tcl``; the
+second clock-tree row has the ``cfg_clk`` delay and the clock repeaters
+ahead of the stage's repair (6c6deff). A first build, before the held pick
+of the local responses, stopped in the tree stage on DPL-0036 (record
+036).

@@ -221,8 +221,9 @@ Open, each with its figure in the table above and its row in
   detailed routing resolved.
 - The top on the present RTL and constraints (run 036). Synthesis (38,268
   cells of its own, 3,056 more than run 035 for the wrap buffer),
-  placement (+28.5 ps) and the clock tree (setup -50.3 ps, hold -9.9 ps,
-  2,591 hold buffers) ran, after the tree stage's legalisation was given
+  placement (+28.5 ps) and the clock tree (setup -49.9 ps, hold +4.8 ps,
+  2,613 hold buffers, with the `cfg_clk` tree at 569.1 ps against the
+  shadow's 574.1 ps at SS) ran, after the tree stage's legalisation was given
   the wider reach that a clock inverter in the west spine needed
   (DPL-0036 in the first build). Global and detailed routing, the whole
   sign-off and the own checks have not run on this RTL, so the routed
@@ -234,8 +235,8 @@ Open, each with its figure in the table above and its row in
   and routes the block again before its hold repair, and the tree stage
   runs the `cfg_clk` delay and the clock repeaters ahead of its own repair
   (record 036); on run 035's placement this left hold at -34.6 ps on
-  global routes (from -175.2 ps), and neither change has run to its end on
-  the present RTL.
+  global routes (from -175.2 ps); the repair on global routes has not run
+  to its end on the present RTL.
 - The shift mode's capture paths between the clocks. With `clk` and
   `cfg_clk` in phase in test, run 034's layout misses shift hold by
   337.2 ps at SS from the configuration node into the shadow, because its
