@@ -136,10 +136,33 @@ The second build's tree stage was run again with the changes of section 3
                          2,591 buffers
    after the stage       -50.3 / -9.9 ps          -49.9 / +4.8 ps (setup TNS -320.1 ps)
 
-5. Not done
+5. Global routing, first route
+==============================
+
+Global routing with the new repair order was started on the tree database
+of section 4. Its first route took 43.6 minutes and ended with congestion:
+
+.. code-block:: text
+
+   Layer   Usage    Overflow (edges)
+   M3      34.82%   10
+   M4      43.99%   178
+   M5      31.30%   107
+   M6      33.42%   2,235
+   M7      9.40%    142
+   total   30.82%   2,672 (run 035: 2,376)
+
+It laid 1,026,734 um of wire (run 035: 874,353 um) and read setup
+-1,025.7 ps and hold -178.1 ps before repair (run 035: -427.3 and
+-175.2 ps), so the second forwarded buffer adds about 150 mm of wire and
+more than doubles the setup miss on global routes. The stage was stopped in
+its repair_design when the session ended, so the worst paths were not
+read and there is no global-routing database.
+
+6. Not done
 ===========
 
-Global routing with the new repair order was started on this tree
-database and had not finished when this record was written. Detailed
-routing, the final stages, the whole sign-off of the top and the own checks
-have not run on this RTL.
+The repair on global routes, detailed routing, the final stages, the whole
+sign-off of the top and the own checks have not run on this RTL. The next
+run must first read the -1,025.7 ps paths and the congestion map of this
+route, with the wrap buffer's placement in the ring-stop region.

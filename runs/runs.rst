@@ -71,6 +71,7 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 036   fac_top   placement       +28.5       0            38,268 / \-       \-      \-          \-     \-       \-    baa98fb
 036   fac_top   clock tree      -50.3       -309.9       38,268 / \-       \-      \-          -9.9   \-       \-    baa98fb
 036   fac_top   clock tree      -49.9       -320.1       38,268 / \-       \-      \-          +4.8   \-       \-    6c6deff
+036   fac_top   global route    -1,025.7    \-           38,268 / \-       \-      \-          -178.1 2,672    \-    6c6deff
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -179,5 +180,6 @@ baa98fb (the response dateline and the wrapping response class), with the
 tree stage's legalisation reach of ``flow/fac_top/cts_prepare.tcl``; the
 second clock-tree row has the ``cfg_clk`` delay and the clock repeaters
 ahead of the stage's repair (6c6deff). A first build, before the held pick
-of the local responses, stopped in the tree stage on DPL-0036 (record
-036).
+of the local responses, stopped in the tree stage on DPL-0036. The
+global-route row is the first route before repair; the stage was stopped
+in its repair (record 036).

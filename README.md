@@ -32,8 +32,8 @@ in two credit classes with a dateline, so the ring ports carry four credit
 bits and a local response needs one credit (Interface Specification,
 section 3.2), and the shift mode times `scan_en` at the top with both clocks
 in phase. Run 036 lays the top out again on that RTL and those
-constraints, on the partitions' routed views, and has reached only its
-clock tree (record 036); the flat-timing and budgets rows below are run
+constraints, on the partitions' routed views, and has reached the first
+route of its global routing (record 036); the flat-timing and budgets rows below are run
 034's layout timed with the present constraints, and the pin map and port
 times of the integration notes are those of earlier layouts, with three
 credit bits. Figures through the SRAMs and the PHY
@@ -223,15 +223,17 @@ Open, each with its figure in the table above and its row in
   cells of its own, 3,056 more than run 035 for the wrap buffer),
   placement (+28.5 ps) and the clock tree (setup -49.9 ps, hold +4.8 ps,
   2,613 hold buffers, with the `cfg_clk` tree at 569.1 ps against the
-  shadow's 574.1 ps at SS) ran, after the tree stage's legalisation was given
-  the wider reach that a clock inverter in the west spine needed
-  (DPL-0036 in the first build). Global and detailed routing, the whole
-  sign-off and the own checks have not run on this RTL, so the routed
-  figures above are still run 034's. On the previous RTL (run 035) global routing kept
-  2,376 gcell edges over capacity (2,123 on M6) with 144 gcells at the
-  west edge, and its hold repair on 1,118 endpoints (worst -213.2 ps at
-  the bank 0 eject buffer's registers, which spread west along the spine)
-  made no progress in 40 minutes (record 035). That repair now legalises
+  shadow's 574.1 ps at SS) ran, once the tree stage's legalisation had the
+  wider reach that a clock inverter in the west spine needed (DPL-0036 in
+  the first build). Global routing's first route kept 2,672 gcell edges
+  over capacity (2,235 on M6), laid 1,026,734 um of wire (run 035: 874,353
+  um) and read setup -1,025.7 ps and hold -178.1 ps before repair, and the
+  stage was stopped in its repair with its worst paths unread. Detailed
+  routing, the whole sign-off and the own checks have not run on this RTL,
+  so the routed figures above are still run 034's. On the previous RTL
+  (run 035) the hold repair on global routes, on 1,118 endpoints (worst
+  -213.2 ps at the bank 0 eject buffer's registers, which spread west
+  along the spine), made no progress in 40 minutes (record 035). That repair now legalises
   and routes the block again before its hold repair, and the tree stage
   runs the `cfg_clk` delay and the clock repeaters ahead of its own repair
   (record 036); on run 035's placement this left hold at -34.6 ps on
