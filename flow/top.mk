@@ -47,9 +47,9 @@ TOP_FLOORPLAN_HOOKS = $(addprefix $(TOP_FLOW)/,floorplan.mk pins.tcl macros.tcl 
                       $(FLOW_ROOT)/flow/scripts/scan_swap.tcl
 TOP_GPL_HOOKS       = $(FLOW_ROOT)/flow/place.mk $(TOP_FLOW)/place.mk $(TOP_FLOW)/scan_stitch.tcl \
                       $(FLOW_ROOT)/flow/scripts/scan_order.tcl
-TOP_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,fence_release.tcl place_repair.tcl)
+TOP_PLACE_HOOKS     = $(addprefix $(TOP_FLOW)/,fence_release.tcl place_repair.tcl west_spine.tcl)
 TOP_CTS_HOOKS       = $(FLOW_ROOT)/flow/backend.mk $(TOP_FLOW)/backend.mk \
-                      $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl cfg_clock.tcl clock_reach.tcl) \
+                      $(addprefix $(TOP_FLOW)/,cts_prepare.tcl cts_repair.tcl cfg_clock.tcl clock_reach.tcl west_spine.tcl) \
                       $(addprefix $(FLOW_ROOT)/flow/scripts/,$(CTS_HOOKS)) \
                       $(addprefix $(TOP_ABSTRACT)/,fac_bank_fast.lib fac_dram_fast.lib fac_bank.clock fac_dram.clock)
 
@@ -176,7 +176,7 @@ endif
 # eight minutes.
 TOP_GRT_REPAIR_ROUNDS ?= 1
 top-grt: top-cts
-	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(addprefix $(TOP_FLOW)/,global_route.tcl grt_layers.tcl clock_retune.tcl grt_repair.tcl),rm -f $(TOP_RESULTS)/5_1_grt.odb && $(TOP_BACKEND) TOP_FLOW=$(TOP_FLOW) TOP_GRT_REPAIR_ROUNDS=$(TOP_GRT_REPAIR_ROUNDS) run RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_RESULTS)/5_1_grt.odb)
+	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(addprefix $(TOP_FLOW)/,global_route.tcl grt_layers.tcl clock_retune.tcl grt_repair.tcl west_spine.tcl),rm -f $(TOP_RESULTS)/5_1_grt.odb && $(TOP_BACKEND) TOP_FLOW=$(TOP_FLOW) TOP_GRT_REPAIR_ROUNDS=$(TOP_GRT_REPAIR_ROUNDS) run RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_RESULTS)/5_1_grt.odb)
 
 top-route: top-grt
 	$(call run_stage,$(TOP_WORK),5_route,5_grt,$(TOP_FLOW)/route_layers.tcl,$(TOP_BACKEND) PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_ANTENNA) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

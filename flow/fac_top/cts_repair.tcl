@@ -7,6 +7,7 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::top_flow [file dirname [info script]]
+source [file join $::top_flow west_spine.tcl]
 
 # ------------------------------------------------------------------------------
 # cfg_clk delay and long register clock wires
@@ -35,6 +36,11 @@ proc repair_timing_helper { args } {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   repair_timing_helper_default {*}$args
+  # the setup repair's new drivers in the west edge channel go beside the
+  # spine before the hold repair (west_spine.tcl)
+  west_spine_drivers
+  detailed_placement
+  estimate_parasitics -placement
 }
 
 # detailed_placement keeps the wider reach of cts_prepare.tcl

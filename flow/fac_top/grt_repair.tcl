@@ -39,8 +39,13 @@
 # its legalisation stopped on 164 of repair_design's buffers over the
 # partitions (DPL-0036), and after a new global route it worked through
 # 27 endpoints a minute.
+source $::env(TOP_FLOW)/west_spine.tcl
+
+# Repair reads a new net as a straight wire, so its drivers in the west edge
+# channel go beside the spine before legalisation (west_spine.tcl).
 proc repair_legalise { report } {
   global_route -start_incremental
+  west_spine_drivers
   detailed_placement -max_displacement {1500 400}
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/$report.rpt

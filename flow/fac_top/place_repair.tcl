@@ -16,6 +16,11 @@ unset_dont_use [get_lib_cells SDFH*]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 30 -repair_tns 0 -max_iterations 800 -verbose
 
+# Drivers of the west edge channel's eastbound nets go beside the spine
+# (west_spine.tcl).
+source [file join [file dirname [info script]] west_spine.tcl]
+west_spine_drivers
+
 # Rebuffered cells on long wires can stand over a partition, so they get the
 # stage's own reach: in run 024 three of them failed at the default one
 # (DPL-0036).
