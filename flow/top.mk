@@ -176,7 +176,7 @@ endif
 # eight minutes.
 TOP_GRT_REPAIR_ROUNDS ?= 1
 top-grt: top-cts
-	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(addprefix $(TOP_FLOW)/,global_route.tcl grt_layers.tcl clock_retune.tcl grt_repair.tcl west_spine.tcl),rm -f $(TOP_RESULTS)/5_1_grt.odb && $(TOP_BACKEND) TOP_FLOW=$(TOP_FLOW) TOP_GRT_REPAIR_ROUNDS=$(TOP_GRT_REPAIR_ROUNDS) run RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_RESULTS)/5_1_grt.odb)
+	$(call run_stage,$(TOP_WORK),5_grt,4_cts,$(addprefix $(TOP_FLOW)/,global_route.tcl grt_layers.tcl clock_retune.tcl grt_repair.tcl),rm -f $(TOP_RESULTS)/5_1_grt.odb && $(TOP_BACKEND) TOP_FLOW=$(TOP_FLOW) TOP_GRT_REPAIR_ROUNDS=$(TOP_GRT_REPAIR_ROUNDS) run RUN_SCRIPT=$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && test -f $(TOP_RESULTS)/5_1_grt.odb)
 
 top-route: top-grt
 	$(call run_stage,$(TOP_WORK),5_route,5_grt,$(TOP_FLOW)/route_layers.tcl,$(TOP_BACKEND) PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW)/route_layers.tcl DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) $(TOP_ROUTE_ANTENNA) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -39,13 +39,14 @@
 # its legalisation stopped on 164 of repair_design's buffers over the
 # partitions (DPL-0036), and after a new global route it worked through
 # 27 endpoints a minute.
-source $::env(TOP_FLOW)/west_spine.tcl
-
-# Repair reads a new net as a straight wire, so its drivers in the west edge
-# channel go beside the spine before legalisation (west_spine.tcl).
+# The west channel's drivers are not moved beside the spine here, as they
+# are at placement and in the tree stage (west_spine.tcl): repair_design
+# puts its buffers along the global routes, and a buffer moved off its
+# route lengthens its chain's wires. In run 037's first global routing the
+# move took 329 of them, and setup read -2,274.4 ps after legalising
+# against -1,371.0 ps before repair; the moves' share was not measured.
 proc repair_legalise { report } {
   global_route -start_incremental
-  west_spine_drivers
   detailed_placement -max_displacement {1500 400}
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/$report.rpt
