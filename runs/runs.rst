@@ -72,6 +72,12 @@ Run   Level     Stage           WNS (ps)    TNS (ps)     Cells             Util 
 036   fac_top   clock tree      -50.3       -309.9       38,268 / \-       \-      \-          -9.9   \-       \-    baa98fb
 036   fac_top   clock tree      -49.9       -320.1       38,268 / \-       \-      \-          +4.8   \-       \-    6c6deff
 036   fac_top   global route    -1,025.7    \-           38,268 / \-       \-      \-          -178.1 2,672    \-    6c6deff
+037   fac_bank  routed, GDS     +13.6       0            13,718 / 15,054   54.6%   10,583      +5.8   0        0     df7b4ea
+037   fac_dram  routed, GDS     +9.0        0            20,413 / 23,423   56.2%   12,315      +3.1   0        0     df7b4ea
+037   fac_top   placement       +23.0       0            38,268 / \-       \-      \-          \-     \-       \-    f967db7
+037   fac_top   clock tree      -52.4       -296.4       38,268 / \-       \-      \-          +5.0   \-       \-    f967db7
+037   fac_top   global route    -1,466.5    -116,144     38,268 / \-       \-      \-          -393.1 2,581    \-    f967db7
+037   fac_top   global route    -326.7      -52,952      38,268 / \-       \-      \-          -282.8 0        \-    6ea9ea9
 ===== ========= =============== =========== ============ ================= ======= =========== ====== ======== ===== =========
 
 Before run 001 the DRAM partition placed at -89.7 ps (TNS -160.9 ps) and the
@@ -183,3 +189,17 @@ ahead of the stage's repair (6c6deff). A first build, before the held pick
 of the local responses, stopped in the tree stage on DPL-0036. The
 global-route row is the first route before repair; the stage was stopped
 in its repair (record 036).
+
+Run 037's rows are every level built again from an empty build folder. The
+partitions' rows are their whole sign-off runs, which repeat run 033's. The
+top's placement and tree rows have the west channel's drivers moved beside
+the spine (f967db7). Its global-route row is the stage's first global
+routing after repair_design and setup repair, with its overflow after the
+first route's layer assignment and its hold before repair; the stage was
+stopped before its hold repair, and global routing was started again with
+clock nets on M4 and up (record 037). The second global-route row is that
+stage after its setup repair, with the hold of the 2,486 endpoints that its
+hold repair faced; its first route left no edge over capacity, and its
+full route before the hold repair kept 53 gcells over capacity in its 2-D
+report. The stage was stopped in its hold repair, and the top was not
+routed.

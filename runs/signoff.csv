@@ -10,7 +10,7 @@ fac_bank,exceptions,7
 fac_bank,hold_slack_ns,0.005822
 fac_bank,max_delays_ns,0.9375
 fac_bank,period_ns,0.9375
-fac_bank,power_mw,21.9464
+fac_bank,power_mw,21.9267
 fac_bank,setup_slack_ns,0.01356
 fac_bank,synth_cells,13718
 fac_bank,timed_endpoints,20280
@@ -26,7 +26,7 @@ fac_dram,exceptions,7
 fac_dram,hold_slack_ns,0.003087
 fac_dram,max_delays_ns,0.9375
 fac_dram,period_ns,0.9375
-fac_dram,power_mw,15.7868
+fac_dram,power_mw,15.7863
 fac_dram,setup_slack_ns,0.008965
 fac_dram,synth_cells,20413
 fac_dram,timed_endpoints,31469

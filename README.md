@@ -23,21 +23,26 @@ so far, with the run that measured it and the commit it ran at. Runs are
 recorded in `runs/`, and `runs/signoff.csv` holds the figures of the last
 whole sign-off run of each level. Both partitions are signed off (the bank
 in runs 024, 026 and 027, the DRAM partition in run 027, both again with the
-same figures in runs 032 and 033, the last with `scan_en` timed in shift);
-the top is not. The top's figures below are those of run 034, routed on
-the RTL with the east-merge and configuration-copy mends and with the
-configuration shadow's status counters fenced below the DRAM partition;
-rows from earlier runs name them. Since run 034 the ring's responses travel
-in two credit classes with a dateline, so the ring ports carry four credit
-bits and a local response needs one credit (Interface Specification,
-section 3.2), and the shift mode times `scan_en` at the top with both clocks
-in phase. Run 036 lays the top out again on that RTL and those
-constraints, on the partitions' routed views, and has reached the first
-route of its global routing (record 036); the flat-timing and budgets rows below are run
-034's layout timed with the present constraints, and the pin map and port
-times of the integration notes are those of earlier layouts, with three
-credit bits. Figures through the SRAMs and the PHY
-are estimates, because their Liberty views are typical only.
+same figures in runs 032, 033 and 037, the last two with `scan_en` timed in
+shift);
+the top is not. The last finished layout of the top is run 034 at commit
+91a2f93, and the top's routed figures below are its own. That layout holds
+the earlier east merge, in which a local read-and-clear response can wait
+without bound while forwarded responses take every returned credit, and a
+forwarded response can wait behind transit requests for as long as they
+arrive; both faults stay open in the finished layout until the present
+RTL is laid out. Since run 034 the ring's responses travel in two credit
+classes with a dateline, so the ring ports carry four credit bits and a
+local response needs one credit (Interface Specification, section 3.2),
+which mends both faults in the RTL, and the shift mode times `scan_en` at
+the top with both clocks in phase. Runs 036 and 037 lay the top out again
+on that RTL and those constraints, on the partitions' routed views; run 037
+rebuilt every level from an empty build folder and has reached the top's
+global routing (record 037). The flat-timing and budgets rows below are
+run 034's layout timed with the present constraints, and the pin map and
+port times of the integration notes are those of earlier layouts, with
+three credit bits. Figures through the SRAMs and the PHY are estimates,
+because their Liberty views are typical only.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -58,19 +63,19 @@ are estimates, because their Liberty views are typical only.
 | fac_bank DRC, LVS | clean | clean (the kit has no antenna rules) | 024, 86e8860 | met |
 | fac_bank static IR drop | <= 0.6% | 0.543% (VSS, at the tag SRAM), with every rail end fed from both sides | 024, 86e8860 | met |
 | fac_bank mutants, all and control | >= 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 018, 720d04a | met |
-| fac_bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with `scan_en` timed in shift (worst setup +1,511.7 ps and hold +21.0 ps at an SE pin) | 033, eabcd26 | met |
+| fac_bank whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with `scan_en` timed in shift (worst setup +1,511.7 ps and hold +21.0 ps at an SE pin, run 033); again in run 037 from an empty build folder, with the same setup and hold slack | 033, eabcd26; 037, df7b4ea | met |
 | Bank utilisation | 53% | 53.0% placed, 54.6% routed (within the check's 2 points) | 024, 86e8860 | met |
 | fac_dram setup, extracted, SS | >= 0 | +9.0 ps | 027, 98c3ab0 | met |
 | fac_dram hold, extracted, FF | >= 0 | +3.1 ps, with no Vt swap left to the ECO stage (run 026: +2.1 ps after 181 swaps; run 018: -4.2 ps) | 027, 98c3ab0 | met |
 | fac_dram slew | <= 0.32 ns | 0.302 ns worst, none over, with the scan-enable nets split by location before routing (run 026: 0.394 ns on 71 pins) | 027, 98c3ab0 | met |
 | fac_dram DRC, LVS, routing | clean | DRC clean in the judged rules, LVS clean, routing clean in six iterations of detailed routing (run 026: 8 markers) | 027, 98c3ab0 | met |
 | fac_dram static IR drop | <= 0.6% | 0.309% (run 018: 1.391%) | 027, 98c3ab0 | met |
-| fac_dram whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with `scan_en` timed in shift (worst setup +1,488.6 ps and hold +32.6 ps at an SE pin) | 033, eabcd26 | met |
+| fac_dram whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, with `scan_en` timed in shift (worst setup +1,488.6 ps and hold +32.6 ps at an SE pin, run 033); again in run 037 from an empty build folder, with the same setup and hold slack | 033, eabcd26; 037, df7b4ea | met |
 | fac_dram gate simulation | every run passes | passes, after the PHY model's arming was mended | 018, 98f6679 | met |
 | fac_dram mutants, all and control | >= 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | mutants check, 8b54725 | met, three survivors listed below |
 | DRAM partition utilisation | 54% | 54.1% placed, 56.2% routed (outside the check's 2 points) | 027, 98c3ab0 | met at placement |
 | fac_top mutants, whole-design bench | >= 26 of 30, 14 of 20 | 29 of 30, 19 of 20 (the two DRAM survivors listed below) | CI at baa98fb | met |
-| fac_top global routing | no overflow | 1,287 gcell edges over capacity after the first route's layer assignment (1,226 on M6), two gcells in its two-dimensional report and that of the stage's last incremental route (901,193 um of wire); after one round of repair and the clock retune, setup -33.7 ps on one endpoint and hold -9.4 ps (before repair -276.7 and -43.5 ps), on the partitions' global-routing views; run 033, unfenced: no overflow, setup -330.4 ps | 034, 91a2f93 | open (overflow and setup) |
+| fac_top global routing | no overflow | run 037 on the present RTL: first route with no gcell edge over capacity (1,003,849 um of wire), setup -1,088.6 ps before repair and -326.7 ps on 902 endpoints after the setup repair, whose new full route kept 53 gcells over capacity at the ring stop's west edge; hold repair on 2,486 endpoints not finished. Run 034, the last finished layout: 1,287 gcell edges over capacity after the first route's layer assignment (1,226 on M6), two gcells in its two-dimensional report and that of the stage's last incremental route (901,193 um of wire); after one round of repair and the clock retune, setup -33.7 ps on one endpoint and hold -9.4 ps (before repair -276.7 and -43.5 ps), on the partitions' global-routing views; run 033, unfenced: no overflow, setup -330.4 ps | 037, 6ea9ea9; 034, 91a2f93 | open (overflow and setup) |
 | fac_top, routed | GDS and a whole sign-off | routed clean in eight iterations of detailed routing, no antenna violation; whole sign-off SIGNOFF FAIL on the IR drop, which had no pending row when it ran, with every other failure on a pending row; built on the partitions' global-routing views, signed off on their routed views | 034, 91a2f93 | met, sign-off open |
 | fac_top setup, extracted, SS | >= 0 | -59.0 ps on 32 endpoints (TNS -1,082 ps), inside the ring stop's eject buffer, from `pop` to `eject_data` (run 028, earlier RTL: -83.9 ps) | 034, 91a2f93 | open |
 | fac_top hold, extracted, FF | >= 0 | -41.1 ps on 87 endpoints (-22.6 ps at TT), all from the ring stop's bank 3 eject registers into `u_bank3/eject_data`, whose routed view asks 145.8 ps of hold while `u_bank3/clk` comes 68 ps before the launching register (run 028: -8.6 ps) | 034, 91a2f93 | open |
@@ -219,26 +224,35 @@ Open, each with its figure in the table above and its row in
   SIGNOFF FAIL; the row is listed now. Its global routing kept 1,287
   gcell edges over capacity after layer assignment, mostly on M6, which
   detailed routing resolved.
-- The top on the present RTL and constraints (run 036). Synthesis (38,268
-  cells of its own, 3,056 more than run 035 for the wrap buffer),
-  placement (+28.5 ps) and the clock tree (setup -49.9 ps, hold +4.8 ps,
-  2,613 hold buffers, with the `cfg_clk` tree at 569.1 ps against the
-  shadow's 574.1 ps at SS) ran, once the tree stage's legalisation had the
-  wider reach that a clock inverter in the west spine needed (DPL-0036 in
-  the first build). Global routing's first route kept 2,672 gcell edges
-  over capacity (2,235 on M6), laid 1,026,734 um of wire (run 035: 874,353
-  um) and read setup -1,025.7 ps and hold -178.1 ps before repair, and the
-  stage was stopped in its repair with its worst paths unread. Detailed
-  routing, the whole sign-off and the own checks have not run on this RTL,
-  so the routed figures above are still run 034's. On the previous RTL
-  (run 035) the hold repair on global routes, on 1,118 endpoints (worst
-  -213.2 ps at the bank 0 eject buffer's registers, which spread west
-  along the spine), made no progress in 40 minutes (record 035). That repair now legalises
-  and routes the block again before its hold repair, and the tree stage
-  runs the `cfg_clk` delay and the clock repeaters ahead of its own repair
-  (record 036); on run 035's placement this left hold at -34.6 ps on
-  global routes (from -175.2 ps); the repair on global routes has not run
-  to its end on the present RTL.
+- The top on the present RTL and constraints (runs 036 and 037). Run 037
+  built every level again from an empty build folder; both partitions
+  sign off as in run 033. The top's synthesis (38,268 cells of its own),
+  placement (+23.0 ps) and clock tree (setup -52.4 ps, hold +5.0 ps,
+  2,721 hold buffers, `cfg_clk` at 569.1 ps against the shadow's 574.1 ps
+  at SS) ran. Two causes of run 036's global-routing miss are mended in
+  the flow: the placement's repair left the west ring registers' output
+  buffers down the west edge channel, whose nets global routing took round
+  `u_bank2` (`flow/fac_top/west_spine.tcl` now moves them beside the
+  spine), and clock nets had M6 as their only horizontal layer, so layer
+  assignment overflowed on M6 and the tree trunk to the west ring
+  registers went over the north strip, 951 ps against the tree's mean of
+  545 ps (`grt_layers.tcl` now opens M4 to clocks). With both, the first
+  route leaves no gcell edge over capacity (2,581 before the clock change)
+  and reads setup -1,088.6 ps before repair (-1,371.0 ps before). The
+  open cause is the ring-stop region's west edge beside the spine (x 119
+  to 130 um, y 85 to 115 um), which the guides fill vertically and
+  horizontally: the west ring data turns south there to the ring buffers,
+  bank 0's eject and response data come down the channel beside
+  `u_bank0`, and bank 2's fill and miss data climb to the DRAM partition's
+  south pins. About 420 nets are routed round `u_bank2` along the south
+  or north strip, and repair_design on those routes, with legalisation
+  and an incremental route, leaves setup worse than before it
+  (-1,513.9 ps against -1,088.6 ps). The setup repair on global routes then
+  ends at -326.7 ps on 902 endpoints (-1,466.5 ps with clocks on M5 and
+  up), and the hold repair, on 2,486 endpoints (worst -282.8 ps), reported
+  no iteration after its first in 17 minutes and was stopped. So
+  the top was not routed, and it has no sign-off or own checks on this RTL
+  (record 037).
 - The shift mode's capture paths between the clocks. With `clk` and
   `cfg_clk` in phase in test, run 034's layout misses shift hold by
   337.2 ps at SS from the configuration node into the shadow, because its
@@ -392,5 +406,7 @@ Listed misses and weaknesses:
 
 Detailed routing took 44 minutes for the bank on four threads (run 024),
 37 for the DRAM partition's six iterations on eight (run 027) and 174
-minutes for the top's stage on twelve (run 034). Both partitions are signed off; the top
+minutes for the top's stage on twelve (run 034); in run 037 the
+partitions' routes took 38 and 26 minutes and the top's tree stage 12.6,
+on the same thread counts. Both partitions are signed off; the top
 is not.
