@@ -234,7 +234,11 @@ and their check, the DLL supply, the hand-off views and the top's scan
 flush need the routed top and did not run.
 
 Next: relieve the ring-stop region's west edge. The candidates read from
-this run are where the west ring data turns south (it could run further
-east along the spine's band before turning) and the column beside the
-bank pins; the repair on global routes should then be judged again from
-the tree database, before any detailed route.
+this run, none of them tried, are where the west ring data turns south
+(it could run further east along the spine's band before turning), rows
+kept clear in the column beside bank 2's pins so that their wires and the
+climb to the DRAM partition's south pins have it to themselves, and the
+hold repair on global routes, which stalls on more than 2,000 endpoints.
+Each should be judged at global routing from the tree database before any
+detailed route. The build cache keeps this run's stamps through the tree
+stage.
