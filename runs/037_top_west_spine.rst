@@ -233,12 +233,19 @@ RTL and synthesised netlist. Flat timing, physical, flat IR, the budgets
 and their check, the DLL supply, the hand-off views and the top's scan
 flush need the routed top and did not run.
 
+One candidate was tried in a scratch build: the rows of a 12 um column
+beside bank 2's pin edge, from the die's south edge to the spine's top,
+were cut at the floorplan (430 row segments, about 1,390 um2), so that
+bank 2's wires and their climb to the DRAM partition's south pins would
+have that column to themselves. Global placement then stopped after
+7.5 minutes on GPL-0305 (RePlAce diverged, which the tool puts down to
+numerical instability or high density): the ring-stop region cannot give
+up that much row area as it stands.
+
 Next: relieve the ring-stop region's west edge. The candidates read from
-this run, none of them tried, are where the west ring data turns south
-(it could run further east along the spine's band before turning), rows
-kept clear in the column beside bank 2's pins so that their wires and the
-climb to the DRAM partition's south pins have it to themselves, and the
-hold repair on global routes, which stalls on more than 2,000 endpoints.
-Each should be judged at global routing from the tree database before any
-detailed route. The build cache keeps this run's stamps through the tree
-stage.
+this run are where the west ring data turns south (it could run further
+east along the spine's band before turning), a narrower clear column
+beside bank 2's pins, and the hold repair on global routes, which stalls
+on more than 2,000 endpoints. Each should be judged at global routing
+from the tree database before any detailed route. The build cache keeps
+this run's stamps through the tree stage.

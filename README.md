@@ -250,7 +250,9 @@ Open, each with its figure in the table above and its row in
   (-1,513.9 ps against -1,088.6 ps). The setup repair on global routes then
   ends at -326.7 ps on 902 endpoints (-1,466.5 ps with clocks on M5 and
   up), and the hold repair, on 2,486 endpoints (worst -282.8 ps), reported
-  no iteration after its first in 17 minutes and was stopped. So
+  no iteration after its first in 17 minutes and was stopped. Rows cut
+  from a 12 um column beside bank 2's pins, tried in a scratch build, made
+  global placement diverge (GPL-0305). So
   the top was not routed, and it has no sign-off or own checks on this RTL
   (record 037).
 - The shift mode's capture paths between the clocks. With `clk` and
